@@ -11,8 +11,8 @@ trigger window, and returns one two-word trigger primitive per window on
 a 32-bit valid-only stream. A test access port on ``tck`` starts the
 memory BIST and returns its result. This document gives everything that
 can be seen at the ports, and the outcome wherever two requests can meet.
-The block is specified at the level ``vtx_top``. Section 10 gives the
-ports of the hardened partition ``vtx_part`` for integration.
+The block is specified at the level ``vtx_top``. Section 11 gives the
+ports of the hardened partition ``vtx_part``.
 
 1. Ports
 --------
@@ -222,7 +222,7 @@ other  ``BYPASS``        1      Captures 0
 ``MBIST_STATUS`` is read only. Its done and fail bits are copies held on
 ``tck``. They are loaded when the core reports done, and are cleared by
 ``trst_n`` and by any Update-DR that changes the request from 0 to 1. The
-manufacturer code of ``IDCODE`` is zero and is to be set by the chip.
+manufacturer code of ``IDCODE`` is zero.
 
 8.2 MBIST
 ~~~~~~~~~

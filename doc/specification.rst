@@ -1,0 +1,595 @@
+.. =====================================================================
+.. specification.rst: architecture, floorplan, clocking and power
+.. =====================================================================
+
+Penkridge-VTX specification
+===========================
+
+1. Design
+---------
+
+Penkridge-VTX scores 32 candidate vertices for each trigger window of one
+chip of the detector trigger. Every hit of a window is compared with the
+light travel time from its PMT patch to each vertex, and the residual is
+counted in a 2-ns histogram for that vertex. When the window closes, each
+histogram is scanned with a 10-ns sliding sum, and the best vertex, its
+sum and its time leave the block as a two-word trigger primitive. The
+block is one hard macro of the trigger ASIC in IHP SG13G2, clocked at
+120 MHz (8.333 ns).
+
+Words arrive on the input stream and are decoded at the top. Hits wait in
+the hit FIFO, and every accepted word, hit or configuration, is sent down
+the broadcast spine in stream order to four identical partitions. Each
+partition looks up the travel times of the hit's patch in its time table,
+forms the residual of each of its vertices in the lanes, and updates the
+histogram banks. After the window end, each partition scans its banks and
+sends its vertex peaks to the merge at the top, which forms the
+primitive.
+
+The ports, input words, registers, primitive, TAP instructions and the
+ordering rules are given in the Penkridge-VTX interface and are not
+repeated here. The block has two levels. The top level ``vtx_top`` holds
+the stream interface, decoder, FIFO, spine, registers, TAP and merge. The
+hardened partition ``vtx_part`` is placed four times (``u_part0`` to
+``u_part3``), and each copy serves eight vertices with one 512x64
+single-port time table and four 256x32 two-port histogram banks, so the
+block contains 20 SRAM macros.
+
+The number of vertex lanes per partition is the package parameter
+``vtx_pkg::LANES``. It is 8. Six to eight lanes are acceptable, and
+because each bank serves two vertices the only other value is 6. The
+setting is confirmed from the first synthesis and recorded with that run.
+It is never overridden at an instance.
+
+The size estimate is 13,000 cells (about 260,000 um2) per partition and
+12,000 cells (about 260,000 um2) at the top, 64,000 placed cells in all.
+RTL freeze has not been declared yet. The outlines of section 7 are fixed
+at freeze.
+
+2. Units
+--------
+
+The units of each level are listed below. Every SRAM, clock gate and
+synchronizer is reached only through its wrapper.
+
+=====  ====================  ======================================================================
+Level  Module                Function
+=====  ====================  ======================================================================
+top    ``vtx_decoder``       Input register, word decode, window open and close, tag check,
+                             ``in_ready``, window record (tag, hits taken, flags, chip index)
+top    ``vtx_hit_fifo``      48 x 32-bit hit FIFO in flip-flops, one clock gate per entry
+top    ``vtx_regs``          Top copy of the registers, loaded in stream order
+top    ``vtx_spine``         Two-stage broadcast of every word to the four partitions
+top    ``vtx_merge``         Best of 32 vertex peaks, primitive format, ``out_data`` and ``out_valid``
+top    ``vtx_tap``           IEEE 1149.1 TAP on ``tck``, with the MBIST request and result
+top    ``vtx_reset_sync``    Reset synchronizer for ``clk``
+both   ``vtx_sync``          Two-flop level synchronizer
+part   ``vtx_time_table``    Time-table reads for hits, byte-masked writes for table words
+part   ``vtx_lane``          Residual against the partition's own ``RESIDUAL_BASE`` copy, range
+                             check, bin address (``LANES`` instances)
+part   ``vtx_hist_bank``     Read-modify-write of one bank, bypass for each of its two vertices
+                             (four instances)
+part   ``vtx_peak_scan``     Read and clear of one bank, 10-ns sliding sum, peak of each vertex
+                             (four instances)
+part   ``vtx_mbist``         March C- controller for the five macros of the partition
+both   ``vtx_sram_tt``       Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+both   ``vtx_sram_bank``     Wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+both   ``vtx_clock_gate``    Wrapper of ``sg13g2_slgcp_1`` with the scan enable on its test input
+=====  ====================  ======================================================================
+
+3. Pipeline and latency
+-----------------------
+
+3.1 Input and windows
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder registers each accepted word and follows the window rules of
+the Penkridge-VTX interface (section 4.1). Its ready flip-flop is cleared
+in the cycle in which a window end is accepted, from ``in_valid``,
+``in_ready`` and ``in_data[31:30]`` at the port, so that no word slips in
+behind the window end. Ready stays low until the window's banks are
+cleared and its primitive has left, so the next window starts with empty
+histograms and an empty FIFO. The window record (tag, hits taken, flags
+and ``CHIP_INDEX``) is captured when the window end is decoded, and later
+words cannot change it.
+
+Table and register words travel down the spine with the hits, in stream
+order. Each partition keeps its own copy of ``RESIDUAL_BASE`` at the lane
+stage, so every hit uses the value in force when it was accepted.
+
+3.2 Hit slot
+~~~~~~~~~~~~
+
+Each hit owns a two-cycle slot in a partition, so the block takes one hit
+every two cycles within a window. The time table is read once per slot
+and returns the eight travel times of the hit's patch. Each lane forms
+r = time - tt - ``RESIDUAL_BASE`` and, for r in [0, 1024), the bin r/2.
+Lanes 2j and 2j + 1 share bank j. Bin b of lane l is byte b[1:0] of
+word {l mod 2, b[8:2]} of bank l/2, so one vertex takes 128 words and a
+bank 256.
+
+Each bank reads its first vertex on port A in the first cycle of the
+slot and its second vertex in the second cycle. The incremented word is
+written on port B two cycles after its read. SRAM read data goes straight
+into a register at the macro pins, with no logic in between.
+
+3.3 Update loop and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-modify-write is a one-cycle loop, because back-to-back hits on
+one bin must see each other. The registered read data passes the bin
+select, the saturating increment and the write-data mux within one cycle.
+
+The port-B write of one slot falls on the same clock edge as the port-A
+read of the same vertex in the next slot, and the macro defines no result
+for a read and a write of one word on one edge. On an address match the
+read is therefore not issued (``A_MEN`` low), and the bank takes the word
+it has just written instead. The two vertices of a bank alternate every
+cycle, so the bank keeps the last written word of each vertex in a
+register of its own, selected by slot phase.
+
+3.4 Peaks and merge
+~~~~~~~~~~~~~~~~~~~
+
+After the window end, each scan unit reads its bank word by word on port
+A and clears each word on port B one cycle later, all four banks in
+parallel. The first 128 words belong to the first vertex of the bank and
+the last 128 to the second. When the first half of the scan ends, the
+partition sends the peaks of lanes 0, 2, 4 and 6 on ``pk_peak``, and at
+the end those of lanes 1, 3, 5 and 7. The merge keeps a running best and
+applies the tie rule of the Penkridge-VTX interface (section 4.3) against
+it, because the peaks do not arrive in vertex order.
+
+3.5 Latency
+~~~~~~~~~~~
+
+The bound is 2N + 280 cycles from the acceptance of a window's first hit
+to its second primitive word (Penkridge-VTX interface, section 7.3). With
+words offered back to back, the FIFO read of the window's last hit comes
+2N cycles after its first hit is accepted. The stages from that read to
+the second primitive word are counted below.
+
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+Spine stages 1 and 2, partition input register                   3
+Time-table read register, lane residual register                 2
+Bank reads of both vertices, read registers, writes              4
+Scan of 256 words per bank, four banks in parallel             256
+Scan read register, sliding sum, peak update                     3
+Partition peak register, two merge stages, output register       4
+Second primitive word                                            1
+Total                                                          273
+==========================================================  ======
+
+The latency is therefore at most 2N + 273 cycles, which leaves 7 cycles
+of margin against the bound. A register added between the bands, in the
+spine or in the merge is taken from that margin. The testbench reports
+the least margin over a run as ``latency_margin_cycles``, and the
+largest mean hit interval within a window as ``hit_interval_cycles``.
+The specification's goals are a margin of at least 0 and an interval of
+at most 2.0 cycles.
+
+4. Memories
+-----------
+
+4.1 Use of the macros
+~~~~~~~~~~~~~~~~~~~~~
+
+The use of each macro port is given below. ``A_DLY`` and ``B_DLY`` are
+tied high on every macro.
+
+==========  =====================================  ====  ==========================================
+Macro       Cell                                   Port  Use
+==========  =====================================  ====  ==========================================
+Time table  ``RM_IHPSG13_1P_512x64_c2_bm_bist``    A     Hit reads, table writes with the byte mask
+Banks       ``RM_IHPSG13_2P_256x32_c2_bm_bist``    A     Update reads, scan reads
+Banks       ``RM_IHPSG13_2P_256x32_c2_bm_bist``    B     Update writes, scan clears, bank clears
+All         BIST ports of both cells               A, B  March C- in ``bist`` only
+==========  =====================================  ====  ==========================================
+
+4.2 Clearing
+~~~~~~~~~~~~
+
+A histogram is zero when its window opens because the scan clears every
+word it reads. After the core reset is released, each partition clears
+all four banks (256 cycles) before ``in_ready`` rises, and it does the
+same on every MBIST exit. The time table is never cleared by a reset.
+MBIST overwrites it, so it must be reloaded after every MBIST run.
+
+4.3 MBIST
+~~~~~~~~~
+
+MBIST runs March C- with solid backgrounds, as defined in Digital VLSI
+Testing, Lecture 58, Memory Testing (Contd.), section "March Tests:
+March C-". Its six elements {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); any(r0)} make ten operations per address. Each partition's
+``vtx_mbist`` tests its five macros in parallel through their BIST ports,
+and the four partitions run together. The operation counts per macro are
+given below.
+
+==========  =========  =====  ======================  ==========
+Macro       Words      Ports  Derivation              Operations
+==========  =========  =====  ======================  ==========
+Time table  512        A      10 x 512                     5,120
+Bank        256        A, B   10 x 256 x 2 ports           5,120
+==========  =========  =====  ======================  ==========
+
+Every bank runs the full algorithm once through port A and then once
+through port B. At one operation per cycle the March takes 5,120 cycles,
+and the exit clear 256 more, well inside the bound on a complete run in
+the Penkridge-VTX interface (section 8.2).
+
+Entry and exit follow the macro rule that no operation may fall in the
+cycle before or after a BIST enable changes. On entry ``in_ready`` is
+low, the controller waits until the input register, FIFO, spine,
+partition pipelines, scan, clear and merge are all idle, holds the memory
+enables low for one cycle and then raises the BIST enables. A request
+that arrives with a window open lets words in until that window's end and
+waits until its primitive has left. On exit, complete or aborted, the
+memory enables are held low for one cycle, the BIST enables fall, and the
+banks are cleared before ``in_ready`` rises, so no March data is left in
+a histogram.
+
+5. Clocks, resets and modes
+---------------------------
+
+5.1 Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` is the only clock of the partitions and of the top's data path.
+``tck`` clocks only the TAP and is asynchronous to ``clk``. The three
+crossings are listed below.
+
+====================  ==========  ==================================================
+Signal                Direction   Crossing
+====================  ==========  ==================================================
+MBIST request         tck to clk  Level, two-flop synchronizer
+MBIST done, running   clk to tck  Level, two-flop synchronizer
+MBIST fail (20 bits)  clk to tck  Held stable in the core while done is high, and
+                                  taken into the ``tck`` copy only on the
+                                  synchronized done
+====================  ==========  ==================================================
+
+The request is a level held in a ``tck`` register and cleared by
+``trst_n``. The core starts MBIST when it sees the level rise and aborts
+it when it sees the level fall. After a core reset the core ignores a
+request of 1 until it has seen 0, so a core reset never starts MBIST. The
+``tck`` copies of done and fail are loaded when the synchronized done
+rises, and are cleared by ``trst_n`` and by an Update-DR that changes the
+request from 0 to 1, so a repeated run never reports the previous result.
+
+5.2 Resets
+~~~~~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the TAP, and either can
+be asserted alone with the outcome given in the Penkridge-VTX interface
+(section 9). ``vtx_reset_sync`` derives two resets from ``rst_n``, as
+listed below.
+
+============  =====================  ===================  ===============================
+Reset         Assertion              Release              Registers
+============  =====================  ===================  ===============================
+Port reset    Asynchronous, at once  Synchronized to clk  ``in_ready``, ``out_valid``
+Core reset    Synchronized to clk    Synchronized to clk  All other reset ``clk`` registers
+============  =====================  ===================  ===============================
+
+The core reset is synchronous in both edges so that an ``rst_n`` edge can
+never move the address, data or enables of a macro within its hold window
+and write a wrong entry into the time table, which a reset does not
+clear. Every register in the partition and every register that feeds a
+memory input is on the core reset. Only the port controls clear
+asynchronously, so that the ports stop at once. ``rst_n`` reaches the
+partitions only as the synchronized core reset. In ``test_mode`` both
+resets follow the ``rst_n`` pin.
+
+5.3 Modes
+~~~~~~~~~
+
+The sign-off modes and their settings are given below. Every mode
+defines both clocks, with a setup uncertainty of 0.25 ns and a hold
+uncertainty of 0.05 ns.
+
+=========  ========  =======  ===========  =============  ==================
+Mode       ``clk``   ``tck``  ``scan_en``  ``test_mode``  Macro BIST enables
+=========  ========  =======  ===========  =============  ==================
+``func``   8.333 ns  100 ns   0            0              0
+``bist``   8.333 ns  100 ns   0            0              1
+``shift``  40 ns     100 ns   1            1              not set
+=========  ========  =======  ===========  =============  ==================
+
+5.4 Clock gating
+~~~~~~~~~~~~~~~~
+
+Clock gates use ``vtx_clock_gate`` with ``scan_en`` on the gate's test
+input. There is one gate per FIFO entry, per bank pipeline and per scan
+unit, and one each for the MBIST controller, the lanes and the merge.
+
+6. Scan
+-------
+
+Every ``clk`` flip-flop is on a scan chain. The TAP controller and its
+registers stay off the chains, because they hold the test set-up while
+the chains shift. There are eight chains at the top, from ``scan_in[k]``
+to ``scan_out[k]``. Chain k runs through top segment k and then through
+chain k mod 2 of partition k/2 (rounded down), so chains 0 and 1 pass
+through ``u_part0`` and chains 6 and 7 through ``u_part3``.
+
+The partitions are identical and each balances its own two chains, so
+the eight chains are as equal as the eight top segments. The longest
+chain may be at most 2% longer than the shortest. Shift runs at 25 MHz
+(40 ns).
+
+7. Floorplan
+------------
+
+7.1 Partition
+~~~~~~~~~~~~~
+
+The partition outline follows from its macros and bands. The macros
+stand flush with the west side, and an east channel runs beside them for
+the broadcast to the bank bands and the peaks back, on Metal2 and Metal4
+with their repeaters and registers, because the macros block Metal1 to
+Metal4. The width is 900 um, the time table (784.48 um) plus an east
+channel of 115.52 um, which leaves about 100 um beside the time table
+once its halo is taken out. Beside the 702.83-um banks the channel is
+197.17 um wide. The width is a whole number of 0.48-um sites.
+
+The stack is built from the south edge, with every band edge rounded up
+to a whole row of 3.78 um, as given below. Each bank's update and scan
+logic sits in the band in front of its pins.
+
+=======================  ===========  =====  =========  =========  ================================
+Row                      Orientation  Pins   Bottom um  Height um  Contents
+=======================  ===========  =====  =========  =========  ================================
+Bank 3                   MX           north       0.00     136.97
+Band of banks 2 and 3                           136.97     127.63  Update and scan logic
+Bank 2                   R0           south     264.60     136.97
+Gap between backs                               401.57      10.45  Two rows at least
+Bank 1                   MX           north     412.02     136.97
+Band of banks 0 and 1                           548.99     127.63  Update and scan logic
+Bank 0                   R0           south     676.62     136.97
+Gap between backs                               813.59      10.45  Two rows at least
+Time table               MX           north     824.04     191.34
+Logic band                                    1,015.38     152.64  Partition pins (north edge),
+                                                                   input registers, time-table
+                                                                   interface, lanes, MBIST, peaks
+=======================  ===========  =====  =========  =========  ================================
+
+The bank bands are 127 um and the logic band 150 um before rounding. The
+partition is 309 rows high, so its outline is 900 x 1,168.02 um.
+
+7.2 Top
+~~~~~~~
+
+The top is a rectangle with its long side north. The four partitions
+stand in a row from west to east, all R0, with plain channels between
+them. A logic strip runs along the north edge. The stream ports, ``clk``
+and ``rst_n`` sit at the centre of that edge in the event builder's pin
+order, with the decoder, FIFO and merge below them. The test pins are on
+the west edge, and the TAP sits at the west end of the strip beside
+them. A margin along the south edge holds the supply taps. The outline
+is derived below.
+
+=======================  ===============================================  ========
+Dimension                Derivation                                       um
+=======================  ===============================================  ========
+Width                    4 x 900 + 3 x 35 (channels) + 2 x 22.5 (side     3,750.00
+                         margins)
+Top of the partitions    40 (south margin) + 1,168.02, rounded up to a    1,209.60
+                         whole row
+Logic strip              260,000 um2 / 0.52 / 3,750 um = 133.3, nearest     132.30
+                         whole number of rows (35)
+Height                   1,209.60 + 132.30                                1,341.90
+=======================  ===============================================  ========
+
+The outline is therefore 3,750 x 1,341.90 um, and the south margin is
+41.58 um. Plain channels between partitions are at most 35 um wide.
+
+7.3 Utilization
+~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area over the placeable area. The
+placeable area is the core less the macros, the partitions, their halos,
+and the plain channels and margins, which are placement blockages. The
+starting targets are 54% in the partition and 52% at the top. The
+figures below use the size estimate and are corrected from the first
+synthesis.
+
+In the partition, the core of 1,051,218 um2 less the macros (150,102 um2
+for the time table and 4 x 96,267 um2 for the banks, 535,169 um2 in all)
+leaves 516,049 um2. At 54%, 260,000 um2 of cells needs 481,481 um2, so
+the macro halos and the gaps between macro backs may take at most
+34,568 um2 together.
+
+At the top, the 827,253 um2 outside the partitions contains the strip
+(3,750 x 132.30 um, 496,125 um2) and 331,128 um2 of channels and
+margins. The strip alone is placeable, so 260,000 um2 of cells starts at
+52.4%. Counted over all 827,253 um2 the same cells would be 31%, which is
+why the definition excludes the blockages.
+
+7.4 Routing layers
+~~~~~~~~~~~~~~~~~~
+
+The partition routes on Metal1 to Metal5 and TopMetal1. The top adds
+TopMetal2. The macros block Metal1 to Metal4 over their full area, so
+Metal5 and TopMetal1 carry the supply, the broadcast and the peak merge
+across the partitions.
+
+8. Power
+--------
+
+8.1 Grid
+~~~~~~~~
+
+The block has one supply rail pair, ``VDD`` and ``VSS``, and the macros'
+``VDD!`` and ``VDDARRAY!`` pins both join ``VDD``. The grid of each level
+is listed below.
+
+=========  ==========  ==============================================================
+Level      Layer       Use
+=========  ==========  ==============================================================
+Partition  Metal1      Follow-pin rails
+Partition  Metal4      Stripes in the logic bands
+Partition  Metal5      Straps across the full width, joining the macros' Metal4 pins
+Partition  TopMetal1   Stripes over the full height, the partition's supply pins
+Top        TopMetal2   Five taps per rail on the south edge, straps north to south
+                       over the partitions' TopMetal1 stripes, joined to them by
+                       TopVia2 arrays along their length
+=========  ==========  ==============================================================
+
+The supply enters at the south edge, opposite the interfaces, and must
+reach the strip 1.2 mm to the north. The top's analysis sees a partition
+only through its pins, so no current flows north through a partition
+there, and the channels hold too little TopMetal1 to carry it. The top's
+own TopMetal2 straps therefore run north to south, against the layer's
+preferred direction. The south margin carries both rails east to west
+from the taps on two layers.
+
+8.2 Static drop budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2% limit on static drop applies at 1.25 times the peak workload
+power. Static drop scales with current, so the limit is 2% / 1.25 = 1.6%
+at the measured power. The drops of the two levels add, and the 1.6% is
+divided as given below, on the 1.20-V supply.
+
+=========  =======================  ============================
+Level      Share at measured power  Drop at 1.25 times the power
+=========  =======================  ============================
+Partition  0.56% (6.72 mV)          0.70% (8.40 mV)
+Top        1.04% (12.48 mV)         1.30% (15.60 mV)
+Total      1.60% (19.20 mV)         2.00% (24.00 mV)
+=========  =======================  ============================
+
+8.3 Width of the top straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 macros draw about 130 mW at the peak workload, which is 136 mA
+per rail at 1.25 times (130 mW x 1.25 / 1.20 V = 135.4 mA). The straps
+are fed from the south edge, and each macro draws its current where it
+stands. On a strap with point loads the drop at the far end is the sum
+of each load current times the resistance from the feed to that load,
+so with equal loads it is
+
+    dV = rho x I x L / W
+
+where rho is the sheet resistance, I the total current, L the mean
+distance of the loads from the feed and W the total strap width. Taking
+each macro's share as equal and its current at its centre, the five
+macro centres of a partition lie 110, 375, 522, 787 and 961 um north of
+the die's south edge (section 7), and L is 551 um. With TopMetal2 at
+0.0145 ohm per square and the top's 15.6 mV at 1.25 times,
+
+    W = 0.0145 x 0.136 A x 551 um / 0.0156 V = 69.6 um
+
+or 70 um per rail across the die, about 18 um over each partition. This
+width takes the whole top share for the macro current alone, so the
+straps are made wider for the logic current and for the east-west run in
+the south margin. The partitions' TopMetal1 stripes beneath are left
+out of this figure. The same path is estimated on the first top
+floorplan with the planned currents before placement is tuned, and the
+drop measured on the routed top is recorded with that run.
+
+For comparison, the channels and side margins are 3 x 35 + 45 = 150 um
+wide, so they can hold at most 75 um of TopMetal1 per rail. At 0.021 ohm
+per square that would drop 0.021 x 0.136 x 551 / 75 = 21.0 mV at
+1.25 times, 1.40% at the measured power against the top's 1.04%.
+
+8.4 Current density
+~~~~~~~~~~~~~~~~~~~
+
+The current in every supply wire and via stays within 60% of the DC
+limit (``DCCURRENTDENSITY``) of the technology LEF at 1.25 times the
+peak power, which is the derating for a 125 C junction over 20 years.
+The limits of the routing layers of the grid are given below. Every via
+layer of the grid is held to 60% of its LEF value in the same way.
+
+==========  ===============  ==========
+Layer       LEF limit mA/um  60% mA/um
+==========  ===============  ==========
+Metal1                  1.0         0.6
+Metal4                  2.0         1.2
+Metal5                  2.0         1.2
+TopMetal1              15.0         9.0
+TopMetal2              16.0         9.6
+==========  ===============  ==========
+
+The 70 um of TopMetal2 straps carry the 136 mA of the macros at
+1.9 mA/um. A tap carries a fifth of its rail's current, so it must be at
+least that current at 1.25 times the peak power divided by 9.6 mA/um
+wide, which is 2.8 um for the macro current alone.
+
+The clock trunks from the root to each partition's clock pin are routed
+at double width and double spacing, and their average current is held
+within the same 60% limit.
+
+9. Timing budgets
+-----------------
+
+9.1 Clocks
+~~~~~~~~~~
+
+``clk`` runs at 8.333 ns in ``func`` and ``bist`` and at 40 ns in
+``shift``. ``tck`` runs at 100 ns in every mode. The setup uncertainty is
+0.25 ns and the hold uncertainty 0.05 ns. Setup closes at
+``slow_1p08V_125C`` and hold at every corner, with extracted parasitics
+and 5% OCV.
+
+9.2 Ports
+~~~~~~~~~
+
+The specification's port budgets are given below. The time left
+inside the block is the period less the external budget and the setup
+uncertainty. ``tdo`` changes on the falling edge of ``tck``, so it has
+half a period less.
+
+===========================  ======  =============  ===========  ===============
+Ports                        Clock   Mode           External     Left inside
+===========================  ======  =============  ===========  ===============
+``in_data``, ``in_valid``    clk     func, bist     3.3 ns in    4.783 ns
+``in_ready``                 clk     func, bist     4.2 ns out   3.883 ns
+``out_data``, ``out_valid``  clk     func, bist     3.75 ns out  4.333 ns
+``tms``, ``tdi``             tck     all            40 ns in     59.75 ns
+``tdo``                      tck     all            40 ns out    9.75 ns
+``scan_in``, ``scan_out``    clk     shift          16 ns        23.75 ns
+===========================  ======  =============  ===========  ===============
+
+``in_ready`` comes straight from a flip-flop.
+
+9.3 Partition boundary and clock balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input and output is registered at the partition edge,
+and every spine and merge stage at the top is a register. Each boundary
+path is therefore a register-to-register path of wire and repeaters, and
+takes at most half a cycle (4.17 ns).
+
+The partition's own tree is planned at an insertion delay of about
+1.7 ns from its clock pin, and the measured figure is recorded with the
+partition's clock tree run. The top's tree delivers ``clk`` to each
+partition's clock pin early by the insertion delay that the partition's
+timing view states, so that top and partition registers are balanced
+within 150 ps. Without this, every boundary bit would see about -1.3 ns
+of hold slack before wire delay (0.44 ns clock-to-output less the 1.7-ns
+delay and the 0.05-ns hold uncertainty), and would need hold buffers in
+bulk. Timing across both levels is checked flat at every corner.
+
+9.4 Memory paths
+~~~~~~~~~~~~~~~~
+
+The macro figures at ``slow_1p08V_125C`` that set the memory paths are
+given below.
+
+===========================  ===============  ============================================
+Path                         Figure           Consequence
+===========================  ===============  ============================================
+Time-table clock-to-output   6.42 to 6.73 ns  Read register at the macro pins, 8.333 -
+                                              0.25 - 6.73 = 1.35 ns left for setup,
+                                              wire and skew
+Bank clock-to-output         about 5.3 ns     Read register at the macro pins
+Macro input hold             0.85 to 1.05 ns  Hold delay on every functional and BIST
+                                              input against a 0.44 ns register
+                                              clock-to-output, about 460 hold cells per
+                                              partition, allowed in the area estimate
+===========================  ===============  ============================================
