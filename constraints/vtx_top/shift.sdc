@@ -1,0 +1,8 @@
+# =====================================================================
+# shift.sdc: scan shift mode of the top
+# =====================================================================
+
+set clk_period 40.0
+set test_value 1
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,448 @@
+# =====================================================================
+# check_floorplan.tcl: placed design against floorplan and scan targets
+# =====================================================================
+
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set failures 0
+set checked  0
+
+proc target_fail {message} {
+  puts "FAIL  $message"
+  incr ::failures
+}
+
+proc target_pass {message} {
+  puts "PASS  $message"
+}
+
+# ---------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Merges x intervals {x0 x1} into disjoint ones
+proc merge_intervals {intervals} {
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged [list $x0 $x1]
+    }
+  }
+  return $merged
+}
+
+proc covered_length {intervals x0 x1} {
+  set length 0
+  foreach interval $intervals {
+    lassign $interval a b
+    set length [expr {$length + max(0, min($b, $x1) - max($a, $x0))}]
+  }
+  return $length
+}
+
+# Returns north, south, east or west for the edge the macro's signal
+# pins face.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sums {0 0}
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lset sums 0 [expr {[lindex $sums 0] + ([$pin xMin] + [$pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2}]
+    lset sums 1 [expr {[lindex $sums 1] + ([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  lassign $sums dx dy
+  if {abs($dx) * [$box getDY] > abs($dy) * [$box getDX]} {
+    return [expr {$dx > 0 ? "east" : "west"}]
+  }
+  return [expr {$dy > 0 ? "north" : "south"}]
+}
+
+# Follows a net through single-input, single-output cells (buffers
+# added by repair) and returns the scan flops whose SCD it reaches, or
+# "port" when it reaches the named output port.
+proc chain_successors {net port} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return port
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found $inst
+          continue
+        }
+        set inputs {}
+        set outputs {}
+        foreach pin [$inst getITerms] {
+          if {[$pin getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {[$pin isInputSignal]} {
+            lappend inputs $pin
+          } elseif {[$pin isOutputSignal]} {
+            lappend outputs $pin
+          }
+        }
+        if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend next_nets [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return $found
+}
+
+# ---------------------------------------------------------------------
+# Design data
+# ---------------------------------------------------------------------
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type   [$master getType]
+  if {$type eq "BLOCK"} {
+    lappend macros $inst
+  } elseif {[string match CORE* $type] && [lsearch -exact {CORE_SPACER CORE_WELLTAP} $type] < 0} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend blockages [box_of [$blockage getBBox]]
+  }
+}
+
+# Blocked x intervals of each row, from blockages alone and with macros
+set rows {}
+foreach row [$block getRows] {
+  set box [box_of [$row getBBox]]
+  lassign $box x0 y0 x1 y1
+  set by_blockage {}
+  foreach blockage $blockages {
+    if {[overlaps $box $blockage]} {
+      lappend by_blockage [list [lindex $blockage 0] [lindex $blockage 2]]
+    }
+  }
+  set by_all $by_blockage
+  foreach inst $macros {
+    set outline [box_of [$inst getBBox]]
+    if {[overlaps $box $outline]} {
+      lappend by_all [list [lindex $outline 0] [lindex $outline 2]]
+    }
+  }
+  lappend rows [list $box [merge_intervals $by_blockage] [merge_intervals $by_all]]
+}
+
+# ---------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------
+set file [open $::env(CHECK_TARGETS)]
+set targets {}
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend targets $line
+  }
+}
+close $file
+
+set side_patterns {}
+set orientation_patterns {}
+
+foreach target $targets {
+  set arguments [lassign $target key]
+  incr checked
+  switch -- $key {
+    utilization {
+      lassign $arguments goal tolerance
+      set placeable 0.0
+      foreach row $rows {
+        lassign $row box by_blockage by_all
+        lassign $box x0 y0 x1 y1
+        set placeable [expr {$placeable + double($x1 - $x0 - [covered_length $by_all $x0 $x1]) * ($y1 - $y0)}]
+      }
+      if {$placeable <= 0} {
+        target_fail "utilization: no placeable area"
+        continue
+      }
+      set percent [expr {100.0 * $cell_area / $placeable}]
+      set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 placeable), target %s +- %s" \
+        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] $goal $tolerance]
+      if {abs($percent - $goal) > $tolerance} {
+        target_fail $text
+      } else {
+        target_pass $text
+      }
+    }
+
+    keepout {
+      lassign $arguments edge pin
+      if {$pin eq ""} {
+        set pin $edge
+      }
+      set edge [expr {round($edge * $dbu)}]
+      set pin  [expr {round($pin * $dbu)}]
+      if {[llength $macros] == 0} {
+        target_fail "keepout: no macros"
+        continue
+      }
+      set bare 0
+      foreach inst $macros {
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        set grow [dict create north $edge south $edge east $edge west $edge]
+        dict set grow [pin_side $inst] $pin
+        set ring [list [expr {$x0 - [dict get $grow west]}] [expr {$y0 - [dict get $grow south]}] \
+                       [expr {$x1 + [dict get $grow east]}] [expr {$y1 + [dict get $grow north]}]]
+        foreach row $rows {
+          lassign $row box by_blockage
+          if {![overlaps $box $ring]} {
+            continue
+          }
+          set from [expr {max([lindex $ring 0], [lindex $box 0])}]
+          set to   [expr {min([lindex $ring 2], [lindex $box 2])}]
+          if {[covered_length $by_blockage $from $to] < $to - $from} {
+            incr bare
+          }
+        }
+      }
+      set text "keepout of [expr {double($edge) / $dbu}] um, [expr {double($pin) / $dbu}] um on pin sides, around [llength $macros] macros"
+      if {$bare} {
+        target_fail "$text: $bare rows reach into it"
+      } else {
+        target_pass $text
+      }
+    }
+
+    pins {
+      set patterns [lassign $arguments side]
+      foreach pattern $patterns {
+        lappend side_patterns $pattern $side
+      }
+    }
+
+    macro {
+      lappend orientation_patterns {*}$arguments
+    }
+
+    scan_chains {
+      lassign $arguments count balance
+      set lengths {}
+      set on_chain 0
+      set broken {}
+      for {set k 0} {$k < $count} {incr k} {
+        set port [$block findBTerm "scan_in\[$k\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+          lappend broken "scan_in\[$k\] is missing"
+          lappend lengths 0
+          continue
+        }
+        set net [$port getNet]
+        set length 0
+        set seen {}
+        while {1} {
+          set found [chain_successors $net "scan_out\[$k\]"]
+          if {$found eq "port"} {
+            break
+          }
+          if {[llength $found] != 1} {
+            lappend broken "chain $k reaches [llength $found] scan inputs after $length flops"
+            break
+          }
+          set inst [lindex $found 0]
+          if {[dict exists $seen [$inst getName]]} {
+            lappend broken "chain $k loops"
+            break
+          }
+          dict set seen [$inst getName] 1
+          incr length
+          set net [[$inst findITerm Q] getNet]
+          if {$net eq "NULL"} {
+            lappend broken "chain $k stops at [$inst getName]"
+            break
+          }
+        }
+        lappend lengths $length
+        incr on_chain $length
+      }
+
+      set scan_flops 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+          incr scan_flops
+        }
+      }
+      set text "scan chains of [join $lengths {, }] flops, $scan_flops scan flops in all"
+      if {[llength $broken]} {
+        target_fail "$text: [join $broken {; }]"
+      } elseif {$on_chain != $scan_flops} {
+        target_fail "$text: [expr {$scan_flops - $on_chain}] flops on no chain"
+      } else {
+        set longest  [tcl::mathfunc::max {*}$lengths]
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set spread [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+        set text [format "%s, spread %.2f%%, target %d chains within %s%%" $text $spread $count $balance]
+        if {$longest == 0 || $spread > $balance} {
+          target_fail $text
+        } else {
+          target_pass $text
+        }
+      }
+    }
+
+    routing_layers {
+      set target $arguments
+      set found {}
+      foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
+        set name none
+        foreach layer [$tech getLayers] {
+          if {$level > 0 && [$layer getRoutingLevel] == $level} {
+            set name [$layer getName]
+          }
+        }
+        lappend found $name
+      }
+      set text "routing layers [join $found { to }] in the database"
+      set ok [expr {$found eq $target}]
+      if {[info exists ::env(MIN_ROUTING_LAYER)] && [info exists ::env(MAX_ROUTING_LAYER)]} {
+        set setting [list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]
+        append text ", [join $setting { to }] in the flow settings"
+        set ok [expr {$ok && $setting eq $target}]
+      }
+      append text ", target [join $target { to }]"
+      if {$ok} {
+        target_pass $text
+      } else {
+        target_fail $text
+      }
+    }
+
+    default {
+      target_fail "unknown target '$key'"
+    }
+  }
+}
+
+# ---------------------------------------------------------------------
+# Pin sides
+# ---------------------------------------------------------------------
+if {[llength $side_patterns]} {
+  set wrong {}
+  set unlisted {}
+  set sides {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [string map {\\ {}} [$bterm getName]]
+    set want ""
+    foreach {pattern side} $side_patterns {
+      if {[string match $pattern $name]} {
+        set want $side
+        break
+      }
+    }
+    if {$want eq ""} {
+      lappend unlisted $name
+      continue
+    }
+    set at {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == [$die yMax]} { lappend at north }
+        if {[$box yMin] == [$die yMin]} { lappend at south }
+        if {[$box xMin] == [$die xMin]} { lappend at west }
+        if {[$box xMax] == [$die xMax]} { lappend at east }
+      }
+    }
+    if {[llength $at] == 0 || [lsearch -not -exact $at $want] >= 0} {
+      lappend wrong "$name ([expr {[llength $at] ? [lsort -unique $at] : {unplaced}}], not $want)"
+    }
+    dict incr sides $want
+  }
+  set text "pin sides: $sides"
+  if {[llength $unlisted]} {
+    target_fail "$text: no side given for [join $unlisted {, }]"
+  } elseif {[llength $wrong]} {
+    target_fail "$text: [llength $wrong] on the wrong side: [join [lrange $wrong 0 9] {, }]"
+  } else {
+    target_pass $text
+  }
+}
+
+# ---------------------------------------------------------------------
+# Macro orientation
+# ---------------------------------------------------------------------
+if {[llength $orientation_patterns]} {
+  set wrong {}
+  set matched {}
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    set want ""
+    foreach {pattern orientation} $orientation_patterns {
+      if {[string match $pattern $name]} {
+        set want $orientation
+        dict incr matched $pattern
+        break
+      }
+    }
+    if {$want eq ""} {
+      lappend wrong "$name (no target)"
+    } elseif {[$inst getOrient] ne $want} {
+      lappend wrong "$name ([$inst getOrient], not $want)"
+    }
+  }
+  foreach {pattern orientation} $orientation_patterns {
+    if {![dict exists $matched $pattern]} {
+      lappend wrong "$pattern matches no macro"
+    }
+  }
+  set text "macro orientation of [llength $macros] macros"
+  if {[llength $wrong]} {
+    target_fail "$text: [join $wrong {, }]"
+  } else {
+    target_pass $text
+  }
+}
+
+if {$checked == 0} {
+  target_fail "no targets in $::env(CHECK_TARGETS)"
+}
+if {$failures} {
+  puts "TARGETS FAILED: $failures of the targets in [file tail $::env(CHECK_TARGETS)] on [file tail $::env(CHECK_ODB)]"
+  exit 1
+}
+puts "TARGETS MET: [file tail $::env(CHECK_TARGETS)] on [file tail $::env(CHECK_ODB)]"

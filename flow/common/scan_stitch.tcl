@@ -1,0 +1,249 @@
+# =====================================================================
+# scan_stitch.tcl: scan chains stitched by placed location
+# =====================================================================
+
+set block  [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+# Optional instance patterns: flops kept off the chains, and the first
+# stages of synchronizers
+set exclude {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set exclude $::env(SCAN_EXCLUDE)
+}
+set sync_first {}
+if {[info exists ::env(SCAN_SYNC_FIRST)]} {
+  set sync_first $::env(SCAN_SYNC_FIRST)
+}
+
+# ---------------------------------------------------------------------
+# Nets
+# ---------------------------------------------------------------------
+proc is_buffer {master} {
+  set cells [get_lib_cells -quiet */[$master getName]]
+  return [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+}
+
+proc buffer_pins {inst} {
+  set input  NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# Follows an input port's net through the buffers that port buffering
+# put behind it.
+proc net_behind_input {block port} {
+  set net [[$block findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_buffer [$inst getMaster]]} {
+      break
+    }
+    set net [[lindex [buffer_pins $inst] 1] getNet]
+  }
+  return $net
+}
+
+proc output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set name [string map {/ _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    set net [odb::dbNet_create $block scan_$name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Drives a scan output port from the net of a chain's last flop. An
+# output buffer already in front of the port is reused, otherwise one
+# is added beside the flop. The tie cell that held the port low in the
+# RTL is removed once it drives nothing.
+proc drive_output {block port from_net last buffer_master} {
+  set port_net [[$block findBTerm $port] getNet]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set tie NULL
+  if {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+    set input [lindex [buffer_pins [$driver getInst]] 0]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $from_net
+    if {[llength [$old_net getITerms]] == 1} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbNet_destroy $old_net
+    }
+  } else {
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      $driver disconnect
+    }
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffer [odb::dbInst_create $block $master scan_out_buffer_[string map {[ _ ] {}} $port]]
+    lassign [buffer_pins $buffer] input output
+    $input connect $from_net
+    $output connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  if {$tie ne "NULL"} {
+    set used 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+
+# ---------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  set skip 0
+  foreach pattern $exclude {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {!$skip} {
+    lappend flops $inst
+  }
+}
+
+# A synchronizer's first stage travels with the flop that it drives, so
+# that it never ends a chain and its output reaches nothing else.
+set partner {}
+foreach inst $flops {
+  if {$sync_first eq "" || ![string match $sync_first [$inst getName]]} {
+    continue
+  }
+  set sinks [[[$inst findITerm Q] getNet] getITerms]
+  set second {}
+  foreach iterm $sinks {
+    if {[$iterm isInputSignal] && [lsearch -exact $flops [$iterm getInst]] >= 0} {
+      lappend second [$iterm getInst]
+    }
+  }
+  if {[llength $second] != 1} {
+    utl::error FLW 921 "Synchronizer stage [$inst getName] drives [llength $second] flops"
+  }
+  dict set partner $inst [lindex $second 0]
+}
+set seconds [dict values $partner]
+
+# Units to order: a flop, or a first stage and its second stage
+set units {}
+foreach inst $flops {
+  if {[lsearch -exact $seconds $inst] >= 0} {
+    continue
+  }
+  set members [list $inst]
+  if {[dict exists $partner $inst]} {
+    lappend members [dict get $partner $inst]
+  }
+  lassign [$inst getLocation] x y
+  lappend units [list $x $y $members]
+}
+
+# ---------------------------------------------------------------------
+# Order by location
+# ---------------------------------------------------------------------
+# Each chain takes a slab of the die, west to east, with an equal share
+# of the flops. It runs south along the west half of its slab and back
+# north along the east half, in strips of a few rows, so that both ends
+# lie at the north edge with the scan pins.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip [expr {4 * $row_height}]
+
+proc serpentine {units strip north_first} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set band [expr {$y / $strip}]
+    if {$north_first} {
+      set band [expr {-$band}]
+    }
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $unit]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc split_even {items parts} {
+  set result {}
+  set total [llength $items]
+  set start 0
+  for {set k 1} {$k <= $parts} {incr k} {
+    set end [expr {($total * $k) / $parts}]
+    lappend result [lrange $items $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $result
+}
+
+set by_x [lsort -integer -index 0 $units]
+set chain_units {}
+foreach slab [split_even $by_x $chains] {
+  lassign [split_even $slab 2] down up
+  lappend chain_units [concat [serpentine $down $strip 1] [serpentine $up $strip 0]]
+}
+
+# ---------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------
+set scan_enable [net_behind_input $block scan_en]
+foreach inst $flops {
+  [$inst findITerm SCE] connect $scan_enable
+}
+
+set lengths {}
+for {set k 0} {$k < $chains} {incr k} {
+  set previous [net_behind_input $block "scan_in\[$k\]"]
+  set count 0
+  set wire 0
+  set last NULL
+  foreach unit [lindex $chain_units $k] {
+    foreach inst [lindex $unit 2] {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $block [$inst findITerm Q]]
+      incr count
+      if {$last ne "NULL"} {
+        lassign [$last getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      set last $inst
+    }
+  }
+  drive_output $block "scan_out\[$k\]" $previous $last $::env(SCAN_BUFFER)
+  lappend lengths $count
+  utl::info FLW 922 [format "Scan chain %d: %d flops, %.0f um between flops" $k $count \
+    [expr {double($wire) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+utl::info FLW 923 "Scan chains stitched: [llength $flops] flops, lengths $lengths"

@@ -1,0 +1,14 @@
+# =====================================================================
+# tracks.tcl: routing tracks on the standard-cell grid
+# =====================================================================
+
+# The platform's Metal2 and Metal4 tracks (0.42 um in x) miss the 0.48-um
+# site grid that the cell pins sit on. Every thin layer gets 0.48 um in
+# x and 0.42 um in y instead, which lines up with the sites and rows.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Thick layers
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0

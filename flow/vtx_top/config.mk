@@ -1,0 +1,117 @@
+# =====================================================================
+# config.mk: ORFS settings of the top level
+# =====================================================================
+
+export DESIGN_NAME     = vtx_top
+export DESIGN_NICKNAME = vtx_top
+export PLATFORM        = ihp-sg13g2
+
+export VTX_ROOT     := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export VTX_TOP_FLOW  = $(VTX_ROOT)/flow/vtx_top
+export VTX_TOP_WORK ?= $(VTX_ROOT)/build/vtx_top
+
+# ---------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------
+# rules.mk writes these from the partition's database, one corner per
+# session. VTX_PART_VIEWS can point at another folder of the same files.
+export VTX_PART_VIEWS ?= $(VTX_TOP_WORK)/views
+export VTX_PART_LEF    = $(VTX_PART_VIEWS)/vtx_part.lef
+
+export ADDITIONAL_LEFS      += $(VTX_PART_LEF)
+export ADDITIONAL_LIBS      += $(VTX_PART_VIEWS)/vtx_part_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(VTX_PART_VIEWS)/vtx_part_slow.lib
+export ADDITIONAL_FAST_LIBS += $(VTX_PART_VIEWS)/vtx_part_fast.lib
+export ADDITIONAL_TYP_LIBS  += $(VTX_PART_VIEWS)/vtx_part_typ.lib
+
+export CORNERS = slow fast
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+# The partition is a black box here, known to synthesis through its
+# timing view, so only the top's own units are read.
+VTX_TOP_RTL = vtx_pkg.sv vtx_clock_gate.sv vtx_sync.sv vtx_reset_sync.sv \
+              vtx_decoder.sv vtx_regs.sv vtx_hit_fifo.sv vtx_spine.sv \
+              vtx_merge.sv vtx_tap.sv vtx_top.sv
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(addprefix $(VTX_ROOT)/rtl/,$(VTX_TOP_RTL))
+export SYNTH_BLACKBOXES   = vtx_part
+
+export SDC_FILE        = $(VTX_ROOT)/constraints/vtx_top/flow.sdc
+export VTX_TOP_SDC_DIR = $(VTX_ROOT)/constraints/vtx_top
+
+# Hierarchy is kept through mapping, so that registers keep the names
+# that the constraints and the scan exclusions use.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+# The partitions stand in one row, west to east, with the logic strip
+# above them. Sizes in um, rows of 3.78 um and sites of 0.48 um. One
+# row height is kept free of rows above the partitions' pins and below
+# the north edge, and the core stops short of the east and west edges,
+# so that the strip's Metal1 rails and their via stacks stay clear of
+# pins.
+export PART_COUNT    = 4
+export PART_CHANNEL  = 35
+export SIDE_MARGIN   = 22.5
+export SOUTH_MARGIN  = 40
+export PIN_BAND      = 3.78
+export EDGE_BAND     = 3.84
+export STRIP_ROWS    = 30
+
+PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(VTX_PART_LEF) 2>/dev/null)
+
+ifeq ($(PART_SIZE),)
+  $(warning no partition abstract at $(VTX_PART_LEF), so the top has no outline)
+else
+  TOP_SIZE := $(shell echo $(PART_SIZE) | awk '{ \
+                w = $(PART_COUNT) * $$1 + ($(PART_COUNT) - 1) * $(PART_CHANNEL) + 2 * $(SIDE_MARGIN); \
+                w = int(w / 0.48 + 0.999) * 0.48; \
+                top = int(($(SOUTH_MARGIN) + $$2) / 3.78 + 0.999) * 3.78; \
+                core = top + $(PIN_BAND) + $(STRIP_ROWS) * 3.78; \
+                printf "%.2f %.2f %.2f %.2f %.2f", w, top, core, core + 3.78, w - $(EDGE_BAND) }')
+  export PART_TOP  = $(word 2,$(TOP_SIZE))
+  export DIE_AREA  = 0 0 $(word 1,$(TOP_SIZE)) $(word 4,$(TOP_SIZE))
+  export CORE_AREA = $(EDGE_BAND) 0 $(word 5,$(TOP_SIZE)) $(word 3,$(TOP_SIZE))
+endif
+
+export POST_FLOORPLAN_TCL  = $(VTX_ROOT)/flow/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(VTX_TOP_FLOW)/floorplan.tcl
+export TAPCELL_TCL         = $(VTX_TOP_FLOW)/rows.tcl
+export IO_CONSTRAINTS      = $(VTX_TOP_FLOW)/pins.tcl
+export VTX_NORTH_PINS      = $(VTX_TOP_FLOW)/north_pins.txt
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+# Each TopMetal2 strap covers VTX_STRAP_COVER of the stripe pitch below
+# it, and the straps of each rail must add up to VTX_RAIL_MIN_WIDTH.
+export PDN_TCL            = $(VTX_TOP_FLOW)/pdn.tcl
+export VTX_STRAP_COVER    = 0.5
+export VTX_RAIL_MIN_WIDTH = 70
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY = 0.62
+
+# Eight chains, one top segment ahead of each partition chain
+export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/scan.tcl
+export SCAN_CHAINS           = 8
+export SCAN_BUFFER           = sg13g2_buf_2
+export SCAN_EXCLUDE          = u_tap/*
+export SCAN_SYNC_FIRST       = *sync*/*stage1*
+export SCAN_TIE_LOW          = sg13g2_tielo L_LO
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2

@@ -1,0 +1,162 @@
+// =====================================================================
+// sram_2p_256x32_model.sv: histogram-bank SRAM model with checks
+// =====================================================================
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [31:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [31:0] A_DOUT,
+  input  wire [31:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [31:0] A_BIST_DIN,
+  input  wire [31:0] A_BIST_BM,
+  input  wire        B_CLK,
+  input  wire        B_MEN,
+  input  wire        B_WEN,
+  input  wire        B_REN,
+  input  wire [7:0]  B_ADDR,
+  input  wire [31:0] B_DIN,
+  input  wire        B_DLY,
+  output wire [31:0] B_DOUT,
+  input  wire [31:0] B_BM,
+  input  wire        B_BIST_CLK,
+  input  wire        B_BIST_EN,
+  input  wire        B_BIST_MEN,
+  input  wire        B_BIST_WEN,
+  input  wire        B_BIST_REN,
+  input  wire [7:0]  B_BIST_ADDR,
+  input  wire [31:0] B_BIST_DIN,
+  input  wire [31:0] B_BIST_BM
+);
+
+  logic [31:0] memory [0:255];
+  logic [31:0] read_a;
+  logic [31:0] read_b;
+  int          partition;
+
+  // Port select
+  wire        clock_a   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  wire        enable_a  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire        write_a   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire        read_en_a = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire [7:0]  address_a = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] data_a    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [31:0] mask_a    = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+  wire        clock_b   = B_BIST_EN ? B_BIST_CLK  : B_CLK;
+  wire        enable_b  = B_BIST_EN ? B_BIST_MEN  : B_MEN;
+  wire        write_b   = B_BIST_EN ? B_BIST_WEN  : B_WEN;
+  wire        read_en_b = B_BIST_EN ? B_BIST_REN  : B_REN;
+  wire [7:0]  address_b = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  wire [31:0] data_b    = B_BIST_EN ? B_BIST_DIN  : B_DIN;
+  wire [31:0] mask_b    = B_BIST_EN ? B_BIST_BM   : B_BM;
+
+  initial begin
+    partition = vtx_tb_pkg::partition_of($sformatf("%m"));
+    vtx_tb_pkg::sram_models++;
+  end
+
+  function automatic logic [31:0] faulty(input logic [7:0] where, input bit port_b, input logic [31:0] data);
+    return 32'(vtx_tb_pkg::faulty(vtx_tb_pkg::bank_fault, partition, int'(where), port_b, {32'h0, data}));
+  endfunction
+
+  // Accesses of each port on its latest edge
+  realtime edge_a    = -1.0;
+  realtime edge_b    = -1.0;
+  logic    access_a  = 1'b0;
+  logic    access_b  = 1'b0;
+  logic    writing_a = 1'b0;
+  logic    writing_b = 1'b0;
+  logic [7:0] where_a = '0;
+  logic [7:0] where_b = '0;
+
+  // The macro defines no result when both ports meet on one word on one edge
+  function automatic void check_collision();
+    if (vtx_tb_pkg::sram_checks && edge_a == edge_b && access_a && access_b
+        && (writing_a || writing_b) && where_a == where_b) begin
+      $error("%m: ports A and B access word %0d on one edge with a write", where_a);
+    end
+  endfunction
+
+  always @(posedge clock_a) begin
+    edge_a    = $realtime;
+    access_a  = enable_a && (write_a || read_en_a);
+    writing_a = enable_a && write_a;
+    where_a   = address_a;
+    check_collision();
+    if (enable_a && write_a) begin
+      memory[address_a] <= (memory[address_a] & ~mask_a) | (data_a & mask_a);
+      if (read_en_a) begin
+        read_a <= faulty(address_a, 1'b0, (memory[address_a] & ~mask_a) | (data_a & mask_a));
+      end
+    end else if (enable_a && read_en_a) begin
+      read_a <= faulty(address_a, 1'b0, memory[address_a]);
+    end
+  end
+
+  always @(posedge clock_b) begin
+    edge_b    = $realtime;
+    access_b  = enable_b && (write_b || read_en_b);
+    writing_b = enable_b && write_b;
+    where_b   = address_b;
+    check_collision();
+    if (enable_b && write_b) begin
+      memory[address_b] <= (memory[address_b] & ~mask_b) | (data_b & mask_b);
+      if (read_en_b) begin
+        read_b <= faulty(address_b, 1'b1, (memory[address_b] & ~mask_b) | (data_b & mask_b));
+      end
+    end else if (enable_b && read_en_b) begin
+      read_b <= faulty(address_b, 1'b1, memory[address_b]);
+    end
+  end
+
+  assign A_DOUT = read_a;
+  assign B_DOUT = read_b;
+
+  // DLY tied high, and no access on the edges either side of a BIST_EN change
+  realtime last_edge_a    = -1.0;
+  realtime last_edge_b    = -1.0;
+  logic    last_bist_en_a = 1'b0;
+  logic    last_bist_en_b = 1'b0;
+  logic    last_active_a  = 1'b0;
+  logic    last_active_b  = 1'b0;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    if ($realtime != last_edge_a) begin
+      if (vtx_tb_pkg::sram_checks && A_DLY !== 1'b1) begin
+        $error("%m: A_DLY is not tied high");
+      end
+      if (vtx_tb_pkg::sram_checks && A_BIST_EN != last_bist_en_a && (last_active_a || A_MEN || A_BIST_MEN)) begin
+        $error("%m: port A enabled on an edge next to a BIST_EN change");
+      end
+      last_edge_a    = $realtime;
+      last_bist_en_a = A_BIST_EN;
+      last_active_a  = A_MEN || A_BIST_MEN;
+    end
+  end
+
+  always @(posedge B_CLK or posedge B_BIST_CLK) begin
+    if ($realtime != last_edge_b) begin
+      if (vtx_tb_pkg::sram_checks && B_DLY !== 1'b1) begin
+        $error("%m: B_DLY is not tied high");
+      end
+      if (vtx_tb_pkg::sram_checks && B_BIST_EN != last_bist_en_b && (last_active_b || B_MEN || B_BIST_MEN)) begin
+        $error("%m: port B enabled on an edge next to a BIST_EN change");
+      end
+      last_edge_b    = $realtime;
+      last_bist_en_b = B_BIST_EN;
+      last_active_b  = B_MEN || B_BIST_MEN;
+    end
+  end
+
+endmodule
