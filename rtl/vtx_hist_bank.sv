@@ -243,9 +243,13 @@ module vtx_hist_bank (
   assign count       = source[8*modify_byte +: 8];
   assign incremented = count == 8'hff ? count : count + 8'd1;
 
+  // Each byte is picked by a compare, not written through a part-select
+  // at a variable offset: Yosys writes that back as a select with a
+  // negative base, which Verilator evaluates wrongly.
   always_comb begin
-    updated                     = source;
-    updated[8*modify_byte +: 8] = incremented;
+    for (int b = 0; b < 4; b++) begin
+      updated[8*b +: 8] = modify_byte == 2'(b) ? incremented : source[8*b +: 8];
+    end
   end
 
   // ---------------------------------------------------------------------
