@@ -65,6 +65,19 @@ TCK_CYCLES   = 12
 MBIST_CYCLES = 10600
 NO_FAULT     = 0xF
 
+# Hit time of the bypass windows: bins up to 125 keep travel times in range
+BYPASS_TIME  = 250
+
+# March C- on the time table, one operation a cycle, then the exit clear
+# of 256 words (Penkridge-VTX specification, section 4.3). Entry and exit
+# steps add a few cycles; an element run twice would add 512 or more.
+MARCH_CYCLES = 10 * 512 + 256
+MARCH_SLACK  = 256
+
+# Fault kinds of the bench's SRAM models (vtx_tb_pkg)
+FAULT_KINDS  = {"flip": 0, "stuck0": 1, "stuck1": 2, "rise_clears_below": 3, "fall_sets_above": 4,
+                "read_after_read": 5}
+
 
 # ---------------------------------------------------------------------
 # Case builder
@@ -133,11 +146,13 @@ class Case:
     def low_span(self, least, most):
         self.op(OP_LOW_SPAN, arg=least, data=most)
 
-    def fault(self, target, partition, address, bit, kind="flip", ports="AB"):
+    # One fault in the bench's SRAM models; bank None for every bank
+    def fault(self, target, partition, address, bit, kind="flip", ports="AB", bank=None):
         code = {"table": 0, "banks": 1}[target]
         data = ((partition & 0xF) | ((address & 0x1FF) << 4) | ((bit & 0x3F) << 13)
-                | ({"flip": 0, "stuck0": 1, "stuck1": 2}[kind] << 19)
-                | ({"AB": 0, "A": 1, "B": 2}[ports] << 21))
+                | (FAULT_KINDS[kind] << 19)
+                | ({"AB": 0, "A": 1, "B": 2}[ports] << 22)
+                | ((0xF if bank is None else bank & 0xF) << 24))
         self.op(OP_FAULT, arg=code, data=data)
 
     def clear_faults(self):
@@ -547,6 +562,38 @@ def case_bins():
         case.hit(window_tag, 50, patch)
     case.end(window_tag)
 
+    # Bank bypass at full counts, each vertex the peak once. Every hit on
+    # the two mixed patches updates all 32 vertices: the first vertex of a
+    # bank in bytes 1 and 3 of one word, the second in bytes 0 and 2 of
+    # its own. A bypass that takes the other vertex's word, or loses or
+    # doubles an update, changes the peak's sum. Counts pass 128, so every
+    # bit of both words is set at some point.
+    case.set_chip(3)
+    case.set_base(0)
+    mixed_first, mixed_second, lone = next(free), next(free), next(free)
+
+    def bypass_bins(vertex):
+        word = 2 + (vertex * 7) % 29
+        low = 1 if vertex % 2 == 0 else 0
+        return 4 * word + low, 4 * word + low + 2
+
+    case.load([mixed_first], lambda vertex, patch: BYPASS_TIME - 2 * bypass_bins(vertex)[0])
+    case.load([mixed_second], lambda vertex, patch: BYPASS_TIME - 2 * bypass_bins(vertex)[1])
+    case.load([lone], lambda vertex, patch: 255)
+    for vertex in range(VERTICES):
+        partition, lane = vertex // LANES, vertex % LANES
+        case.word(table_word(partition, lane, lone, 0, case.filler(8)))
+        window_tag = next_tag()
+        for index in range(12):
+            case.hit(window_tag, 2 * bypass_bins(vertex)[0], lone)
+        for index in range(20):
+            case.hit(window_tag, BYPASS_TIME, mixed_first)
+        for index in range(130):
+            case.hit(window_tag, BYPASS_TIME, mixed_second)
+            case.hit(window_tag, BYPASS_TIME, mixed_first)
+        case.end(window_tag)
+        case.word(table_word(partition, lane, lone, 255, case.filler(8)))
+
     case.drain()
     return case
 
@@ -824,7 +871,7 @@ def case_mbist():
     case.mbist_idle_status(True)
     case.tsignal(finished)
     case.wait(running)
-    case.low_span(3000, MBIST_CYCLES + 300)
+    case.low_span(MARCH_CYCLES, MARCH_CYCLES + MARCH_SLACK)
     case.wait(finished)
     case.model.mbist(True)
 
@@ -1214,8 +1261,73 @@ def case_mbist_fail():
         ([("banks", 3, 200, 30, "flip", "B")], 0xF << 16),
         ([("table", 0, 511, 63, "stuck0", "AB"), ("banks", 2, 0, 0, "stuck1", "A")], 1 | (0xF << 11)),
         ([("table", 3, 0, 0, "stuck1", "AB"), ("banks", 0, 255, 31, "stuck0", "B")], (1 << 15) | (0xF << 1)),
-        ([], 0),
     ]
+
+    # Every time table and half the banks at once, one fault a macro, at
+    # first, middle and last words, each bank through one port
+    def fail_bit(partition, macro):
+        return 1 << (5 * partition + macro)
+
+    stuck_tables = {
+        "stuck1": [(0, 0, 0), (1, 256, 40), (2, 511, 63), (3, 255, 17)],
+        "stuck0": [(0, 511, 7), (1, 0, 63), (2, 256, 31), (3, 1, 48)],
+    }
+    for kind, parity in (("stuck1", 0), ("stuck0", 1)):
+        faults, fails = [], 0
+        for partition, address, bit in stuck_tables[kind]:
+            faults.append(("table", partition, address, bit, kind, "AB", None))
+            fails |= fail_bit(partition, 0)
+        for index in range(parity, 16, 2):
+            partition, bank, step = index // 4, index % 4, index // 2
+            ports = "AB"[(step + parity) % 2]
+            address = [0, 128, 255, 127][(step + 2 * parity) % 4]
+            faults.append(("banks", partition, address, (7 * index + 3 * parity) % 32, kind, ports, bank))
+            fails |= fail_bit(partition, 1 + bank)
+        runs.append((faults, fails))
+
+    # Coupling faults that only the right address order finds: a rise
+    # clears the word below (found by the up elements), a fall sets the
+    # word above (found by the down element 4 and the final r0 alone).
+    # Over the two runs each bank has both kinds, one through each port.
+    words = {"table": 512, "banks": 256}
+
+    def aggressor(target, kind, place):
+        top = words[target] - 1
+        if kind == "fall_sets_above":
+            return [0, top // 2, top - 1][place]
+        return [1, top // 2 + 1, top][place]
+
+    for turn in range(2):
+        faults, fails = [], 0
+        for partition in range(4):
+            kind = ("rise_clears_below", "fall_sets_above")[(partition + turn) % 2]
+            address = aggressor("table", kind, (partition + turn) % 3)
+            faults.append(("table", partition, address, (13 * partition + 5 * turn) % 64, kind, "AB", None))
+            fails |= fail_bit(partition, 0)
+            for bank in range(4):
+                kind = ("fall_sets_above", "rise_clears_below")[(bank + turn) % 2]
+                ports = "AB"[(bank // 2 + turn) % 2]
+                address = aggressor("banks", kind, (partition + bank) % 3)
+                faults.append(("banks", partition, address, (11 * bank + 3 * partition + turn) % 32, kind,
+                               ports, bank))
+                fails |= fail_bit(partition, 1 + bank)
+        runs.append((faults, fails))
+
+    # Slow precharge on one port: only the final r0, read after read,
+    # finds it, so each port's pass must end with that element
+    faults, fails = [], 0
+    for partition in range(4):
+        faults.append(("table", partition, [1, 256, 511, 300][partition], (17 * partition + 9) % 64,
+                       "read_after_read", "AB", None))
+        fails |= fail_bit(partition, 0)
+        for bank in range(4):
+            ports = "AB"[(partition + bank) % 2]
+            faults.append(("banks", partition, [1, 128, 255][(partition + 2 * bank) % 3],
+                           (5 * bank + 7 * partition) % 32, "read_after_read", ports, bank))
+            fails |= fail_bit(partition, 1 + bank)
+    runs.append((faults, fails))
+    runs.append(([], 0))
+
     for faults, fails in runs:
         placed, done = case.event(), case.event()
         case.clear_faults()

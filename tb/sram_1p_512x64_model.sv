@@ -1,5 +1,5 @@
 // =====================================================================
-// sram_1p_512x64_model.sv: time-table SRAM model with fault hook
+// sram_1p_512x64_model.sv: time-table SRAM model with fault hooks
 // =====================================================================
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
@@ -40,17 +40,30 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     vtx_tb_pkg::sram_models++;
   end
 
-  // Read and write
+  // Read and write, with the write's coupling faults
+  logic last_read = 1'b0;
+
   always @(posedge clock) begin
     if (enable && write) begin
-      memory[address] <= (memory[address] & ~mask) | (data & mask);
+      logic [63:0] written;
+      written = (memory[address] & ~mask) | (data & mask);
+      memory[address] <= written;
+      foreach (vtx_tb_pkg::table_faults[index]) begin
+        int   victim;
+        int   bit_index;
+        logic value;
+        if (vtx_tb_pkg::coupled(vtx_tb_pkg::table_faults[index], partition, 0, int'(address), 1'b0, 512,
+                                memory[address], written, victim, bit_index, value)) begin
+          memory[victim][bit_index] <= value;
+        end
+      end
       if (read) begin
-        read_data <= vtx_tb_pkg::faulty(vtx_tb_pkg::table_fault, partition, int'(address), 1'b0,
-                                        (memory[address] & ~mask) | (data & mask));
+        read_data <= vtx_tb_pkg::faulty(1'b0, partition, 0, int'(address), 1'b0, 1'b0, written);
       end
     end else if (enable && read) begin
-      read_data <= vtx_tb_pkg::faulty(vtx_tb_pkg::table_fault, partition, int'(address), 1'b0, memory[address]);
+      read_data <= vtx_tb_pkg::faulty(1'b0, partition, 0, int'(address), 1'b0, last_read, memory[address]);
     end
+    last_read = enable && read && !write;
   end
 
   assign A_DOUT = read_data;

@@ -43,6 +43,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] read_a;
   logic [31:0] read_b;
   int          partition;
+  int          bank;
 
   // Port select
   wire        clock_a   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -63,12 +64,28 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   initial begin
     partition = vtx_tb_pkg::partition_of($sformatf("%m"));
+    bank      = vtx_tb_pkg::bank_of($sformatf("%m"));
     vtx_tb_pkg::sram_models++;
   end
 
-  function automatic logic [31:0] faulty(input logic [7:0] where, input bit port_b, input logic [31:0] data);
-    return 32'(vtx_tb_pkg::faulty(vtx_tb_pkg::bank_fault, partition, int'(where), port_b, {32'h0, data}));
+  function automatic logic [31:0] faulty(input logic [7:0] where, input bit port_b, input bit after_read,
+                                         input logic [31:0] data);
+    return 32'(vtx_tb_pkg::faulty(1'b1, partition, bank, int'(where), port_b, after_read, {32'h0, data}));
   endfunction
+
+  // Coupling faults of one write, applied with it
+  task automatic write_word(input logic [7:0] where, input bit port_b, input logic [31:0] written);
+    memory[where] <= written;
+    foreach (vtx_tb_pkg::bank_faults[index]) begin
+      int   victim;
+      int   bit_index;
+      logic value;
+      if (vtx_tb_pkg::coupled(vtx_tb_pkg::bank_faults[index], partition, bank, int'(where), port_b, 256,
+                              {32'h0, memory[where]}, {32'h0, written}, victim, bit_index, value)) begin
+        memory[victim][bit_index] <= value;
+      end
+    end
+  endtask
 
   // Accesses of each port on its latest edge
   realtime edge_a    = -1.0;
@@ -80,6 +97,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [7:0] where_a = '0;
   logic [7:0] where_b = '0;
 
+  // Port-A read on the edge before the latest one
+  realtime    prior_edge_a    = -1.0;
+  logic       prior_reading_a = 1'b0;
+  logic [7:0] prior_where_a   = '0;
+
   // The macro defines no result when both ports meet on one word on one edge
   function automatic void check_collision();
     if (vtx_tb_pkg::sram_checks && edge_a == edge_b && access_a && access_b
@@ -88,35 +110,70 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endfunction
 
+  // The bank never reads a word whose update is still on its way in: a
+  // port-A read followed on the next edge by a port-B write of that word
+  // would return the word before the update. Only the scan's clear may
+  // follow its own read so, and it writes zero.
+  function automatic void check_stale_read(input realtime prior_b, input logic [31:0] written);
+    realtime    read_edge;
+    logic       reading;
+    logic [7:0] read_where;
+    if (edge_a == $realtime) begin
+      read_edge  = prior_edge_a;
+      reading    = prior_reading_a;
+      read_where = prior_where_a;
+    end else begin
+      read_edge  = edge_a;
+      reading    = access_a && !writing_a;
+      read_where = where_a;
+    end
+    if (vtx_tb_pkg::sram_checks && read_edge == prior_b && reading && read_where == address_b
+        && written != 32'h0) begin
+      $error("%m: port A read word %0d on the edge before port B wrote it", read_where);
+    end
+  endfunction
+
   always @(posedge clock_a) begin
-    edge_a    = $realtime;
-    access_a  = enable_a && (write_a || read_en_a);
-    writing_a = enable_a && write_a;
-    where_a   = address_a;
+    prior_edge_a    = edge_a;
+    prior_reading_a = access_a && !writing_a;
+    prior_where_a   = where_a;
+    edge_a          = $realtime;
+    access_a        = enable_a && (write_a || read_en_a);
+    writing_a       = enable_a && write_a;
+    where_a         = address_a;
     check_collision();
     if (enable_a && write_a) begin
-      memory[address_a] <= (memory[address_a] & ~mask_a) | (data_a & mask_a);
+      logic [31:0] written;
+      written = (memory[address_a] & ~mask_a) | (data_a & mask_a);
+      write_word(address_a, 1'b0, written);
       if (read_en_a) begin
-        read_a <= faulty(address_a, 1'b0, (memory[address_a] & ~mask_a) | (data_a & mask_a));
+        read_a <= faulty(address_a, 1'b0, 1'b0, written);
       end
     end else if (enable_a && read_en_a) begin
-      read_a <= faulty(address_a, 1'b0, memory[address_a]);
+      read_a <= faulty(address_a, 1'b0, prior_reading_a, memory[address_a]);
     end
   end
 
   always @(posedge clock_b) begin
-    edge_b    = $realtime;
-    access_b  = enable_b && (write_b || read_en_b);
-    writing_b = enable_b && write_b;
-    where_b   = address_b;
+    realtime prior_b;
+    logic    prior_reading_b;
+    prior_b         = edge_b;
+    prior_reading_b = access_b && !writing_b;
+    edge_b          = $realtime;
+    access_b        = enable_b && (write_b || read_en_b);
+    writing_b       = enable_b && write_b;
+    where_b         = address_b;
     check_collision();
     if (enable_b && write_b) begin
-      memory[address_b] <= (memory[address_b] & ~mask_b) | (data_b & mask_b);
+      logic [31:0] written;
+      written = (memory[address_b] & ~mask_b) | (data_b & mask_b);
+      check_stale_read(prior_b, written);
+      write_word(address_b, 1'b1, written);
       if (read_en_b) begin
-        read_b <= faulty(address_b, 1'b1, (memory[address_b] & ~mask_b) | (data_b & mask_b));
+        read_b <= faulty(address_b, 1'b1, 1'b0, written);
       end
     end else if (enable_b && read_en_b) begin
-      read_b <= faulty(address_b, 1'b1, memory[address_b]);
+      read_b <= faulty(address_b, 1'b1, prior_reading_b, memory[address_b]);
     end
   end
 

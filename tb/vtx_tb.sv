@@ -38,7 +38,7 @@ module vtx_tb;
   localparam logic [7:0] OP_TAP_WALK  = 8'h4D;
   localparam logic [7:0] OP_TEND      = 8'h4F;
 
-  localparam int STIM_DEPTH    = 16384;
+  localparam int STIM_DEPTH    = 32768;
   localparam int EXPECT_DEPTH  = 4096;
   localparam int STATUS_BITS   = 22;
   localparam int READY_CYCLES  = 300;
@@ -166,6 +166,8 @@ module vtx_tb;
   int             measured_windows = 0;
   real            worst_interval   = 0.0;
   int             least_margin     = 1 << 30;
+  bit             ready_before     = 1'b0;
+  longint         ready_fell       = 0;
 
   // Accepted word, at the edge of cycle "when"
   function automatic void note_accept(input logic [31:0] word, input longint when);
@@ -273,6 +275,8 @@ module vtx_tb;
         end
       end
     end
+    if (ready_before && !in_ready) ready_fell = cycle;
+    ready_before = in_ready;
   endfunction
 
   function automatic void compare_word();
@@ -410,44 +414,46 @@ module vtx_tb;
     end
   endtask
 
-  // in_ready stays low through MBIST, with junk offered, then rises in time
+  // in_ready stays low through MBIST, with junk offered, and rises in
+  // time; the span counts from its fall
   task automatic hold_low(input int least, input int most);
-    int span;
-    span = 0;
+    longint span;
     while (!in_ready) begin
       @(tick);
       in_valid = 1'b1;
       in_data  = $urandom;
-      span++;
-      if (span > most) begin
+      if (cycle - ready_fell > most) begin
         fail($sformatf("in_ready still low %0d cycles into MBIST", most));
         break;
       end
     end
-    if (span < least) fail($sformatf("in_ready rose %0d cycles into MBIST", span));
+    span = cycle - ready_fell;
+    $display("run %s: in_ready low for %0d cycles through MBIST", case_name, span);
+    if (span < least) fail($sformatf("in_ready rose %0d cycles into MBIST, under %0d", span, least));
     in_valid = 1'b0;
   endtask
 
+  // Fault word: partition [3:0] (F for none), address [12:4], bit [18:13],
+  // kind [21:19], ports [23:22] (0 both, 1 A, 2 B), bank [27:24] (F for every bank)
   task automatic set_fault(input logic [1:0] target, input logic [31:0] data);
     vtx_tb_pkg::fault_t fault;
-    if (target != 2'd2 && vtx_tb_pkg::sram_models != 20) begin
+    if (target == 2'd2) begin
+      vtx_tb_pkg::table_faults.delete();
+      vtx_tb_pkg::bank_faults.delete();
+      return;
+    end
+    if (vtx_tb_pkg::sram_models != 20) begin
       fail($sformatf("fault hook needs the bench's SRAM models, %0d found", vtx_tb_pkg::sram_models));
     end
     fault.partition = data[3:0] == 4'hF ? -1 : int'(data[3:0]);
     fault.address   = int'(data[12:4]);
     fault.bit_index = int'(data[18:13]);
-    fault.kind      = vtx_tb_pkg::fault_kind_t'(data[20:19]);
-    fault.port_a    = data[22:21] != 2'd2;
-    fault.port_b    = data[22:21] != 2'd1;
-    case (target)
-      2'd0:    vtx_tb_pkg::table_fault = fault;
-      2'd1:    vtx_tb_pkg::bank_fault  = fault;
-      default: begin
-        fault.partition         = -1;
-        vtx_tb_pkg::table_fault = fault;
-        vtx_tb_pkg::bank_fault  = fault;
-      end
-    endcase
+    fault.kind      = vtx_tb_pkg::fault_kind_t'(data[21:19]);
+    fault.port_a    = data[23:22] != 2'd2;
+    fault.port_b    = data[23:22] != 2'd1;
+    fault.bank      = data[27:24] == 4'hF ? -1 : int'(data[27:24]);
+    if (target == 2'd0) vtx_tb_pkg::table_faults.push_back(fault);
+    else vtx_tb_pkg::bank_faults.push_back(fault);
   endtask
 
   task automatic stream_thread();
