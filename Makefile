@@ -9,13 +9,19 @@ JOBS     ?= 8
 include flow/vtx_part/rules.mk
 include flow/vtx_top/rules.mk
 
-.PHONY: test cases bench mutants early ci signoff
+.PHONY: test cases cases-check bench mutants early faults-demo ci signoff
 
 # ---------------------------------------------------------------------
 # Reference model and bench cases
 # ---------------------------------------------------------------------
 cases:
 	python3 model/gen_cases.py
+
+# The committed cases must be what the model writes today
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r -x flow tests/cases build/cases
 
 # ---------------------------------------------------------------------
 # Function checks of both levels
@@ -28,9 +34,30 @@ mutants:
 	$(SIGNOFF) run signoff/vtx_top.toml -j $(JOBS) --only mutants --out build/signoff/vtx_top.mutants
 
 # ---------------------------------------------------------------------
+# Constraints of both levels before routing
+# ---------------------------------------------------------------------
+early: vtx_part-early vtx_top-early
+
+# ---------------------------------------------------------------------
+# The project's own flow checks, each shown failing on a bad input
+# ---------------------------------------------------------------------
+faults-demo: vtx_part-place
+	! $(MAKE) --no-print-directory vtx_part-gate GATE_SDCS=$(CURDIR)/tests/cases/flow/vtx_part_misspelt_port.sdc
+	! $(MAKE) --no-print-directory vtx_part-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_part_bad_targets.cfg
+
+# ---------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------
-test: ci
+# The function checks and the flow run side by side
+test:
+	$(MAKE) --no-print-directory cases-check
+	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
+	$(MAKE) --no-print-directory vtx_part-gate vtx_part-check faults-demo early ; flow=$$? ; \
+	wait $$function ; status=$$? ; \
+	cat build/ci_function.log ; \
+	test $$flow = 0 && test $$status = 0
+	$(SIGNOFF) run signoff/vtx_part.toml -j 8 --only lock,design,bench --out build/signoff/vtx_part.ci
 
 ci:
 	bash .ci/run

@@ -24,6 +24,12 @@ model = ["tb/sram_1p_512x64_model.sv"]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_2p_256x32_model.sv"]
 
+# The hardened partition, by the views the top flow writes from it
+[[macro]]
+name = "vtx_part"
+lef  = "build/vtx_top/views/vtx_part.lef"
+lib  = { slow = "build/vtx_top/views/vtx_part_slow.lib", typical = "build/vtx_top/views/vtx_part_typ.lib", fast = "build/vtx_top/views/vtx_part_fast.lib" }
+
 # ---------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------

@@ -80,9 +80,9 @@ set_output_delay {*}$tap_side -min 0.0         [get_ports tdo]
 # period, so that a new value reaches its destination within one cycle
 # of the faster clock, and has no hold check, because the receiving
 # side does not sample it on a related edge.
-set request_sync [get_cells u_decoder/u_request_sync/stage1*]
-set status_sync  [get_cells {u_tap/u_done_sync/stage1* u_tap/u_running_sync/stage1*}]
-set fail_copy    [get_cells u_tap/fail_copy*]
+set request_sync [get_cells u_decoder.u_request_sync.stage1*]
+set status_sync  [get_cells {u_tap.u_done_sync.stage1* u_tap.u_running_sync.stage1*}]
+set fail_copy    [get_cells u_tap.fail_copy*]
 
 # MBIST request, a tck register, into its two-flop synchronizer on clk
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to $request_sync

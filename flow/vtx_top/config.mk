@@ -42,12 +42,8 @@ export SYNTH_BLACKBOXES   = vtx_part
 export SDC_FILE        = $(VTX_ROOT)/constraints/vtx_top/flow.sdc
 export VTX_TOP_SDC_DIR = $(VTX_ROOT)/constraints/vtx_top
 
-# Hierarchy is kept through mapping, so that registers keep the names
-# that the constraints and the scan exclusions use.
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA                = 1
-export REMOVE_ABC_BUFFERS      = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
 
 # ---------------------------------------------------------------------
 # Floorplan
@@ -57,14 +53,16 @@ export REMOVE_ABC_BUFFERS      = 1
 # row height is kept free of rows above the partitions' pins and below
 # the north edge, and the core stops short of the east and west edges,
 # so that the strip's Metal1 rails and their via stacks stay clear of
-# pins.
+# pins. The strip has 31 rows because the first synthesis holds about
+# 218,000 um2 of cells with scan flops, 50% of the strip's placeable
+# area at the floorplan and 53% once placement has repaired it.
 export PART_COUNT    = 4
 export PART_CHANNEL  = 35
 export SIDE_MARGIN   = 22.5
 export SOUTH_MARGIN  = 40
 export PIN_BAND      = 3.78
 export EDGE_BAND     = 3.84
-export STRIP_ROWS    = 30
+export STRIP_ROWS    = 31
 
 PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(VTX_PART_LEF) 2>/dev/null)
 
@@ -82,7 +80,9 @@ else
   export CORE_AREA = $(EDGE_BAND) 0 $(word 5,$(TOP_SIZE)) $(word 3,$(TOP_SIZE))
 endif
 
-export POST_FLOORPLAN_TCL  = $(VTX_ROOT)/flow/common/scan_replace.tcl
+export MAKE_TRACKS         = $(VTX_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL       = $(VTX_ROOT)/flow/common/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(VTX_TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(VTX_TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(VTX_TOP_FLOW)/rows.tcl
 export IO_CONSTRAINTS      = $(VTX_TOP_FLOW)/pins.tcl
@@ -102,16 +102,25 @@ export VTX_RAIL_MIN_WIDTH = 70
 # ---------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
-# Eight chains, one top segment ahead of each partition chain
-export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/scan.tcl
+# Nets in the strip run long, and the Liberty slew limit of 2.5 ns lets
+# a small gate drive one at 1.3 ns of slew and 1.1 ns of delay on the
+# merge's compare path. Repair aims at half the limit.
+export SLEW_MARGIN = 50
+
+# Eight chains, one top segment ahead of each partition chain. They are
+# stitched by location at the start of the resize step, before parasitics
+# are estimated: after global placement every connection to the large
+# scan_en net re-estimates it, and the stitch took over half an hour.
+export PRE_RESIZE_TCL        = $(VTX_TOP_FLOW)/scan.tcl
 export SCAN_CHAINS           = 8
 export SCAN_BUFFER           = sg13g2_buf_2
-export SCAN_EXCLUDE          = u_tap/*
-export SCAN_SYNC_FIRST       = *sync*/*stage1*
+export SCAN_EXCLUDE          = u_tap.*
+export SCAN_SYNC_FIRST       = *sync*stage1*
 export SCAN_TIE_LOW          = sg13g2_tielo L_LO
 
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal2
+export PRE_GLOBAL_ROUTE_TCL = $(VTX_ROOT)/flow/common/route_layers.tcl

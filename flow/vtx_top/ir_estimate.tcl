@@ -9,10 +9,9 @@
 # ---------------------------------------------------------------------
 # Planned power at the peak workload, in mW
 # ---------------------------------------------------------------------
-# Macros: the 20 SRAMs at the workload, from the plan's power section.
-# Logic: the plan's 260,000 um2 of cells per partition and at the top,
-# at the power density measured on the top's synthesized netlist (see
-# VTX_LOGIC_DENSITY in rules.mk), with the clock tree and wires added.
+# The 20 SRAMs draw 130 mW at the peak workload. The logic is the
+# estimated 260,000 um2 of cells per partition and at the top, at the
+# power density of the placed top (VTX_LOGIC_DENSITY in rules.mk).
 set macro_power     130.0
 set part_cell_area  260000.0
 set top_cell_area   260000.0

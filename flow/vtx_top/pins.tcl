@@ -27,7 +27,7 @@ close $order
 
 set north_pitch 3.36
 set first_x [expr {$die_x / 2.0 - ([llength $north_pins] - 1) * $north_pitch / 2.0}]
-set first_x [expr {round($first_x / 0.42) * 0.42}]
+set first_x [expr {round($first_x / 0.48) * 0.48}]
 
 set index 0
 foreach name $north_pins {
@@ -49,10 +49,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
-set west_pitch 3.84
+set west_pitch 3.78
 set strip_middle [expr {($::env(PART_TOP) + $die_y) / 2.0}]
 set first_y [expr {$strip_middle + ([llength $west_pins] - 1) * $west_pitch / 2.0}]
-set first_y [expr {round($first_y / 0.48) * 0.48}]
+set first_y [expr {round($first_y / 0.42) * 0.42}]
 
 set index 0
 foreach name $west_pins {

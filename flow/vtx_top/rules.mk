@@ -16,7 +16,7 @@ VTX_TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 VTX_TOP_OPENROAD = openroad -no_init -threads $(VTX_TOP_THREADS) -exit
 
 .PHONY: vtx_top-views vtx_top-synth vtx_top-floorplan vtx_top-place
-.PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image
+.PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image vtx_top-timing
 
 # ---------------------------------------------------------------------
 # Partition views
@@ -52,7 +52,7 @@ vtx_top-views: $(VTX_TOP_VIEWS)/vtx_part.lef $(VTX_TOP_VIEWS)/vtx_part_slow.lib 
 # ---------------------------------------------------------------------
 # Flow stages
 # ---------------------------------------------------------------------
-vtx_top-synth:
+vtx_top-synth: vtx_top-views
 	$(VTX_TOP_ORFS) synth
 
 vtx_top-floorplan: vtx_top-views
@@ -60,3 +60,53 @@ vtx_top-floorplan: vtx_top-views
 
 vtx_top-place: vtx_top-views
 	$(VTX_TOP_ORFS) place
+
+# ---------------------------------------------------------------------
+# Checks on the placed top
+# ---------------------------------------------------------------------
+VTX_TOP_PLACED = $(VTX_TOP_RESULTS)/3_place.odb
+VTX_TOP_MODES  = func bist shift
+
+# Slow-corner timing a mode, written to build/vtx_top/timing_MODE.rpt
+vtx_top-timing: $(addprefix $(VTX_TOP_WORK)/timing_,$(addsuffix .rpt,$(VTX_TOP_MODES)))
+
+$(VTX_TOP_WORK)/timing_%.rpt: $(VTX_TOP_PLACED)
+	cd $(VTX_TOP_ROOT) && VTX_TIMING_ODB=$(VTX_TOP_PLACED) \
+	  VTX_TIMING_SDC=$(VTX_TOP_ROOT)/constraints/vtx_top/$*.sdc \
+	  VTX_TIMING_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(VTX_TOP_VIEWS)/vtx_part_slow.lib" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/placed_timing.tcl > $@ 2>&1
+
+# Floorplan and scan targets, by the common check script
+vtx_top-check: $(VTX_TOP_PLACED)
+	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(VTX_TOP_FLOW)/targets.cfg
+
+# ---------------------------------------------------------------------
+# Grid-only IR estimate
+# ---------------------------------------------------------------------
+# The top's logic drew 25.7 mW over its 235,000 um2 of placed cells at
+# the typical corner, with inputs toggling a quarter of the cycles and
+# no clock tree. 30% is added for the tree, which gives 0.14 mW per
+# 1,000 um2 of cells, applied to the estimated cell areas.
+VTX_LOGIC_DENSITY ?= 0.14
+
+vtx_top-ir: $(VTX_TOP_RESULTS)/2_floorplan.odb
+	VTX_IR_DB=$< VTX_IR_DIR=$(VTX_TOP_WORK)/ir VTX_LOGIC_DENSITY=$(VTX_LOGIC_DENSITY) \
+	  VTX_IR_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(VTX_TOP_VIEWS)/vtx_part_typ.lib" \
+	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/ir_estimate.tcl > $(VTX_TOP_WORK)/ir_estimate.rpt 2>&1
+	@grep -E "^(planned|loaded|VDD|VSS|  [A-Za-z]|IR ESTIMATE)" $(VTX_TOP_WORK)/ir_estimate.rpt
+	@grep -q "IR ESTIMATE PASS" $(VTX_TOP_WORK)/ir_estimate.rpt
+
+# ---------------------------------------------------------------------
+# Sign-off on the placed top, and its picture
+# ---------------------------------------------------------------------
+vtx_top-early: $(VTX_TOP_PLACED)
+	cd $(VTX_TOP_ROOT) && signoff run signoff/vtx_top.toml --early $(VTX_TOP_PLACED)
+
+vtx_top-image: $(VTX_TOP_PLACED)
+	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=layout_image \
+	  IMAGE_ODB=$(VTX_TOP_PLACED) IMAGE_PNG=$(VTX_TOP_WORK)/vtx_top_placed.png

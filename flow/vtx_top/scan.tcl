@@ -4,10 +4,11 @@
 
 # Chain k runs from scan_in[k] through top segment k into scan_in[k mod
 # 2] of partition k/2, whose scan_out[k mod 2] drives scan_out[k]. The
-# RTL wires each partition chain straight to its ports. The partition
-# pins are moved onto nets of their own, the common stitch script then
-# builds each top segment from port to port, and the segment's end is
-# finally moved from the output port onto the partition's scan input.
+# RTL wires each partition chain straight to its ports. The partition's
+# scan outputs are moved onto nets of their own, the common stitch
+# script then builds each top segment from port to port, and finally the
+# segment's end is moved from the output port onto the partition's scan
+# input, and the output port onto the partition's scan output.
 set block  [ord::get_db_block]
 set common [file join $::env(VTX_ROOT) flow common]
 
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 puts "scan inputs tied low on $held registers off the chains"
 
 # ---------------------------------------------------------------------
-# Partition chains off the ports
+# Partition chains off the output ports
 # ---------------------------------------------------------------------
 set partition_in  {}
 set partition_out {}
@@ -66,14 +67,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set part  [$block findInst [lindex $partition_names [expr {$chain / 2}]]]
   set local [expr {$chain % 2}]
 
-  set pin_in  [$part findITerm "scan_in\[$local\]"]
   set pin_out [$part findITerm "scan_out\[$local\]"]
-  $pin_in disconnect
   $pin_out disconnect
-
   set net_out [odb::dbNet_create $block "scan_part_out_$chain"]
   $pin_out connect $net_out
-  lappend partition_in  $pin_in
+
+  lappend partition_in  [$part findITerm "scan_in\[$local\]"]
   lappend partition_out $net_out
 }
 
@@ -105,7 +104,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set segment_end [$buffer_in getNet]
   $buffer_in disconnect
   $buffer_in connect [lindex $partition_out $chain]
-  [lindex $partition_in $chain] connect $segment_end
+
+  set pin_in [lindex $partition_in $chain]
+  $pin_in disconnect
+  $pin_in connect $segment_end
 }
 
 source [file join $common connect_supplies.tcl]
