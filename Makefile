@@ -41,9 +41,10 @@ early: vtx_part-early vtx_top-early
 # ---------------------------------------------------------------------
 # The project's own flow checks, each shown failing on a bad input
 # ---------------------------------------------------------------------
-faults-demo: vtx_part-place
+faults-demo: vtx_part-place vtx_top-place
 	! $(MAKE) --no-print-directory vtx_part-gate GATE_SDCS=$(CURDIR)/tests/cases/flow/vtx_part_misspelt_port.sdc
 	! $(MAKE) --no-print-directory vtx_part-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_part_bad_targets.cfg
+	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_no_block_targets.cfg
 
 # ---------------------------------------------------------------------
 # Continuous integration
@@ -53,7 +54,7 @@ test:
 	$(MAKE) --no-print-directory cases-check
 	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
-	$(MAKE) --no-print-directory vtx_part-gate vtx_part-check faults-demo early ; flow=$$? ; \
+	$(MAKE) --no-print-directory vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \
 	wait $$function ; status=$$? ; \
 	cat build/ci_function.log ; \
 	test $$flow = 0 && test $$status = 0

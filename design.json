@@ -68,7 +68,8 @@
   "model": "model/vtx_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "vtx_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

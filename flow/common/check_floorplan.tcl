@@ -83,6 +83,7 @@ proc pin_side {inst} {
 # added by repair) and returns the scan flops whose SCD it reaches, or
 # "port" when it reaches the named output port.
 proc chain_successors {net port} {
+  global scan_blocks
   set found {}
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -98,8 +99,14 @@ proc chain_successors {net port} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name eq "SCD"} {
           lappend found $inst
+          continue
+        }
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $scan_blocks $master_name] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} {
+          lappend found [list $inst $index]
           continue
         }
         set inputs {}
@@ -182,6 +189,23 @@ close $file
 
 set side_patterns {}
 set orientation_patterns {}
+
+# A hardened block's own chains, counted where a chain passes through
+# it, and flops that stay off the chains by design
+set scan_blocks {}
+set scan_exempt {}
+foreach target $targets {
+  set arguments [lassign $target key]
+  switch -- $key {
+    scan_block {
+      lassign $arguments master length
+      dict set scan_blocks $master $length
+    }
+    scan_exempt {
+      lappend scan_exempt {*}$arguments
+    }
+  }
+}
 
 foreach target $targets {
   set arguments [lassign $target key]
@@ -282,12 +306,23 @@ foreach target $targets {
             lappend broken "chain $k reaches [llength $found] scan inputs after $length flops"
             break
           }
-          set inst [lindex $found 0]
-          if {[dict exists $seen [$inst getName]]} {
+          set inst [lindex $found 0 0]
+          set key [lindex $found 0]
+          if {[dict exists $seen $key]} {
             lappend broken "chain $k loops"
             break
           }
-          dict set seen [$inst getName] 1
+          dict set seen $key 1
+          if {[llength [lindex $found 0]] == 2} {
+            set index [lindex $found 0 1]
+            incr length [dict get $scan_blocks [[$inst getMaster] getName]]
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+            if {$net eq "NULL"} {
+              lappend broken "chain $k stops at [$inst getName]/scan_out\[$index\]"
+              break
+            }
+            continue
+          }
           incr length
           set net [[$inst findITerm Q] getNet]
           if {$net eq "NULL"} {
@@ -300,12 +335,25 @@ foreach target $targets {
       }
 
       set scan_flops 0
+      set exempt 0
       foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-          incr scan_flops
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $scan_blocks $master_name]} {
+          set block_chains [llength [lsearch -all -regexp [lmap pin [$inst getITerms] {[$pin getMTerm] getName}] {^scan_in\[}]]
+          incr scan_flops [expr {$block_chains * [dict get $scan_blocks $master_name]}]
+          continue
         }
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+          continue
+        }
+        set name [$inst getName]
+        if {[llength [lmap pattern $scan_exempt {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+          incr exempt
+          continue
+        }
+        incr scan_flops
       }
-      set text "scan chains of [join $lengths {, }] flops, $scan_flops scan flops in all"
+      set text "scan chains of [join $lengths {, }] flops, $scan_flops scan flops in all, $exempt exempt"
       if {[llength $broken]} {
         target_fail "$text: [join $broken {; }]"
       } elseif {$on_chain != $scan_flops} {
@@ -348,6 +396,11 @@ foreach target $targets {
       } else {
         target_fail $text
       }
+    }
+
+    scan_block -
+    scan_exempt {
+      incr checked -1
     }
 
     default {

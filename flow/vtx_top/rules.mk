@@ -61,11 +61,17 @@ vtx_top-floorplan: vtx_top-views
 vtx_top-place: vtx_top-views
 	$(VTX_TOP_ORFS) place
 
+$(VTX_PART_ODB):
+	$(MAKE) --no-print-directory vtx_part-place
+
 # ---------------------------------------------------------------------
 # Checks on the placed top
 # ---------------------------------------------------------------------
 VTX_TOP_PLACED = $(VTX_TOP_RESULTS)/3_place.odb
 VTX_TOP_MODES  = func bist shift
+
+$(VTX_TOP_PLACED): $(addprefix $(VTX_TOP_VIEWS)/,vtx_part.lef vtx_part_slow.lib vtx_part_fast.lib vtx_part_typ.lib)
+	$(VTX_TOP_ORFS) place
 
 # Slow-corner timing a mode, written to build/vtx_top/timing_MODE.rpt
 vtx_top-timing: $(addprefix $(VTX_TOP_WORK)/timing_,$(addsuffix .rpt,$(VTX_TOP_MODES)))
@@ -81,7 +87,7 @@ $(VTX_TOP_WORK)/timing_%.rpt: $(VTX_TOP_PLACED)
 vtx_top-check: $(VTX_TOP_PLACED)
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(VTX_TOP_FLOW)/targets.cfg
+	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_TOP_FLOW)/targets.cfg)
 
 # ---------------------------------------------------------------------
 # Grid-only IR estimate
