@@ -1,0 +1,32 @@
+.. =====================================================================
+.. runs.rst: table of flow and sign-off runs
+.. =====================================================================
+
+Penkridge-VTX runs
+==================
+
+Every run that decided something is listed below, failed ones too. The
+run name is the level, the stage reached and a number. Slack is at
+``slow_1p08V_125C`` for setup and ``fast_1p32V_m40C`` for hold, with the
+sign-off SDC of the mode named; placement runs have ideal clocks. Area is
+the standard-cell area. A dash means the stage did not produce the figure.
+
+=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
+Run                Commit    Stage reached    WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
+=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
+part-place-1       62b23d3   placement        +0.98      0         -0.28      \-        \-   206,087      ``vtx_part/place_1``
+top-place-1        8950f98   placement        -0.42      \-        \-         \-        \-   \-           ``vtx_top/place_1``
+top-place-2        8950f98   placement        -0.09      -0.14     \-         \-        \-   234,918      ``vtx_top/place_1``
+top-ir-1           8950f98   floorplan        \-         \-        \-         \-        \-   \-           ``vtx_top/ir_estimate``
+part-place-ci      8d4ee29   placement        +0.98      0         \-         \-        \-   206,063      ``vtx_part/place_1``
+top-place-ci       8d4ee29   placement        +0.03      0         +0.29      \-        \-   234,836      ``vtx_top/place_1``
+=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
+
+The runs ``top-place-1``, ``top-place-2`` and ``top-ir-1`` ran on the
+working tree that became commit 8950f98, ``top-place-1`` before
+``SLEW_MARGIN`` was set, and ``part-place-1`` on the RTL of commit
+62b23d3. The runs named ``-ci`` are the clean-checkout run of the CI target
+(``make test``) at the commit named. Their top-level slack comes from
+``make vtx_top-timing`` on that database, in the ``func`` mode; the
+``shift`` mode gave +0.10 ns. Hold at the top before the clock tree is
+reported at the slow corner by that script.
