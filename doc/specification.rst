@@ -327,37 +327,41 @@ chain may be at most 2% longer than the shortest. Shift runs at 25 MHz
 ~~~~~~~~~~~~~
 
 The partition outline follows from its macros and bands. The macros
-stand flush with the west side, and an east channel runs beside them for
-the broadcast to the bank bands and the peaks back, on Metal2 and Metal4
-with their repeaters and registers, because the macros block Metal1 to
-Metal4. The width is 900 um, the time table (784.48 um) plus an east
-channel of 115.52 um, which leaves about 100 um beside the time table
-once its halo is taken out. Beside the 702.83-um banks the channel is
-197.17 um wide. The width is a whole number of 0.48-um sites.
+stand flush with the west side of the core, and an east channel runs
+beside them for the broadcast to the bank bands and the peaks back, on
+Metal2 and Metal4 with their repeaters and registers, because the macros
+block Metal1 to Metal4. The width is 900 um, the time table (784.48 um)
+plus an east channel of 115.52 um. Beside the 702.83-um banks the channel
+is 197.17 um wide. The core is inset from the die by two sites on the
+west and east and one row on the north and south, so that the follow-pin
+rails and the TopMetal1 supply pins stay inside the die.
 
-The stack is built from the south edge, with every band edge rounded up
-to a whole row of 3.78 um, as given below. Each bank's update and scan
-logic sits in the band in front of its pins.
+The stack is built from the south edge of the core, with every band edge
+on a whole row of 3.78 um, as given below. Each macro's pins face the
+band in front of them.
 
 =======================  ===========  =====  =========  =========  ================================
 Row                      Orientation  Pins   Bottom um  Height um  Contents
 =======================  ===========  =====  =========  =========  ================================
-Bank 3                   MX           north       0.00     136.97
-Band of banks 2 and 3                           136.97     127.63  Update and scan logic
-Bank 2                   R0           south     264.60     136.97
-Gap between backs                               401.57      10.45  Two rows at least
-Bank 1                   MX           north     412.02     136.97
-Band of banks 0 and 1                           548.99     127.63  Update and scan logic
-Bank 0                   R0           south     676.62     136.97
-Gap between backs                               813.59      10.45  Two rows at least
-Time table               MX           north     824.04     191.34
-Logic band                                    1,015.38     152.64  Partition pins (north edge),
+Bank 3                   MX           north       3.78     136.97
+Band of banks 2 and 3                           140.75     127.63  Update and scan logic
+Bank 2                   R0           south     268.38     136.97
+Gap between backs                               405.35      10.45  Placement blockage
+Bank 1                   MX           north     415.80     136.97
+Band of banks 0 and 1                           552.77     127.63  Update and scan logic
+Bank 0                   R0           south     680.40     136.97
+Gap between backs                               817.37      10.45  Placement blockage
+Time table               MX           north     827.82     191.34
+Logic band                                    1,019.16      73.26  Partition pins (north edge),
                                                                    input registers, time-table
                                                                    interface, lanes, MBIST, peaks
 =======================  ===========  =====  =========  =========  ================================
 
-The bank bands are 127 um and the logic band 150 um before rounding. The
-partition is 309 rows high, so its outline is 900 x 1,168.02 um.
+Before synthesis the logic band was estimated at 150 um for 260,000 um2
+of cells. The first synthesis gave 206,000 um2 of placed cells, which at
+54% need about 382,000 um2 of placeable area. With the width and the two
+bank bands kept, that leaves 73.26 um for the logic band, so the die is
+900 x 1,096.20 um (core 898.08 x 1,088.64 um).
 
 7.2 Top
 ~~~~~~~
@@ -366,47 +370,49 @@ The top is a rectangle with its long side north. The four partitions
 stand in a row from west to east, all R0, with plain channels between
 them. A logic strip runs along the north edge. The stream ports, ``clk``
 and ``rst_n`` sit at the centre of that edge in the event builder's pin
-order, with the decoder, FIFO and merge below them. The test pins are on
-the west edge, and the TAP sits at the west end of the strip beside
-them. A margin along the south edge holds the supply taps. The outline
-is derived below.
+order, with ``clk`` at the exact centre so that the clock root is equally
+far from all four partitions. The decoder, FIFO and merge lie below them.
+The test pins are on the west edge, and the TAP sits at the west end of
+the strip beside them. A margin along the south edge holds the supply
+taps. The outline is derived below from the partition outline and the
+first synthesis of the top.
 
-=======================  ===============================================  ========
-Dimension                Derivation                                       um
-=======================  ===============================================  ========
-Width                    4 x 900 + 3 x 35 (channels) + 2 x 22.5 (side     3,750.00
-                         margins)
-Top of the partitions    40 (south margin) + 1,168.02, rounded up to a    1,209.60
-                         whole row
-Logic strip              260,000 um2 / 0.52 / 3,750 um = 133.3, nearest     132.30
-                         whole number of rows (35)
-Height                   1,209.60 + 132.30                                1,341.90
-=======================  ===============================================  ========
+=======================  =================================================  ========
+Dimension                Derivation                                         um
+=======================  =================================================  ========
+Width                    4 x 900 + 3 x 34.08 (channels) + 2 x 23.52 (side   3,750.24
+                         margins), on whole sites
+Top of the partitions    41.58 (south margin, 11 rows) + 1,096.20           1,137.78
+Logic strip              234,900 um2 / 0.52 / 3,750 um = 120.5, rounded       117.18
+                         to 31 rows
+Free rows                one above the partition pins, one under the north      7.56
+                         edge
+Height                   1,137.78 + 117.18 + 7.56                           1,262.52
+=======================  =================================================  ========
 
-The outline is therefore 3,750 x 1,341.90 um, and the south margin is
-41.58 um. Plain channels between partitions are at most 35 um wide.
+The outline is therefore 3,750.24 x 1,262.52 um. The partitions stand at
+x = 23.52, 957.60, 1,891.68 and 2,825.76 um, with their south edges at
+41.58 um, and the plain channels between them are 34.08 um wide.
 
 7.3 Utilization
 ~~~~~~~~~~~~~~~
 
 Utilization is the standard-cell area over the placeable area. The
 placeable area is the core less the macros, the partitions, their halos,
-and the plain channels and margins, which are placement blockages. The
-starting targets are 54% in the partition and 52% at the top. The
-figures below use the size estimate and are corrected from the first
-synthesis.
+and the plain channels and margins, which are placement blockages. It is
+counted row by row. The starting targets are 54% in the partition and
+52% at the top, and the project's target check holds each placed level
+within 3 points of its target.
 
-In the partition, the core of 1,051,218 um2 less the macros (150,102 um2
-for the time table and 4 x 96,267 um2 for the banks, 535,169 um2 in all)
-leaves 516,049 um2. At 54%, 260,000 um2 of cells needs 481,481 um2, so
-the macro halos and the gaps between macro backs may take at most
-34,568 um2 together.
+In the partition, the macros keep 10 um of halo on their pin sides and
+5 um elsewhere, and the gaps between macro backs are blocked. That
+leaves 382,164 um2 placeable, and the first placement measured 53.9%.
 
-At the top, the 827,253 um2 outside the partitions contains the strip
-(3,750 x 132.30 um, 496,125 um2) and 331,128 um2 of channels and
-margins. The strip alone is placeable, so 260,000 um2 of cells starts at
-52.4%. Counted over all 827,253 um2 the same cells would be 31%, which is
-why the definition excludes the blockages.
+At the top, the channels, side margins and south margin are blocked and
+the partitions keep a halo of 16 um, so only the strip is placeable
+(438,553 um2), and the first placement measured 53.5%. Counted over all
+the area outside the partitions, the same cells would be about 30%, which
+is why the definition excludes the blockages.
 
 7.4 Routing layers
 ~~~~~~~~~~~~~~~~~~
