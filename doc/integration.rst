@@ -7,7 +7,7 @@ Penkridge-VTX integration
 
 Penkridge-VTX is delivered as one hard macro, ``vtx_top``, which
 contains the four partitions and all 20 SRAM macros and is integrated
-unchanged. Its outline is 3,750 x 1,341.90 um with the long side
+unchanged. Its outline is 3,750.24 x 1,262.52 um with the long side
 north, as derived in the Penkridge-VTX specification (section 7.2). Its
 behaviour at the ports is given in the Penkridge-VTX interface, and its
 floorplan, supply and timing budgets in the Penkridge-VTX specification.
