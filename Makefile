@@ -8,6 +8,7 @@ JOBS     ?= 8
 
 include flow/vtx_part/rules.mk
 include flow/vtx_top/rules.mk
+include signoff/checks/sim.mk
 
 .PHONY: test cases cases-check bench mutants early faults-demo ci signoff
 
