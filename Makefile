@@ -9,6 +9,7 @@ JOBS     ?= 8
 include flow/vtx_part/rules.mk
 include flow/vtx_top/rules.mk
 include signoff/checks/sim.mk
+include signoff/checks/power.mk
 
 .PHONY: test cases cases-check bench mutants early faults-demo ci signoff
 
@@ -22,7 +23,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x flow tests/cases build/cases
+	diff -r -x flow -x checks tests/cases build/cases
 
 # ---------------------------------------------------------------------
 # Function checks of both levels
