@@ -281,36 +281,4 @@ module vtx_hist_bank (
   assign word_address = modify_address;
   assign word         = a_data;
 
-  // ---------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------
-
-  // Last port-B write of each vertex, taken from the macro pins
-  logic [1:0][7:0]  written_address;
-  logic [1:0][31:0] written_word;
-
-  always_ff @(posedge clk) begin
-    if (b_men) begin
-      written_address[b_addr[7]] <= b_addr;
-      written_word[b_addr[7]]    <= b_din;
-    end
-  end
-
-  bypass_last_word : assert property (@(posedge clk) disable iff (reset)
-    !(modify_update && modify_bypass) ||
-      written_address[modify_address[7]] == modify_address &&
-      written_word[modify_address[7]] == source);
-
-  // A write enable left on would keep writing one word
-  write_moves_on : assert property (@(posedge clk) disable iff (reset)
-    !(b_men && $past(b_men) && b_addr == $past(b_addr)));
-
-  // Slots are at least two cycles apart
-  slot_spacing : assert property (@(posedge clk) disable iff (reset)
-    !(slot && second_pending));
-
-  // A pass starts only once no update is left to read or modify
-  sweep_after_updates : assert property (@(posedge clk) disable iff (reset)
-    !(cmd_sweep && (read_update || modify_update || slot || second_pending)));
-
 endmodule

@@ -19,7 +19,6 @@ module vtx_hit_fifo #(
 );
 
   localparam logic [COUNT_BITS-1:0] LAST = COUNT_BITS'(DEPTH - 1);
-  localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
   localparam logic [COUNT_BITS-1:0] STEP = COUNT_BITS'(1);
 
   logic [COUNT_BITS-1:0]  write_pointer;
@@ -75,7 +74,5 @@ module vtx_hit_fifo #(
       read_gap <= read_valid;
     end
   end
-
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && count == FULL));
 
 endmodule

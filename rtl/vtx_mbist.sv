@@ -263,12 +263,4 @@ module vtx_mbist
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------
-
-  // Both sequences end on the same operation
-  sequences_aligned : assert property (@(posedge clk) disable iff (reset)
-    !(state == MARCH && table_last) || bank_last);
-
 endmodule

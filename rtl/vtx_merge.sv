@@ -193,6 +193,6 @@ module vtx_merge
     end
   end
 
-  peaks_together: assert property (@(posedge clk) disable iff (!rst_n) (pk_valid == '0) || (pk_valid == '1));
+  peaks_together: assert property (@(posedge clk) disable iff (!port_rst_n) (pk_valid == '0) || (pk_valid == '1));
 
 endmodule

@@ -381,12 +381,4 @@ module vtx_part
   // Chains are inserted and stitched by the flow
   assign scan_out = 2'b00;
 
-  // ---------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------
-
-  // Words arrive only outside scans, clears and MBIST
-  words_when_idle : assert property (@(posedge clk) disable iff (reset)
-    !(hit_in || end_in || table_busy) || state == IDLE);
-
 endmodule

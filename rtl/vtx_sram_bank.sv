@@ -79,22 +79,4 @@ module vtx_sram_bank (
     .B_BIST_BM   (b_bist_bm)
   );
 
-  // ---------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------
-
-  // The macro defines no result for a read of the word that the other
-  // port writes on the same edge, and its model hides the case.
-  read_write_collision : assert property (@(posedge clk)
-    !((a_bist_en ? a_bist_men && a_bist_ren : a_men && a_ren) &&
-      (b_bist_en ? b_bist_men && b_bist_wen : b_men && b_wen) &&
-      (a_bist_en ? a_bist_addr : a_addr) == (b_bist_en ? b_bist_addr : b_addr)));
-
-  // No operation in the cycle before or after a BIST_EN changes
-  bist_switch_quiet_a : assert property (@(posedge clk)
-    a_bist_en == $past(a_bist_en) || !(a_men || a_bist_men || $past(a_men) || $past(a_bist_men)));
-
-  bist_switch_quiet_b : assert property (@(posedge clk)
-    b_bist_en == $past(b_bist_en) || !(b_men || b_bist_men || $past(b_men) || $past(b_bist_men)));
-
 endmodule

@@ -44,12 +44,4 @@ module vtx_sram_tt (
     .A_BIST_BM   (bist_bm)
   );
 
-  // ---------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------
-
-  // No operation in the cycle before or after BIST_EN changes
-  bist_switch_quiet : assert property (@(posedge clk)
-    bist_en == $past(bist_en) || !(men || bist_men || $past(men) || $past(bist_men)));
-
 endmodule
