@@ -24,6 +24,26 @@ name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_2p_256x32_model.sv"]
 
 # ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+# The RTL declares the scan ports and ties scan_out low. The flow swaps
+# every flop for its scan twin and stitches the two chains after global
+# placement, so the chains exist only in the layout.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# The core reset arrives already synchronized and is registered at the
+# edge, so no logic of the partition needs a test bypass. test_mode
+# stays a port to keep the test pins of the interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the synchronous core reset needs no test-mode bypass in the partition"
+
+# ---------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------
 [power]

@@ -3,8 +3,11 @@
 # =====================================================================
 
 # Metal2 carries the cell and macro pin escapes, so it is kept the
-# least crowded to speed up detailed routing.
-set adjustments {Metal2 0.65 Metal3 0.50}
+# least crowded to speed up detailed routing. Metal3 keeps a little more
+# than half its tracks, because below the macros' Metal5 straps it is
+# the only horizontal layer through the mouths where the partition's
+# bank bands open into the side channel, and at 0.50 those overflowed.
+set adjustments {Metal2 0.65 Metal3 0.40}
 
 set tech   [ord::get_db_tech]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]

@@ -89,14 +89,39 @@ export POST_RESIZE_TCL       = $(VTX_ROOT)/flow/common/connect_supplies.tcl
 export SCAN_CHAINS           = 2
 export SCAN_BUFFER           = sg13g2_buf_2
 
+# Slew and capacitance are repaired to 60% of their limits, because the
+# extracted slew of long nets came out up to 1.7 times the estimate
+# that repair worked from.
+export SLEW_MARGIN           = 40
+export CAP_MARGIN            = 40
+
 # ---------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------
-export HOLD_SLACK_MARGIN = 0.03
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 sinks and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+
+# The macro clock pins leave the tree while it is built and rejoin it
+# early. Timing is repaired in the hook, after the SDC has been read again
+# against the built tree, so that the port budgets follow it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(VTX_ROOT)/flow/vtx_part/pre_cts.tcl
+export POST_CTS_TCL           = $(VTX_ROOT)/flow/vtx_part/post_cts.tcl
+
+# Clock crossings of the macro stack route longer than estimated, which
+# moved hold after extraction by up to 0.13 ns against global route.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(VTX_ROOT)/flow/common/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(VTX_ROOT)/flow/common/route_layers.tcl
+export LAYER_PARASITICS_FILE = $(VTX_ROOT)/flow/vtx_part/layer_rc.tcl
+
+# ---------------------------------------------------------------------
+# Detailed route and finish
+# ---------------------------------------------------------------------
+# Plain fill only, because the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -9,12 +9,14 @@ VTX_PART_RESULTS := $(VTX_PART_BUILD)/results/ihp-sg13g2/vtx_part/base
 
 VTX_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(VTX_PART_FLOW)/config.mk \
-  WORK_HOME=$(VTX_PART_BUILD) FLOW_VARIANT=base NUM_CORES=6
+  WORK_HOME=$(VTX_PART_BUILD) FLOW_VARIANT=base NUM_CORES=8
 
 VTX_PART_MODES = func bist shift
 VTX_PART_SDCS  = $(foreach mode,$(VTX_PART_MODES),$(VTX_PART_ROOT)/constraints/vtx_part/$(mode).sdc)
 
 .PHONY: vtx_part-synth vtx_part-floorplan vtx_part-global-place vtx_part-place
+.PHONY: vtx_part-cts vtx_part-grt vtx_part-route vtx_part-final vtx_part-views
+.PHONY: vtx_part-picture
 .PHONY: vtx_part-gate vtx_part-check vtx_part-early vtx_part-image vtx_part-ci
 
 # ---------------------------------------------------------------------
@@ -31,6 +33,40 @@ vtx_part-global-place:
 
 vtx_part-place:
 	$(VTX_PART_ORFS) place
+
+vtx_part-cts:
+	$(VTX_PART_ORFS) cts
+
+vtx_part-grt:
+	$(VTX_PART_ORFS) grt
+
+vtx_part-route:
+	$(VTX_PART_ORFS) route
+
+# Final report, extraction and GDS
+vtx_part-final:
+	$(VTX_PART_ORFS) finish
+
+# ---------------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------------
+# One session a corner, since with several corners loaded every timing
+# model gets the slow corner's clock to output.
+VTX_PART_VIEWS      = $(VTX_PART_BUILD)/views
+VTX_PART_VIEW_FILES = $(VTX_PART_VIEWS)/vtx_part.lef $(VTX_PART_VIEWS)/vtx_part_slow.lib \
+                      $(VTX_PART_VIEWS)/vtx_part_typ.lib $(VTX_PART_VIEWS)/vtx_part_fast.lib
+
+$(VTX_PART_VIEWS)/vtx_part_%.lib: $(VTX_PART_RESULTS)/6_final.odb $(VTX_PART_FLOW)/views.tcl \
+                                  $(VTX_PART_ROOT)/constraints/vtx_part/views.sdc
+	mkdir -p $(VTX_PART_VIEWS)
+	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_FLOW)/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	  VIEW_CORNER=$* VIEW_DIR=$(VTX_PART_VIEWS)
+
+$(VTX_PART_VIEWS)/vtx_part.lef: $(VTX_PART_VIEWS)/vtx_part_slow.lib
+
+vtx_part-views: vtx_part-final
+	$(VTX_PART_SELF) $(VTX_PART_VIEW_FILES)
 
 # ---------------------------------------------------------------------
 # Checks
@@ -59,6 +95,13 @@ vtx_part-image: vtx_part-place
 	  RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(VTX_PART_RESULTS)/3_place.odb \
 	  IMAGE_PNG=$(VTX_PART_BUILD)/vtx_part_placed.png
+
+# Picture of the routed layout for the README
+vtx_part-picture: vtx_part-final
+	klayout -zz -r $(VTX_PART_ROOT)/flow/common/gds_image.py \
+	  -rd gds=$(VTX_PART_RESULTS)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$(VTX_PART_BUILD)/vtx_part_routed.png
 
 # CI, one step after another, since all three share the flow's results
 VTX_PART_SELF = $(MAKE) --no-print-directory -f $(VTX_PART_FLOW)/rules.mk

@@ -1,0 +1,122 @@
+# =====================================================================
+# post_cts.tcl: macro clocks, port budgets and repair after the tree
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Macro clock pins
+# ---------------------------------------------------------------------
+# Each macro gets a clock buffer of its own beside its clock pins, fed
+# from the net that clocks the nearest clock gate. Those nets run about
+# 1 ns ahead of the registers at the slow corner, which covers the
+# macros' input hold times and adds the same time to their read paths.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_pins [$inst findITerm CLK]
+  }
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set pins_of {}
+foreach iterm $::macro_clock_pins {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+}
+
+set count 0
+dict for {name pins} $pins_of {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [pin_centre $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
+  set nearest NULL
+  set best 0
+  foreach gate $gate_pins {
+    lassign [pin_centre $gate] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $gate
+      set best $distance
+    }
+  }
+  set source [$nearest getNet]
+
+  # Same master as the tree's own buffer on that net
+  foreach it [$source getITerms] {
+    if {[$it isOutputSignal]} {
+      set master [[$it getInst] getMaster]
+    }
+  }
+  if {[llength [$source getITerms]] > 8} {
+    utl::error FLW 943 "Clock net [$source getName] would drive more than 8 pins"
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$count]
+  set net    [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } else {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 [format "%s: %d clock pins on %s from %s, %.0f um from its gate" $name \
+    [llength $pins] [$buffer getName] [$source getName] [expr {double($best) / $dbu}]]
+  incr count
+}
+
+# Long clock wires are split, because the tree builder hangs some sinks
+# and leaf buffers on upper nets that cross a macro to reach them. The
+# length is far below the buffer's own optimum of about 1,500 um, since
+# it is set by the clock slew limit of 150 ps at the typical corner.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+global_connect
+
+# ---------------------------------------------------------------------
+# Constraints against the tree
+# ---------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers,
+# which exists only once the tree is built. The SDC is therefore read
+# again here with the tree flag set, before any timing repair.
+set ::clock_tree_built 1
+source [file join $::env(VTX_PART_SDC_DIR) flow.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -clocks clk
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ---------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
