@@ -12,10 +12,11 @@ and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
 ![Placed top level: logic strip along the north edge, four partitions below](runs/pictures/vtx_top_placed.png)
 
-The block is **not signed off**. Both levels are synthesized, floorplanned
-and placed at full size. Of the sign-off command's checks, only the
-function group (lock, design, bench, coverage, mutants) and the early
-constraint checks have run, and they pass.
+The block is **not signed off**. The partition `vtx_part` is routed and
+signed off: its full `signoff run` gives SIGNOFF PASS on the database of
+commit 7a41d59 (`runs/vtx_part/signoff_1.rst`). The top `vtx_top` is
+placed at full size and is being taken through its clock tree and
+routing; its full sign-off run has not been made yet.
 
 ## Targets and results
 
@@ -42,7 +43,13 @@ the run column names another. Placement figures have ideal clocks.
 | Static drop of the top, grid-only estimate at 1.25 times planned power | 1.04% of the 1.6% at measured power | 0.762% (VDD), 0.789% (VSS) at planned power | `top-ir-1` | met, estimate |
 | Current density, grid-only estimate | 60% of the LEF DC limit | at most 28% of that (TopVia2) | `top-ir-1` | met, estimate |
 | Early sign-off of both levels (lock, sdc, constrained, exceptions) | pass | PARTIAL with every check passed | `make early`, 8d4ee29 | met |
-| Full sign-off of both levels | SIGNOFF PASS | not run yet | | open |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `part-signoff-1`, 7a41d59 | met |
+| Partition setup and hold after routing, extracted | at least 0 ns | +0.463 ns (slow), +0.069 ns (fast) | `part-signoff-1` | met |
+| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-1` | met |
+| Partition static drop at the workload | 0.56% | 0.103% | `part-signoff-1` | met |
+| Partition clock insertion delay, slow corner | about 1.7 ns planned | 1.93 ns mean (1.61 to 2.57) | `part-route-4` | for the top's tree |
+| Partition scan chains on the final netlist | shift through unchanged | 2 chains of 796, pass | `make check-scan-part`, 7a41d59 | met |
+| Full sign-off of the top | SIGNOFF PASS | not run yet | | open |
 
 ## Closed and open
 
@@ -62,12 +69,19 @@ Closed at this commit:
   levels and their failing demonstrations, and the early sign-off of both
   levels.
 
+- the partition through clock tree, routing, GDS, LEF abstract and one
+  timing view per corner, signed off with every check passing.
+
 Open:
 
-- clock trees, routing, GDS and the full sign-off runs of both levels;
-- flat timing across both levels, IR drop and current density with the
-  workload's power, the scan-shift and MBIST simulations on the final
-  netlists, and the four-state reset simulation;
+- the top's clock tree, routing, GDS and full sign-off run;
+- flat timing across both levels, the total IR drop and current density
+  with the workload's power, and the clock-trunk current, which need the
+  routed top (the scripts are in `signoff/checks/`);
+- the scan-shift and MBIST simulations on the final top netlist (both
+  pass on the placed top), and the four-state reset simulation, which
+  fails on the netlist because `scan_out` is unknown in functional mode:
+  each partition chain ends on a register without a reset;
 - the peak-scan logic of the partition places in the east channel rather
   than in the bank bands (`runs/vtx_part/place_1.rst`);
 - the merge compare is the top's longest path and has little margin;
@@ -94,6 +108,8 @@ at the flow scripts.
 | `make vtx_part-check`, `make vtx_top-check` | Floorplan and scan targets on the placed database |
 | `make vtx_top-ir` | Grid-only IR estimate of the top |
 | `make early` | Early sign-off of both levels on their placed databases |
+| `make vtx_part-final`, `make vtx_part-views` | The partition routed to GDS, and its abstract and timing views |
+| `make check-sim`, `make check-power` | The project's own netlist simulations and power and timing checks |
 
 `build/` holds every generated file; make it a link to a folder outside
 the checkout if the checkout is small.
