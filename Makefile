@@ -56,7 +56,7 @@ test:
 	$(MAKE) --no-print-directory cases-check
 	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
-	$(MAKE) --no-print-directory vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \
+	$(MAKE) --no-print-directory VTX_PART_VIEW_SOURCE=placed vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \
 	wait $$function ; status=$$? ; \
 	cat build/ci_function.log ; \
 	test $$flow = 0 && test $$status = 0

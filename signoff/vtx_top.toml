@@ -6,6 +6,9 @@ include  = "signoff/vtx_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+part_views = "build/vtx_part/views"
+
 # ---------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------
@@ -24,11 +27,63 @@ model = ["tb/sram_1p_512x64_model.sv"]
 name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram_2p_256x32_model.sv"]
 
-# The hardened partition, by the views the top flow writes from it
+# The routed partition, by its own views and GDS. part_views names
+# another folder of the same views, as the top flow's VTX_PART_VIEW_DIR
+# does.
 [[macro]]
 name = "vtx_part"
-lef  = "build/vtx_top/views/vtx_part.lef"
-lib  = { slow = "build/vtx_top/views/vtx_part_slow.lib", typical = "build/vtx_top/views/vtx_part_typ.lib", fast = "build/vtx_top/views/vtx_part_fast.lib" }
+lef  = "$part_views/vtx_part.lef"
+gds  = "build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.gds"
+lib  = { slow = "$part_views/vtx_part_slow.lib", typical = "$part_views/vtx_part_typ.lib", fast = "$part_views/vtx_part_fast.lib" }
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+# The RTL declares the scan ports. The flow swaps every top flop for its
+# scan twin and stitches eight chains through the partitions after
+# global placement, so the chains exist only in the layout.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------------
+# Crossings between clk and tck, and the resets
+# ---------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_request*"]
+reason = "MBIST request, a tck register, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_decoder.mbist_done*", "u_decoder.mbist_running*"]
+reason = "MBIST done and running, clk registers, into two-flop synchronizers on tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_decoder.mbist_fail*"]
+reason = "the fail bits are still while done is high and are copied on the rise of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "rst_n is released through the reset synchronizer"
+
+# In shift, test_mode hands both resets straight from the pin to the
+# registers, so that the chains can be reset from the tester.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n during shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously, and the TAP leaves Test-Logic-Reset only on tms, so its release needs no synchronizer"
 
 # ---------------------------------------------------------------------
 # Power workload
@@ -37,6 +92,12 @@ lib  = { slow = "build/vtx_top/views/vtx_part_slow.lib", typical = "build/vtx_to
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# The supply enters only at the five TopMetal2 taps of each rail on the
+# south edge, where the chip's core ring joins them, and not over every
+# strap. One point a tap, 5 um from the edge.
+sources.VDD = [["TopMetal2", 374.48, 5.0], ["TopMetal2", 1099.96, 5.0], ["TopMetal2", 1857.62, 5.0], ["TopMetal2", 2620.64, 5.0], ["TopMetal2", 3346.12, 5.0]]
+sources.VSS = [["TopMetal2", 409.48, 5.0], ["TopMetal2", 1134.96, 5.0], ["TopMetal2", 1892.62, 5.0], ["TopMetal2", 2655.64, 5.0], ["TopMetal2", 3381.12, 5.0]]
 
 # ---------------------------------------------------------------------
 # Modes

@@ -110,8 +110,15 @@ set_input_delay {*}$tap_side 0.0 [get_ports trst_n]
 
 # rst_n is released through the reset synchronizer. The bound keeps the
 # wire from the pin to the synchronizer and to the test-mode reset mux
-# short.
-set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
+# short. In test mode the mux hands the pin to every reset register, and
+# the tester holds it still for whole cycles, so there the bound is one
+# period. Held at 4 ns, that tree missed by 2 ns in shift.
+if {$test_value eq "0"} {
+  set reset_bound 4.0
+} else {
+  set reset_bound $clk_period
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 # The synchronizer, not a hold check, protects the release of rst_n.
 set_false_path -hold -from [get_ports rst_n]
 

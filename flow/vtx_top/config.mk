@@ -13,16 +13,19 @@ export VTX_TOP_WORK ?= $(VTX_ROOT)/build/vtx_top
 # ---------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------
-# rules.mk writes these from the partition's database, one corner per
-# session. VTX_PART_VIEWS can point at another folder of the same files.
-export VTX_PART_VIEWS ?= $(VTX_TOP_WORK)/views
-export VTX_PART_LEF    = $(VTX_PART_VIEWS)/vtx_part.lef
+# The routed partition's own views, one timing view a corner, and its
+# GDS for the merge. rules.mk passes other folders where it writes views
+# of the placed partition.
+export VTX_PART_VIEW_DIR ?= $(VTX_ROOT)/build/vtx_part/views
+export VTX_PART_GDS      ?= $(VTX_ROOT)/build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.gds
+export VTX_PART_LEF       = $(VTX_PART_VIEW_DIR)/vtx_part.lef
 
 export ADDITIONAL_LEFS      += $(VTX_PART_LEF)
-export ADDITIONAL_LIBS      += $(VTX_PART_VIEWS)/vtx_part_typ.lib
-export ADDITIONAL_SLOW_LIBS += $(VTX_PART_VIEWS)/vtx_part_slow.lib
-export ADDITIONAL_FAST_LIBS += $(VTX_PART_VIEWS)/vtx_part_fast.lib
-export ADDITIONAL_TYP_LIBS  += $(VTX_PART_VIEWS)/vtx_part_typ.lib
+export ADDITIONAL_LIBS      += $(VTX_PART_VIEW_DIR)/vtx_part_typ.lib
+export ADDITIONAL_SLOW_LIBS += $(VTX_PART_VIEW_DIR)/vtx_part_slow.lib
+export ADDITIONAL_FAST_LIBS += $(VTX_PART_VIEW_DIR)/vtx_part_fast.lib
+export ADDITIONAL_TYP_LIBS  += $(VTX_PART_VIEW_DIR)/vtx_part_typ.lib
+export ADDITIONAL_GDS       += $(VTX_PART_GDS)
 
 export CORNERS = slow fast
 
@@ -119,8 +122,46 @@ export SCAN_SYNC_FIRST       = *sync*stage1*
 export SCAN_TIE_LOW          = sg13g2_tielo L_LO
 
 # ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 sinks. Each FIFO entry's 32 flops spread over more than a
+# millimetre of the strip, by bit. Buffered every 100 um, the 48 entry
+# trees took 2,030 buffers, and legalizing them moved 2,500 cells by
+# more than 20 um. At 200 um the tree has 1,180 buffers.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+
+# The partitions' clock pins leave the net while the tree is built and
+# get a buffered trunk of their own after it, with a delay chain ahead of
+# the top's tree for the partitions' insertion delay. Timing is repaired
+# in the hook, once the SDC has been read again against the finished
+# tree, so that the port budgets follow it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(VTX_TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(VTX_TOP_FLOW)/post_cts.tcl
+export VTX_TRUNK_BUFFER       = sg13g2_buf_16
+export VTX_TRUNK_STEP         = 470
+
+export HOLD_SLACK_MARGIN = 0.05
+
+# ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal2
-export PRE_GLOBAL_ROUTE_TCL = $(VTX_ROOT)/flow/common/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VTX_TOP_FLOW)/pre_global_route.tcl
+
+# Repair on global-route parasitics did not converge here. repair_design
+# took nine minutes for 169 buffers, and setup repair moved the worst
+# slack from -1.03 to -2.01 ns in its first 20 steps. Timing is judged
+# on the extracted database instead, and the tree's repair stands.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ---------------------------------------------------------------------
+# Detailed route and finish
+# ---------------------------------------------------------------------
+export PRE_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/partition_diodes.tcl
+
+# Plain fill only, because the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -11,24 +11,43 @@ VTX_TOP_THREADS ?= 4
 
 VTX_TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(VTX_TOP_FLOW)/config.mk WORK_HOME=$(VTX_TOP_WORK) \
-  FLOW_VARIANT=base NUM_CORES=$(VTX_TOP_THREADS)
+  FLOW_VARIANT=base NUM_CORES=$(VTX_TOP_THREADS) \
+  VTX_PART_VIEW_DIR=$(VTX_PART_VIEW_DIR) VTX_PART_GDS=$(VTX_PART_GDS)
 
 VTX_TOP_OPENROAD = openroad -no_init -threads $(VTX_TOP_THREADS) -exit
 
 .PHONY: vtx_top-views vtx_top-synth vtx_top-floorplan vtx_top-place
+.PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-balance vtx_top-routed-timing
+.PHONY: vtx_top-picture
 .PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image vtx_top-timing
 
 # ---------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------
-# The top reads the partition as a hardened block: its abstract and one
-# timing view a corner, written from the partition's own database under
-# build/vtx_part. Until the partition is routed that is its placed
-# database, so the views carry no clock insertion delay yet.
-VTX_PART_ODB ?= $(VTX_TOP_ROOT)/build/vtx_part/results/ihp-sg13g2/vtx_part/base/3_place.odb
+# The top reads the partition as a hardened block, through its abstract,
+# one timing view a corner and its GDS. These are the routed partition's
+# own views, which its rules write one corner a session. With
+# VTX_PART_VIEW_SOURCE = placed, views of the placed partition are
+# written here instead, so that the top can be placed without routing
+# the partition. Those carry no clock insertion delay and no GDS.
+VTX_PART_VIEW_SOURCE ?= routed
+VTX_CELL_LIB          = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VTX_PART_RESULTS_DIR  = $(VTX_TOP_ROOT)/build/vtx_part/results/ihp-sg13g2/vtx_part/base
+
+ifeq ($(VTX_PART_VIEW_SOURCE),routed)
+VTX_PART_VIEW_DIR = $(VTX_TOP_ROOT)/build/vtx_part/views
+VTX_PART_GDS      = $(VTX_PART_RESULTS_DIR)/6_final.gds
+
+$(VTX_PART_RESULTS_DIR)/6_final.odb:
+	$(MAKE) --no-print-directory vtx_part-final
+
+$(VTX_PART_GDS): $(VTX_PART_RESULTS_DIR)/6_final.odb
+else
+VTX_PART_VIEW_DIR = $(VTX_TOP_VIEWS)
+VTX_PART_GDS      =
+VTX_PART_ODB     ?= $(VTX_PART_RESULTS_DIR)/3_place.odb
 
 VTX_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-VTX_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VTX_SRAMS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 vtx_view_libs = $(VTX_CELL_LIB)/sg13g2_stdcell_$(1).lib \
@@ -46,8 +65,13 @@ $(VTX_TOP_VIEWS)/vtx_part_%.lib: $(VTX_PART_ODB) $(VTX_TOP_FLOW)/partition_views
 
 $(VTX_TOP_VIEWS)/vtx_part.lef: $(VTX_TOP_VIEWS)/vtx_part_slow.lib
 
-vtx_top-views: $(VTX_TOP_VIEWS)/vtx_part.lef $(VTX_TOP_VIEWS)/vtx_part_slow.lib \
-               $(VTX_TOP_VIEWS)/vtx_part_fast.lib $(VTX_TOP_VIEWS)/vtx_part_typ.lib
+$(VTX_PART_ODB):
+	$(MAKE) --no-print-directory vtx_part-place
+endif
+
+VTX_PART_VIEW_FILES = $(addprefix $(VTX_PART_VIEW_DIR)/,vtx_part.lef vtx_part_slow.lib vtx_part_fast.lib vtx_part_typ.lib)
+
+vtx_top-views: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
 
 # ---------------------------------------------------------------------
 # Flow stages
@@ -61,8 +85,78 @@ vtx_top-floorplan: vtx_top-views
 vtx_top-place: vtx_top-views
 	$(VTX_TOP_ORFS) place
 
-$(VTX_PART_ODB):
-	$(MAKE) --no-print-directory vtx_part-place
+vtx_top-cts: vtx_top-views
+	$(VTX_TOP_ORFS) cts
+
+vtx_top-grt: vtx_top-views
+	$(VTX_TOP_ORFS) grt
+
+vtx_top-route: vtx_top-views
+	$(VTX_TOP_ORFS) route
+
+# Fill, final report with extraction, and the GDS with the partition's
+# merged in
+vtx_top-final: vtx_top-views
+	$(VTX_TOP_ORFS) finish
+
+# ---------------------------------------------------------------------
+# Timing after the tree
+# ---------------------------------------------------------------------
+# Every mode at the slow and the fast corner, on the global route with
+# VTX_TIMING_STAGE = grt, or on the final database and its SPEF,
+# written to build/vtx_top/routed_MODE_CORNER.rpt.
+VTX_TIMING_STAGE ?= final
+VTX_CORNER_slow   = slow_1p08V_125C
+VTX_CORNER_fast   = fast_1p32V_m40C
+
+ifeq ($(VTX_TIMING_STAGE),grt)
+VTX_TIMING_ODB  = $(VTX_TOP_RESULTS)/5_1_grt.odb
+VTX_TIMING_SPEF =
+else
+VTX_TIMING_ODB  = $(VTX_TOP_RESULTS)/6_final.odb
+VTX_TIMING_SPEF = $(VTX_TOP_RESULTS)/6_final.spef
+endif
+
+VTX_ROUTED_TIMING = $(foreach mode,func bist shift,$(foreach corner,slow fast,$(VTX_TOP_WORK)/routed_$(mode)_$(corner).rpt))
+
+vtx_top-routed-timing: $(VTX_ROUTED_TIMING)
+	@grep -H -A1 "^worst slack" $^ | grep -v "^--"
+
+$(VTX_TOP_WORK)/routed_%.rpt: $(VTX_TIMING_ODB) $(VTX_TOP_FLOW)/routed_timing.tcl
+	VTX_TIMING_ODB=$(VTX_TIMING_ODB) VTX_TIMING_SPEF=$(VTX_TIMING_SPEF) \
+	  VTX_TIMING_CORNER=$(VTX_CORNER_$(lastword $(subst _, ,$*))) \
+	  VTX_TIMING_SDC=$(VTX_TOP_ROOT)/constraints/vtx_top/$(firstword $(subst _, ,$*)).sdc \
+	  VTX_TIMING_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_$(VTX_CORNER_$(lastword $(subst _, ,$*))).lib $(VTX_PART_VIEW_DIR)/vtx_part_$(lastword $(subst _, ,$*)).lib" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/routed_timing.tcl > $@ 2>&1
+
+# ---------------------------------------------------------------------
+# Clock balance against the partitions
+# ---------------------------------------------------------------------
+# On the routed top with its extracted parasitics, or with
+# VTX_BALANCE_STAGE = cts on the tree, with parasitics estimated from
+# placement. One corner a session.
+VTX_BALANCE_STAGE ?= final
+
+ifeq ($(VTX_BALANCE_STAGE),cts)
+VTX_BALANCE_ODB  = $(VTX_TOP_RESULTS)/4_cts.odb
+VTX_BALANCE_SPEF =
+else
+VTX_BALANCE_ODB  = $(VTX_TOP_RESULTS)/6_final.odb
+VTX_BALANCE_SPEF = $(VTX_TOP_RESULTS)/6_final.spef
+endif
+
+vtx_top-balance: $(VTX_TOP_WORK)/balance_slow.rpt $(VTX_TOP_WORK)/balance_fast.rpt
+	@grep -h "CLOCK BALANCE" $^
+	@! grep -q "CLOCK BALANCE FAIL" $^
+
+$(VTX_TOP_WORK)/balance_%.rpt: $(VTX_BALANCE_ODB) $(VTX_TOP_FLOW)/clock_balance.tcl
+	VTX_BALANCE_CORNER=$* VTX_BALANCE_ODB=$(VTX_BALANCE_ODB) VTX_BALANCE_SPEF=$(VTX_BALANCE_SPEF) \
+	  VTX_BALANCE_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_$(VTX_CORNER_$*).lib $(VTX_PART_VIEW_DIR)/vtx_part_$*.lib" \
+	  VTX_BALANCE_VIEW=$(VTX_PART_VIEW_DIR)/vtx_part_$*.lib \
+	  VTX_BALANCE_SDC=$(VTX_TOP_ROOT)/constraints/vtx_top/func.sdc \
+	  VTX_TOP_FLOW=$(VTX_TOP_FLOW) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/clock_balance.tcl > $@ 2>&1
 
 # ---------------------------------------------------------------------
 # Checks on the placed top
@@ -70,7 +164,7 @@ $(VTX_PART_ODB):
 VTX_TOP_PLACED = $(VTX_TOP_RESULTS)/3_place.odb
 VTX_TOP_MODES  = func bist shift
 
-$(VTX_TOP_PLACED): $(addprefix $(VTX_TOP_VIEWS)/,vtx_part.lef vtx_part_slow.lib vtx_part_fast.lib vtx_part_typ.lib)
+$(VTX_TOP_PLACED): $(VTX_PART_VIEW_FILES)
 	$(VTX_TOP_ORFS) place
 
 # Slow-corner timing a mode, written to build/vtx_top/timing_MODE.rpt
@@ -79,7 +173,7 @@ vtx_top-timing: $(addprefix $(VTX_TOP_WORK)/timing_,$(addsuffix .rpt,$(VTX_TOP_M
 $(VTX_TOP_WORK)/timing_%.rpt: $(VTX_TOP_PLACED)
 	cd $(VTX_TOP_ROOT) && VTX_TIMING_ODB=$(VTX_TOP_PLACED) \
 	  VTX_TIMING_SDC=$(VTX_TOP_ROOT)/constraints/vtx_top/$*.sdc \
-	  VTX_TIMING_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(VTX_TOP_VIEWS)/vtx_part_slow.lib" \
+	  VTX_TIMING_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(VTX_PART_VIEW_DIR)/vtx_part_slow.lib" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/placed_timing.tcl > $@ 2>&1
 
@@ -100,7 +194,7 @@ VTX_LOGIC_DENSITY ?= 0.14
 
 vtx_top-ir: $(VTX_TOP_RESULTS)/2_floorplan.odb
 	VTX_IR_DB=$< VTX_IR_DIR=$(VTX_TOP_WORK)/ir VTX_LOGIC_DENSITY=$(VTX_LOGIC_DENSITY) \
-	  VTX_IR_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(VTX_TOP_VIEWS)/vtx_part_typ.lib" \
+	  VTX_IR_LIBS="$(VTX_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(VTX_PART_VIEW_DIR)/vtx_part_typ.lib" \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/ir_estimate.tcl > $(VTX_TOP_WORK)/ir_estimate.rpt 2>&1
 	@grep -E "^(planned|loaded|VDD|VSS|  [A-Za-z]|IR ESTIMATE)" $(VTX_TOP_WORK)/ir_estimate.rpt
@@ -110,9 +204,16 @@ vtx_top-ir: $(VTX_TOP_RESULTS)/2_floorplan.odb
 # Sign-off on the placed top, and its picture
 # ---------------------------------------------------------------------
 vtx_top-early: $(VTX_TOP_PLACED)
-	cd $(VTX_TOP_ROOT) && signoff run signoff/vtx_top.toml --early $(VTX_TOP_PLACED)
+	cd $(VTX_TOP_ROOT) && signoff run signoff/vtx_top.toml -D part_views=$(VTX_PART_VIEW_DIR) --early $(VTX_TOP_PLACED)
 
 vtx_top-image: $(VTX_TOP_PLACED)
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(VTX_TOP_PLACED) IMAGE_PNG=$(VTX_TOP_WORK)/vtx_top_placed.png
+
+# Picture of the routed top for the README, from its merged GDS
+vtx_top-picture: $(VTX_TOP_RESULTS)/6_final.gds
+	klayout -zz -r $(VTX_TOP_ROOT)/flow/common/gds_image.py \
+	  -rd gds=$(VTX_TOP_RESULTS)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$(VTX_TOP_WORK)/vtx_top_routed.png

@@ -1,0 +1,214 @@
+# =====================================================================
+# post_cts.tcl: partition trunks, top clock delay and repair
+# =====================================================================
+
+source $::env(VTX_TOP_FLOW)/clock_arrival.tcl
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm clk] getNet]
+
+# The roots of the top's own tree, the only loads of the port net now
+set top_roots [lmap iterm [$root_net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+
+# ---------------------------------------------------------------------
+# Partition trunks
+# ---------------------------------------------------------------------
+# One buffered tree from the port to the four clk pins, along the
+# lowest row of the strip just above the partitions' pins. The root sits
+# midway between the branch points, each branch point midway between
+# its two pins, so every pin is reached through the same number of
+# buffers and the same length of wire.
+set lowest_row [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set ::trunk_y [expr {$lowest_row / double($dbu)}]
+set ::trunk_step $::env(VTX_TRUNK_STEP)
+set ::trunk_master [[ord::get_db] findMaster $::env(VTX_TRUNK_BUFFER)]
+set ::trunk_nets   [list $root_net]
+
+proc add_trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [odb::dbInst_create $block $::trunk_master clkbuf_trunk_$name]
+  set net   [odb::dbNet_create $block clknet_trunk_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# Buffers evenly spaced from one x to another, at most trunk_step apart
+proc add_trunk_run {name input from to} {
+  set count [expr {max(1, int(ceil(abs($to - $from) / $::trunk_step)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x   [expr {$from + ($to - $from) * $i / double($count)}]
+    set net [add_trunk_buffer ${name}_$i $x $::trunk_y $net]
+  }
+  return $net
+}
+
+set pins {}
+foreach iterm $::partition_clock_pins {
+  set box [$iterm getBBox]
+  lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+lassign [lmap pin $pins {lindex $pin 0}] x0 x1 x2 x3
+
+set west   [expr {($x0 + $x1) / 2.0}]
+set east   [expr {($x2 + $x3) / 2.0}]
+set middle [expr {($west + $east) / 2.0}]
+
+set root_out [add_trunk_buffer root $middle $::trunk_y $root_net]
+set west_out [add_trunk_run west $root_out $middle $west]
+set east_out [add_trunk_run east $root_out $middle $east]
+
+foreach pin $pins branch [list $west_out $west_out $east_out $east_out] from [list $west $west $east $east] {
+  lassign $pin x iterm
+  set name [[$iterm getInst] getName]
+  set leg [add_trunk_run $name $branch $from $x]
+  $iterm connect $leg
+}
+utl::info FLW 954 [format "partition trunks: root at %.1f um, branches at %.1f and %.1f um, %d nets" \
+  $middle $west $east [llength $::trunk_nets]]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Trunk wiring rule
+# ---------------------------------------------------------------------
+# Double width against electromigration of the trunk's average current,
+# and double spacing against coupling. The few micrometres from each
+# last buffer into its partition pin keep the default rule, because the
+# pin lies in the partition's blocked edge, where global routing finds
+# no room for the wider wire and drops the rule net by net. The rule
+# goes on before the delay is set, so that the delay is measured on the
+# trunk as it will be routed.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net $::trunk_nets {
+  set to_partition 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "vtx_part"} {
+      set to_partition 1
+    }
+  }
+  if {!$to_partition} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
+# Delay between the top registers and the partition pins
+# ---------------------------------------------------------------------
+# Every partition register runs the partition's insertion delay behind
+# its clk pin, so the top's registers must be clocked that much later
+# than the pins. Delay cells go in front of the top's tree where its
+# registers are early, and in front of the trunk where they are late.
+# Arrivals are compared without derates, as the views state them. The
+# delay is set by the mean of the slow and the fast error, because the
+# routed partition's tree, with its wire delay, scales by 2.0 between
+# the corners and the top's cells by 2.2 to 2.4. Steered by the slow
+# corner alone, the top came out 0.18 ns early at the fast corner.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+set ::insertion_slow [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_slow.lib]
+set ::insertion_fast [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_fast.lib]
+
+proc balance_error {property insertion} {
+  set arrivals [dict values [partition_arrivals $property]]
+  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {[lindex [top_register_arrivals $property] 0] - $pin_mean - $insertion}]
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set chain_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set chain_y  [expr {[$port_box yMin] / double($dbu) - 10.0}]
+set trunk_root [list clkbuf_trunk_root/A]
+set top_cells   0
+set trunk_cells 0
+
+proc mean_error {} {
+  set slow [balance_error arrival_max_rise $::insertion_slow]
+  set fast [balance_error arrival_min_rise $::insertion_fast]
+  return [expr {($slow + $fast) / 2.0}]
+}
+
+set error [mean_error]
+for {set step 0} {abs($error) > 0.04} {incr step} {
+  if {$step == 20} {
+    utl::error FLW 958 [format "clock delay still %.3f ns off after 20 cells" $error]
+  }
+  if {abs($error) > 0.32} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {abs($error) > 0.13} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    set master sg13g2_buf_2
+  }
+  if {$error < 0} {
+    insert_buffer -buffer_cell $master -load_pins [get_pins $top_roots] \
+      -location [list $chain_x $chain_y] -buffer_name clkdly_top -net_name clknet_dly_top
+    incr top_cells
+  } else {
+    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $trunk_root] \
+      -location [list $middle $::trunk_y] -buffer_name clkdly_trunk -net_name clknet_dly_trunk]
+    set net [[[$block findInst [get_full_name $cell]] findITerm X] getNet]
+    lappend ::trunk_nets $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_cells
+  }
+  estimate_parasitics -placement
+  set error [mean_error]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+set error_slow [balance_error arrival_max_rise $::insertion_slow]
+set error_fast [balance_error arrival_min_rise $::insertion_fast]
+utl::info FLW 955 [format "clock delay: %d cells before the top tree, %d before the trunk" $top_cells $trunk_cells]
+utl::info FLW 956 [format "top registers against partition registers: %+.3f ns slow, %+.3f ns fast" \
+  $error_slow $error_fast]
+foreach property {arrival_max_rise arrival_min_rise} insertion [list $::insertion_slow $::insertion_fast] {
+  dict for {name arrival} [partition_arrivals $property] {
+    utl::info FLW 957 [format "%s/clk %s %.3f ns, partition registers %.3f ns" $name $property $arrival \
+      [expr {$arrival + $insertion}]]
+  }
+  utl::info FLW 957 [format "top registers %s %.3f ns" $property [lindex [top_register_arrivals $property] 0]]
+}
+
+global_connect
+
+# ---------------------------------------------------------------------
+# Constraints against the tree
+# ---------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers,
+# which exists only now. The SDC is read again with the tree flag set,
+# before any timing repair.
+set ::clock_tree_built 1
+source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -clocks clk
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ---------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
