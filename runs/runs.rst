@@ -26,6 +26,10 @@ part-route-2       \-        sign-off         +0.413     0         -0.084     0 
 part-route-3       \-        sign-off         +0.053     0         +0.029     0         0    243,534      ``vtx_part/route_1``
 part-route-4       7a41d59   sign-off         +0.463     0         +0.069     0         0    244,752      ``vtx_part/route_1``
 part-signoff-1     7a41d59   sign-off PASS    +0.463     0         +0.069     0         0    244,750      ``vtx_part/signoff_1``
+top-cts-1          85abda5   clock tree       -0.16      \-        \-         \-        \-   \-           ``vtx_top/cts_1``
+top-grt-1          85abda5   global route     \-         \-        \-         5,035     \-   \-           ``vtx_top/grt_1``
+top-grt-2          85abda5   global route     \-         \-        \-         0         \-   \-           ``vtx_top/grt_1``
+top-route-1        85abda5   stopped          \-         \-        \-         0         78   \-           ``vtx_top/route_1``
 =================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
 
 The partition's clock-tree and route runs ran on working trees between
@@ -36,7 +40,10 @@ stopped in detailed routing (``vtx_part/topmetal1_crossing``). The
 runs ``top-place-1``, ``top-place-2`` and ``top-ir-1`` ran on the
 working tree that became commit 8950f98, ``top-place-1`` before
 ``SLEW_MARGIN`` was set, and ``part-place-1`` on the RTL of commit
-62b23d3. The runs named ``-ci`` are the clean-checkout run of the CI target
+62b23d3. The top's clock-tree and route runs ran on the flow of commit 85abda5; the
+clock-tree slack is the sign-off ``func`` mode with placement parasitics,
+and the route run's DRC column is the router's violation count when it
+was stopped. The runs named ``-ci`` are the clean-checkout run of the CI target
 (``make test``) at the commit named. Their top-level slack comes from
 ``make vtx_top-timing`` on that database, in the ``func`` mode; the
 ``shift`` mode gave +0.10 ns. Hold at the top before the clock tree is

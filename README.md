@@ -15,8 +15,10 @@ and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 The block is **not signed off**. The partition `vtx_part` is routed and
 signed off: its full `signoff run` gives SIGNOFF PASS on the database of
 commit 7a41d59 (`runs/vtx_part/signoff_1.rst`). The top `vtx_top` is
-placed at full size and is being taken through its clock tree and
-routing; its full sign-off run has not been made yet.
+placed at full size, has its clock tree and a global route with no
+overflow, but its detailed routing was stopped at 78 violations in the
+logic strip (`runs/vtx_top/route_1.rst`), so it has no routed database,
+GDS or full sign-off run yet.
 
 ## Targets and results
 
@@ -49,6 +51,9 @@ the run column names another. Placement figures have ideal clocks.
 | Partition static drop at the workload | 0.56% | 0.103% | `part-signoff-1` | met |
 | Partition clock insertion delay, slow corner | about 1.7 ns planned | 1.93 ns mean (1.61 to 2.57) | `part-route-4` | for the top's tree |
 | Partition scan chains on the final netlist | shift through unchanged | 2 chains of 796, pass | `make check-scan-part`, 7a41d59 | met |
+| Top clock balance against partition registers | within 150 ps | +0.213 ns (slow), -0.041 ns (fast) | `top-cts-1` | open |
+| Top global route overflow | 0 | 0 | `top-grt-2` | met |
+| Top detailed route | 0 violations | stopped at 78 | `top-route-1` | open |
 | Full sign-off of the top | SIGNOFF PASS | not run yet | | open |
 
 ## Closed and open
@@ -74,7 +79,12 @@ Closed at this commit:
 
 Open:
 
-- the top's clock tree, routing, GDS and full sign-off run;
+- the top's detailed routing (the strip is crowded: the 48 FIFO entry
+  clock trees each span the FIFO's 1.3 mm), GDS and full sign-off run,
+  and its clock balance at the slow corner;
+- RTL freeze is not declared yet, since the top's routed timing may still
+  call for an RTL change (the merge compare and the FIFO clock gates are
+  its longest paths after the clock tree);
 - flat timing across both levels, the total IR drop and current density
   with the workload's power, and the clock-trunk current, which need the
   routed top (the scripts are in `signoff/checks/`);
