@@ -14,33 +14,33 @@ the standard-cell area. A dash means the stage did not produce the figure.
 =================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
 Run                Commit    Stage reached    WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
 =================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
-part-place-1       62b23d3   placement        +0.98      0         -0.28      \-        \-   206,087      ``vtx_part/place_1``
-top-place-1        8950f98   placement        -0.42      \-        \-         \-        \-   \-           ``vtx_top/place_1``
-top-place-2        8950f98   placement        -0.09      -0.14     \-         \-        \-   234,918      ``vtx_top/place_1``
-top-ir-1           8950f98   floorplan        \-         \-        \-         \-        \-   \-           ``vtx_top/ir_estimate``
-part-place-ci      8d4ee29   placement        +0.98      0         \-         \-        \-   206,063      ``vtx_part/place_1``
-top-place-ci       8d4ee29   placement        +0.03      0         +0.29      \-        \-   234,836      ``vtx_top/place_1``
+part-place-1       ccdb78e   placement        +0.98      0         -0.28      \-        \-   206,087      ``vtx_part/place_1``
+top-place-1        dd810fa   placement        -0.42      \-        \-         \-        \-   \-           ``vtx_top/place_1``
+top-place-2        dd810fa   placement        -0.09      -0.14     \-         \-        \-   234,918      ``vtx_top/place_1``
+top-ir-1           dd810fa   floorplan        \-         \-        \-         \-        \-   \-           ``vtx_top/ir_estimate``
+part-place-ci      a62dc32   placement        +0.98      0         \-         \-        \-   206,063      ``vtx_part/place_1``
+top-place-ci       a62dc32   placement        +0.03      0         +0.29      \-        \-   234,836      ``vtx_top/place_1``
 part-cts-1         \-        global route     \-         \-        \-         overflow  \-   \-           ``vtx_part/macro_clock``
 part-route-1       \-        sign-off         -0.093     -0.093    -0.024     0         0    233,250      ``vtx_part/route_1``
 part-route-2       \-        sign-off         +0.413     0         -0.084     0         0    233,566      ``vtx_part/route_1``
 part-route-3       \-        sign-off         +0.053     0         +0.029     0         0    243,534      ``vtx_part/route_1``
-part-route-4       7a41d59   sign-off         +0.463     0         +0.069     0         0    244,752      ``vtx_part/route_1``
-part-signoff-1     7a41d59   sign-off PASS    +0.463     0         +0.069     0         0    244,750      ``vtx_part/signoff_1``
-top-cts-1          85abda5   clock tree       -0.16      \-        \-         \-        \-   \-           ``vtx_top/cts_1``
-top-grt-1          85abda5   global route     \-         \-        \-         5,035     \-   \-           ``vtx_top/grt_1``
-top-grt-2          85abda5   global route     \-         \-        \-         0         \-   \-           ``vtx_top/grt_1``
-top-route-1        85abda5   stopped          \-         \-        \-         0         78   \-           ``vtx_top/route_1``
+part-route-4       2210f79   sign-off         +0.463     0         +0.069     0         0    244,752      ``vtx_part/route_1``
+part-signoff-1     2210f79   sign-off PASS    +0.463     0         +0.069     0         0    244,750      ``vtx_part/signoff_1``
+top-cts-1          2481bfb   clock tree       -0.16      \-        \-         \-        \-   \-           ``vtx_top/cts_1``
+top-grt-1          2481bfb   global route     \-         \-        \-         5,035     \-   \-           ``vtx_top/grt_1``
+top-grt-2          2481bfb   global route     \-         \-        \-         0         \-   \-           ``vtx_top/grt_1``
+top-route-1        2481bfb   stopped          \-         \-        \-         0         78   \-           ``vtx_top/route_1``
 =================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
 
 The partition's clock-tree and route runs ran on working trees between
-commits 7637dfd and 19ddc1e, ``part-route-4`` again from synthesis on the
-flow of commit 7a41d59, which gave the same figures. Two further route
+commits 5107806 and 0c24076, ``part-route-4`` again from synthesis on the
+flow of commit 2210f79, which gave the same figures. Two further route
 runs that carried the crossings over the macro stack on TopMetal1 were
 stopped in detailed routing (``vtx_part/topmetal1_crossing``). The
 runs ``top-place-1``, ``top-place-2`` and ``top-ir-1`` ran on the
-working tree that became commit 8950f98, ``top-place-1`` before
+working tree that became commit dd810fa, ``top-place-1`` before
 ``SLEW_MARGIN`` was set, and ``part-place-1`` on the RTL of commit
-62b23d3. The top's clock-tree and route runs ran on the flow of commit 85abda5; the
+ccdb78e. The top's clock-tree and route runs ran on the flow of commit 2481bfb; the
 clock-tree slack is the sign-off ``func`` mode with placement parasitics,
 and the route run's DRC column is the router's violation count when it
 was stopped. The runs named ``-ci`` are the clean-checkout run of the CI target

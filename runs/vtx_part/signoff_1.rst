@@ -8,8 +8,8 @@ Partition sign-off
 Run
 ---
 
-The routed partition of run ``part-route-4`` (commit 7a41d59, RTL of
-commit 19ddc1e) was judged by the full sign-off run with ``--record``,
+The routed partition of run ``part-route-4`` (commit 2210f79, RTL of
+commit 0c24076) was judged by the full sign-off run with ``--record``,
 which wrote the partition's row of ``runs/signoff.csv``. Every check
 passed. The check lines as printed are given below.
 

@@ -14,7 +14,7 @@ and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
 The block is **not signed off**. The partition `vtx_part` is routed and
 signed off: its full `signoff run` gives SIGNOFF PASS on the database of
-commit 7a41d59 (`runs/vtx_part/signoff_1.rst`). The top `vtx_top` is
+commit 2210f79 (`runs/vtx_part/signoff_1.rst`). The top `vtx_top` is
 placed at full size, has its clock tree and a global route with no
 overflow, but its detailed routing was stopped at 78 violations in the
 logic strip (`runs/vtx_top/route_1.rst`), so it has no routed database,
@@ -23,16 +23,16 @@ GDS or full sign-off run yet.
 ## Targets and results
 
 The figures below come from the clean-checkout run of `make test` at commit
-8d4ee29 (runs `part-place-ci` and `top-place-ci` in `runs/runs.rst`), unless
+a62dc32 (runs `part-place-ci` and `top-place-ci` in `runs/runs.rst`), unless
 the run column names another. Placement figures have ideal clocks.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | bench `workload`, 8d4ee29 | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | bench `workload`, 8d4ee29 | met |
-| Bench runs on the RTL | all pass | 10 of 10 | `signoff --only bench`, 8d4ee29 | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `signoff --only coverage`, 8d4ee29 | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, 8d4ee29 | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | bench `workload`, a62dc32 | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | bench `workload`, a62dc32 | met |
+| Bench runs on the RTL | all pass | 10 of 10 | `signoff --only bench`, a62dc32 | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `signoff --only coverage`, a62dc32 | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, a62dc32 | met |
 | Cells per partition, synthesized | 13,000 planned | 10,411 without ABC buffers | `part-place-ci` | below plan, `LANES` = 8 |
 | Cells at the top, synthesized | 12,000 planned | 7,820 without ABC buffers | `top-place-2` | below plan |
 | Placed cells, whole block | 64,000 planned | 67,094 (4 x 13,785 + 11,954) | `part-place-ci`, `top-place-ci` | |
@@ -44,13 +44,13 @@ the run column names another. Placement figures have ideal clocks.
 | Scan chains at the top | 8, equal within 2% | 1,087 to 1,090 flops, 0.28% | `top-place-ci` | met |
 | Static drop of the top, grid-only estimate at 1.25 times planned power | 1.04% of the 1.6% at measured power | 0.762% (VDD), 0.789% (VSS) at planned power | `top-ir-1` | met, estimate |
 | Current density, grid-only estimate | 60% of the LEF DC limit | at most 28% of that (TopVia2) | `top-ir-1` | met, estimate |
-| Early sign-off of both levels (lock, sdc, constrained, exceptions) | pass | PARTIAL with every check passed | `make early`, 8d4ee29 | met |
-| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `part-signoff-1`, 7a41d59 | met |
+| Early sign-off of both levels (lock, sdc, constrained, exceptions) | pass | PARTIAL with every check passed | `make early`, a62dc32 | met |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `part-signoff-1`, 2210f79 | met |
 | Partition setup and hold after routing, extracted | at least 0 ns | +0.463 ns (slow), +0.069 ns (fast) | `part-signoff-1` | met |
 | Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-1` | met |
 | Partition static drop at the workload | 0.56% | 0.103% | `part-signoff-1` | met |
 | Partition clock insertion delay, slow corner | about 1.7 ns planned | 1.93 ns mean (1.61 to 2.57) | `part-route-4` | for the top's tree |
-| Partition scan chains on the final netlist | shift through unchanged | 2 chains of 796, pass | `make check-scan-part`, 7a41d59 | met |
+| Partition scan chains on the final netlist | shift through unchanged | 2 chains of 796, pass | `make check-scan-part`, 2210f79 | met |
 | Top clock balance against partition registers | within 150 ps | +0.213 ns (slow), -0.041 ns (fast) | `top-cts-1` | open |
 | Top global route overflow | 0 | 0 | `top-grt-2` | met |
 | Top detailed route | 0 violations | stopped at 78 | `top-route-1` | open |
