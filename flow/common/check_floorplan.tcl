@@ -80,10 +80,11 @@ proc pin_side {inst} {
 }
 
 # Follows a net through single-input, single-output cells (buffers
-# added by repair) and returns the scan flops whose SCD it reaches, or
-# "port" when it reaches the named output port.
+# added by repair) and through gates whose other inputs are on the scan
+# enable, and returns the scan flops whose SCD it reaches, or "port"
+# when it reaches the named output port.
 proc chain_successors {net port} {
-  global scan_blocks
+  global scan_blocks scan_enable_nets
   set found {}
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -113,6 +114,9 @@ proc chain_successors {net port} {
         set outputs {}
         foreach pin [$inst getITerms] {
           if {[$pin getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {[$pin isInputSignal] && [$pin getNet] ne $net && [dict exists $scan_enable_nets [$pin getNet]]} {
             continue
           }
           if {[$pin isInputSignal]} {
@@ -211,7 +215,8 @@ foreach target $targets {
   set arguments [lassign $target key]
   incr checked
   switch -- $key {
-    utilization {
+    utilization -
+    utilization_max {
       lassign $arguments goal tolerance
       set placeable 0.0
       foreach row $rows {
@@ -224,9 +229,16 @@ foreach target $targets {
         continue
       }
       set percent [expr {100.0 * $cell_area / $placeable}]
-      set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 placeable), target %s +- %s" \
-        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] $goal $tolerance]
-      if {abs($percent - $goal) > $tolerance} {
+      set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 placeable)" \
+        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}]]
+      if {$key eq "utilization_max"} {
+        append text ", at most $goal"
+        set missed [expr {$percent > $goal}]
+      } else {
+        append text ", target $goal +- $tolerance"
+        set missed [expr {abs($percent - $goal) > $tolerance}]
+      }
+      if {$missed} {
         target_fail $text
       } else {
         target_pass $text
@@ -284,6 +296,18 @@ foreach target $targets {
 
     scan_chains {
       lassign $arguments count balance
+
+      # Nets of the scan enable, as the flops' SCE pins and the blocks'
+      # scan_en pins see it
+      set scan_enable_nets {}
+      foreach inst [$block getInsts] {
+        foreach pin_name {SCE scan_en} {
+          set pin [$inst findITerm $pin_name]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            dict set scan_enable_nets [$pin getNet] 1
+          }
+        }
+      }
       set lengths {}
       set on_chain 0
       set broken {}

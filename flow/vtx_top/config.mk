@@ -114,12 +114,20 @@ export SLEW_MARGIN = 50
 # stitched by location at the start of the resize step, before parasitics
 # are estimated: after global placement every connection to the large
 # scan_en net re-estimates it, and the stitch took over half an hour.
-export PRE_RESIZE_TCL        = $(VTX_TOP_FLOW)/scan.tcl
+export PRE_RESIZE_TCL        = $(VTX_TOP_FLOW)/pre_resize.tcl
 export SCAN_CHAINS           = 8
 export SCAN_BUFFER           = sg13g2_buf_2
 export SCAN_EXCLUDE          = u_tap.*
 export SCAN_SYNC_FIRST       = *sync*stage1*
 export SCAN_TIE_LOW          = sg13g2_tielo L_LO
+export SCAN_OUT_GATE         = sg13g2_and2_1 A B X
+
+# Storage registers have no reset, and each one's RESET_B got a tie cell
+# of its own: 2,337 tiehi cells, 17,000 um2 in the strip's middle. Ties
+# within 20 um of each other are shared, eight loads a cell.
+export TIE_SHARE_BIN    = 20
+export TIE_SHARE_FANOUT = 8
+export TIE_SHARE_CELLS  = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 
 # ---------------------------------------------------------------------
 # Clock tree
@@ -131,6 +139,13 @@ export SCAN_TIE_LOW          = sg13g2_tielo L_LO
 # more than 20 um. At 200 um the tree has 1,180 buffers.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+
+# Left to choose, the tree builder took sg13g2_buf_16 for every buffer,
+# 1,121 cells and 51,000 um2 in the strip, which pushed the strip's
+# middle from 60% to 77% of its rows. Offered buf_2 to buf_8 it took
+# buf_8 throughout (29,000 um2). With buf_4 alone the tree is 18,000 um2
+# and setup still closes in the tree's hook.
+export CTS_BUF_LIST = sg13g2_buf_4
 
 # The partitions' clock pins leave the net while the tree is built and
 # get a buffered trunk of their own after it, with a delay chain ahead of

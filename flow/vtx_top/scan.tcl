@@ -110,4 +110,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $pin_in connect $segment_end
 }
 
+# ---------------------------------------------------------------------
+# Scan outputs held low outside shift
+# ---------------------------------------------------------------------
+# Each partition chain ends on a register without a reset, so in
+# functional mode scan_out would be unknown after reset. An AND with
+# scan_en ahead of each output buffer holds the port low unless the
+# chains shift.
+set gate_master [[ord::get_db] findMaster [lindex $::env(SCAN_OUT_GATE) 0]]
+lassign [lrange $::env(SCAN_OUT_GATE) 1 end] gate_data gate_enable gate_out
+set enable_net [[[$block findInst [lindex $partition_names 0]] findITerm scan_en] getNet]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net_out [lindex $partition_out $chain]
+  set buffer_in NULL
+  foreach iterm [$net_out getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "vtx_part"} {
+      set buffer_in $iterm
+    }
+  }
+  set buffer [$buffer_in getInst]
+
+  set gate     [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm $gate_data] connect $net_out
+  [$gate findITerm $gate_enable] connect $enable_net
+  [$gate findITerm $gate_out] connect $gate_net
+  $buffer_in disconnect
+  $buffer_in connect $gate_net
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+puts "scan outputs gated by scan_en on $chains chains"
+
 source [file join $common connect_supplies.tcl]
