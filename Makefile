@@ -11,7 +11,8 @@ include flow/vtx_top/rules.mk
 include signoff/checks/sim.mk
 include signoff/checks/power.mk
 
-.PHONY: test cases cases-check bench mutants early faults-demo ci signoff
+.PHONY: test cases cases-check bench mutants early faults-demo ci
+.PHONY: signoff signoff-part signoff-top signoff-checks handoff
 
 # ---------------------------------------------------------------------
 # Reference model and bench cases
@@ -47,6 +48,72 @@ faults-demo: vtx_part-place vtx_top-place
 	! $(MAKE) --no-print-directory vtx_part-gate GATE_SDCS=$(CURDIR)/tests/cases/flow/vtx_part_misspelt_port.sdc
 	! $(MAKE) --no-print-directory vtx_part-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_part_bad_targets.cfg
 	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_no_block_targets.cfg
+
+# ---------------------------------------------------------------------
+# Sign-off of both levels
+# ---------------------------------------------------------------------
+# Each level is built to GDS from the checkout, the partition first,
+# since the top reads its views. The command runs in full at both
+# levels, then the project's own checks run on their results. Every
+# step runs even when an earlier one fails, and the target fails if any
+# did.
+SIGNOFF_RUNS = build/signoff
+
+signoff-part: vtx_part-views
+	$(SIGNOFF) run signoff/vtx_part.toml -j $(JOBS) --out $(SIGNOFF_RUNS)/vtx_part.full
+
+signoff-top: vtx_top-final
+	$(SIGNOFF) run signoff/vtx_top.toml -j $(JOBS) --out $(SIGNOFF_RUNS)/vtx_top.full
+
+signoff-checks:
+	@status=0 ; \
+	for target in check-sim check-power vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
+	done ; \
+	exit $$status
+
+signoff:
+	@status=0 ; \
+	for target in signoff-part signoff-top signoff-checks ; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
+	done ; \
+	exit $$status
+
+# ---------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------
+# GDS, abstract, timing views, netlist, parasitics by corner and the
+# constraints of each level, from the full sign-off runs and the flow,
+# with the pin order and the supply reports of the top.
+HANDOFF        = build/handoff
+HANDOFF_MODES  = func bist shift
+HANDOFF_SPEF   = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+handoff: vtx_top-handoff-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in vtx_part vtx_top ; do \
+	  results=build/$$level/results/ihp-sg13g2/$$level/base ; \
+	  views=build/$$level/views ; \
+	  run=$(SIGNOFF_RUNS)/$$level.full ; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds || exit 1 ; \
+	  cp $$views/$$level.lef $(HANDOFF)/$$level.lef || exit 1 ; \
+	  for corner in slow typ fast ; do \
+	    cp $$views/$${level}_$$corner.lib $(HANDOFF)/ || exit 1 ; \
+	  done ; \
+	  cp $$run/layout/final.v $(HANDOFF)/$$level.v || exit 1 ; \
+	  for pair in $(HANDOFF_SPEF) ; do \
+	    cp $$run/parasitics/$${pair#*:}.spef $(HANDOFF)/$${level}_$${pair%%:*}.spef || exit 1 ; \
+	  done ; \
+	  for mode in $(HANDOFF_MODES) ; do \
+	    sed "s/common.sdc/$${level}_common.sdc/" constraints/$$level/$$mode.sdc > $(HANDOFF)/$${level}_$$mode.sdc || exit 1 ; \
+	  done ; \
+	  cp constraints/$$level/common.sdc $(HANDOFF)/$${level}_common.sdc ; \
+	  mkdir -p $(HANDOFF)/$${level}_supply ; \
+	  cp $$run/ir/*.voltage.csv $$run/ir/*.current.csv $(HANDOFF)/$${level}_supply/ || exit 1 ; \
+	done
+	grep -v '^#' flow/vtx_top/north_pins.txt | grep . > $(HANDOFF)/vtx_top_pins.txt
+	-cp $(CHECKS_OUT)/*.rpt $(HANDOFF)/vtx_top_supply/
+	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------------
 # Continuous integration

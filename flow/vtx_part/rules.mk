@@ -17,7 +17,7 @@ VTX_PART_SDCS  = $(foreach mode,$(VTX_PART_MODES),$(VTX_PART_ROOT)/constraints/v
 .PHONY: vtx_part-synth vtx_part-floorplan vtx_part-global-place vtx_part-place
 .PHONY: vtx_part-cts vtx_part-grt vtx_part-route vtx_part-final vtx_part-views
 .PHONY: vtx_part-picture
-.PHONY: vtx_part-gate vtx_part-check vtx_part-early vtx_part-image vtx_part-ci
+.PHONY: vtx_part-gate vtx_part-check vtx_part-check-final vtx_part-early vtx_part-image vtx_part-ci
 
 # ---------------------------------------------------------------------
 # Flow stages
@@ -84,6 +84,13 @@ vtx_part-check: vtx_part-place
 	  RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(or $(CHECK_ODB),$(VTX_PART_RESULTS)/3_place.odb) \
 	  CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_PART_FLOW)/targets.cfg)
+
+# The same on the final database, where utilization has grown by the
+# tree and the repairs
+vtx_part-check-final: vtx_part-final
+	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_ROOT)/flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_final \
+	  CHECK_ODB=$(VTX_PART_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_PART_FLOW)/targets_final.cfg
 
 # Sign-off's early checks of constraints on the placed database
 vtx_part-early: vtx_part-place

@@ -18,7 +18,7 @@ VTX_TOP_OPENROAD = openroad -no_init -threads $(VTX_TOP_THREADS) -exit
 
 .PHONY: vtx_top-views vtx_top-synth vtx_top-floorplan vtx_top-place
 .PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-balance vtx_top-routed-timing
-.PHONY: vtx_top-picture
+.PHONY: vtx_top-picture vtx_top-handoff-views vtx_top-check-final
 .PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image vtx_top-timing
 
 # ---------------------------------------------------------------------
@@ -98,6 +98,27 @@ vtx_top-route: vtx_top-views
 # merged in
 vtx_top-final: vtx_top-views
 	$(VTX_TOP_ORFS) finish
+
+# ---------------------------------------------------------------------
+# Hand-off views of the top
+# ---------------------------------------------------------------------
+# Abstract and one timing view a corner, each corner in a session of
+# its own.
+VTX_TOP_HANDOFF_VIEWS = $(addprefix $(VTX_TOP_VIEWS)/,vtx_top.lef vtx_top_slow.lib vtx_top_typ.lib vtx_top_fast.lib)
+
+$(VTX_TOP_VIEWS)/vtx_top_%.lib: $(VTX_TOP_RESULTS)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
+                                $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
+	mkdir -p $(VTX_TOP_VIEWS)
+	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	  VIEW_CORNER=$* VIEW_DIR=$(VTX_TOP_VIEWS)
+
+$(VTX_TOP_VIEWS)/vtx_top.lef: $(VTX_TOP_VIEWS)/vtx_top_slow.lib
+
+$(VTX_TOP_RESULTS)/6_final.odb: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
+	$(VTX_TOP_ORFS) finish
+
+vtx_top-handoff-views: $(VTX_TOP_HANDOFF_VIEWS)
 
 # ---------------------------------------------------------------------
 # Timing after the tree
@@ -182,6 +203,13 @@ vtx_top-check: $(VTX_TOP_PLACED)
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_TOP_FLOW)/targets.cfg)
+
+# The same on the final database, where the chains and pins must still
+# stand and utilization has grown by the tree and the repairs
+vtx_top-check-final: $(VTX_TOP_RESULTS)/6_final.odb
+	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_final \
+	  CHECK_ODB=$(VTX_TOP_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_TOP_FLOW)/targets_final.cfg
 
 # ---------------------------------------------------------------------
 # Grid-only IR estimate

@@ -1,0 +1,26 @@
+# =====================================================================
+# views.tcl: abstract and timing view of the routed top
+# =====================================================================
+
+# One corner a session, so that the model's clock to output is that
+# corner's.
+set corner $::env(VIEW_CORNER)
+set out    $::env(VIEW_DIR)
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db   $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc  [file join $::env(VTX_TOP_SDC_DIR) views.sdc]
+set_propagated_clock [all_clocks]
+
+report_clock_latency -clocks clk
+
+# write_timing_model adds any source latency to the arcs
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name vtx_top_$corner -cell_name vtx_top $out/vtx_top_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/vtx_top.lef
+}
