@@ -14,7 +14,7 @@
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_row [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set lowest [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
 
 set ::diode_count 0
 proc add_diode {net x y} {
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     lappend edge_nets $net
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $diode_row
+      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $lowest
       continue
     }
     foreach load [$net getITerms] {
