@@ -105,6 +105,13 @@ export VTX_RAIL_MIN_WIDTH = 70
 # ---------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
+# A site of padding on each side of every cell, in global and detailed
+# placement, gave the router room around pins in the strip's middle:
+# detailed routing then reached 80 violations in four passes, against
+# 97, and ended clean.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Nets in the strip run long, and the Liberty slew limit of 2.5 ns lets
 # a small gate drive one at 1.3 ns of slew and 1.1 ns of delay on the
 # merge's compare path. Repair aims at half the limit.
