@@ -79,6 +79,11 @@ Closed at this commit:
 
 Open:
 
+- the top's routed database of run `top-route-2` (clock tree from
+  `sg13g2_buf_4`, shared tie cells, a site of cell padding; detailed
+  routing ended with no violations after 1 h 26 min on six threads,
+  `runs/vtx_top/cts_2.rst`) has its GDS but no full sign-off run yet,
+  so `make signoff` and `make handoff` have not yet run at the top;
 - the top's detailed routing (the strip is crowded: the 48 FIFO entry
   clock trees each span the FIFO's 1.3 mm), GDS and full sign-off run,
   and its clock balance at the slow corner;
