@@ -112,7 +112,9 @@ handoff: vtx_top-handoff-views
 	  cp $$run/ir/*.voltage.csv $$run/ir/*.current.csv $(HANDOFF)/$${level}_supply/ || exit 1 ; \
 	done
 	grep -v '^#' flow/vtx_top/north_pins.txt | grep . > $(HANDOFF)/vtx_top_pins.txt
-	-cp $(CHECKS_OUT)/*.rpt $(HANDOFF)/vtx_top_supply/
+	cp $(CHECKS_OUT)/ir/both_levels.rpt $(HANDOFF)/vtx_top_supply/drop_both_levels.rpt
+	cp $(CHECKS_OUT)/em/vtx_top.rpt $(HANDOFF)/vtx_top_supply/current_density.rpt
+	cp $(CHECKS_OUT)/trunk/vtx_top.rpt $(HANDOFF)/vtx_top_supply/clock_trunk.rpt
 	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------------

@@ -35,7 +35,16 @@ Pin order     ``vtx_top_pins.txt``                                Event builder 
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V). The IR and EM reports of the peak workload are delivered with
-the views.
+the views, in ``vtx_top_supply/``: the solver's voltages and currents of
+each rail, the drop of both levels together, the current density of every
+supply wire and via, and the clock trunks' average current.
+
+The SDC files are the block's own sign-off constraints. They source the
+SDC procedures installed with the sign-off command (``sdc.tcl``), which
+reference each port budget to the register nearest the clock's mean
+arrival, so they are read only where that command is installed. The chip
+times the block through its Liberty views, which need no SDC of the
+block.
 
 2. Pins
 -------
@@ -127,7 +136,8 @@ The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
 which hold every ``clk`` flip-flop. Their lengths are equal within 2%,
 and the lengths are recorded with the scan insertion run. Shift runs at
 25 MHz with ``scan_en`` and ``test_mode`` high. The TAP is not on the
-chains, so its set-up holds while they shift.
+chains, so its set-up holds while they shift. With ``scan_en`` low,
+each ``scan_out`` pin is held low by an AND gate at the chain's end.
 
 7. Memory BIST
 --------------
