@@ -67,7 +67,7 @@ signoff-top: vtx_top-final
 
 signoff-checks:
 	@status=0 ; \
-	for target in check-sim check-power vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
+	for target in check-sim check-power check-antenna vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
@@ -78,6 +78,54 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Antennas across the partition edge
+# ---------------------------------------------------------------------
+# The kit's antenna deck counts a diode that only a higher metal joins,
+# so a net that crosses a partition's edge can pass it and break the
+# rule in manufacture. The stricter copy that flow/common/antenna_strict.py
+# writes into the build counts a diode only from the step that joins it.
+# antenna-faults shows it failing on a case that the kit's deck passes.
+ANTENNA_OUT     = $(CURDIR)/build/checks_antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_DECK    = $(ANTENNA_OUT)/strict.drc
+ANTENNA_GDS_vtx_part = $(CURDIR)/build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.gds
+ANTENNA_GDS_vtx_top  = $(CURDIR)/build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.gds
+KIT_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: check-antenna antenna-faults
+
+$(ANTENNA_DECK): flow/common/antenna_strict.py $(KIT_ANTENNA_DECK)
+	mkdir -p $(ANTENNA_OUT)
+	python3 flow/common/antenna_strict.py deck --out $@
+
+# Deck run: name, GDS, top cell, deck
+antenna_run = klayout -b -r $(4) -rd input=$(2) -rd topcell=$(3) \
+  -rd report=$(ANTENNA_OUT)/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/$(1).log 2>&1 ; \
+  python3 flow/common/antenna_strict.py judge --report $(ANTENNA_OUT)/$(1).lyrdb --name $(1) \
+  | tee $(ANTENNA_OUT)/$(1).rpt
+
+check-antenna: $(ANTENNA_DECK)
+	@status=0 ; \
+	for level in vtx_part vtx_top ; do \
+	  rm -f $(ANTENNA_OUT)/$$level.lyrdb ; \
+	  gds=$(ANTENNA_GDS_vtx_part) ; test $$level = vtx_top && gds=$(ANTENNA_GDS_vtx_top) ; \
+	  $(call antenna_run,$$level,$$gds,$$level,$(ANTENNA_DECK)) ; \
+	  grep -q '^CHECK PASS' $(ANTENNA_OUT)/$$level.rpt || status=1 ; \
+	done ; \
+	exit $$status
+
+# A gate joined to its diode only through Metal2: the kit's deck passes
+# it and the stricter one must fail it
+antenna-faults: $(ANTENNA_DECK)
+	rm -f $(ANTENNA_OUT)/late_diode_*.lyrdb
+	klayout -b -r tests/cases/antenna/antenna_cases.py -rd out=$(ANTENNA_OUT)
+	$(call antenna_run,late_diode_kit,$(ANTENNA_OUT)/late_diode.gds,antenna_case,$(KIT_ANTENNA_DECK))
+	grep -q '^CHECK PASS' $(ANTENNA_OUT)/late_diode_kit.rpt
+	$(call antenna_run,late_diode_strict,$(ANTENNA_OUT)/late_diode.gds,antenna_case,$(ANTENNA_DECK))
+	grep -q '^CHECK FAIL antenna_strict late_diode_strict: ' $(ANTENNA_OUT)/late_diode_strict.rpt
+	grep -q '^  Ant.b_Metal1  *1$$' $(ANTENNA_OUT)/late_diode_strict.rpt
 
 # ---------------------------------------------------------------------
 # Hand-off views
@@ -123,6 +171,7 @@ handoff: vtx_top-handoff-views
 # The function checks and the flow run side by side
 test:
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory antenna-faults
 	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
 	$(MAKE) --no-print-directory VTX_PART_VIEW_SOURCE=placed vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \
