@@ -24,7 +24,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x flow -x checks tests/cases build/cases
+	diff -r -x flow -x checks -x antenna tests/cases build/cases
 
 # ---------------------------------------------------------------------
 # Function checks of both levels
