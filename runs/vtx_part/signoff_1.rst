@@ -68,6 +68,16 @@ Static drop               0.103%
 Router violations         0
 ========================  ==============
 
+Rebuild
+-------
+
+Run ``part-signoff-2`` rebuilt the partition from a clean checkout of
+commit dd54de8 on a new machine (``make vtx_part-views``, 8 threads, 16
+minutes to GDS and views) and ran the full sign-off again with
+``--record`` at ``-j 4`` (9 min 43 s). It gave SIGNOFF PASS with the
+same 28 checks passed and the same figures as the table above; the
+record check rewrote the 17 figures of ``runs/signoff.csv`` unchanged.
+
 Not covered
 -----------
 
