@@ -308,6 +308,39 @@ foreach target $targets {
           }
         }
       }
+      # and every net that buffers repeat from the scan_en port, such as
+      # a repair buffer ahead of the gates that hold scan_out low
+      set port [$block findBTerm scan_en]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        set frontier [list [$port getNet]]
+        set visited [dict create [$port getNet] 1]
+        while {[llength $frontier]} {
+          set net [lindex $frontier 0]
+          set frontier [lrange $frontier 1 end]
+          dict set scan_enable_nets $net 1
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set inputs 0
+            set outputs {}
+            foreach pin [[$iterm getInst] getITerms] {
+              if {[$pin getSigType] ne "SIGNAL"} {
+                continue
+              }
+              if {[$pin isInputSignal]} {
+                incr inputs
+              } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                lappend outputs [$pin getNet]
+              }
+            }
+            if {$inputs == 1 && [llength $outputs] == 1 && ![dict exists $visited [lindex $outputs 0]]} {
+              dict set visited [lindex $outputs 0] 1
+              lappend frontier [lindex $outputs 0]
+            }
+          }
+        }
+      }
       set lengths {}
       set on_chain 0
       set broken {}
@@ -327,7 +360,7 @@ foreach target $targets {
             break
           }
           if {[llength $found] != 1} {
-            lappend broken "chain $k reaches [llength $found] scan inputs after $length flops"
+            lappend broken "chain $k reaches [llength $found] scan inputs after $length flops, at net [$net getName]"
             break
           }
           set inst [lindex $found 0 0]
