@@ -35,6 +35,8 @@ name = "vtx_part"
 lef  = "$part_views/vtx_part.lef"
 gds  = "build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.gds"
 lib  = { slow = "$part_views/vtx_part_slow.lib", typical = "$part_views/vtx_part_typ.lib", fast = "$part_views/vtx_part_fast.lib" }
+# The partition's own full sign-off run, which make signoff-part writes
+report = "build/signoff/vtx_part.full/report.json"
 
 # ---------------------------------------------------------------------
 # Scan

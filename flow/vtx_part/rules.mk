@@ -86,8 +86,10 @@ vtx_part-check: vtx_part-place
 	  CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_PART_FLOW)/targets.cfg)
 
 # The same on the final database, where utilization has grown by the
-# tree and the repairs
-vtx_part-check-final: vtx_part-final
+# tree and the repairs. It needs the database only: running the flow's
+# finish again would write the GDS anew, and the top's sign-off then
+# finds no partition run that judged that file.
+vtx_part-check-final: $(VTX_PART_RESULTS)/6_final.odb
 	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_final \
 	  CHECK_ODB=$(VTX_PART_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_PART_FLOW)/targets_final.cfg
