@@ -43,8 +43,19 @@ It is never overridden at an instance.
 
 The size estimate is 13,000 cells (about 260,000 um2) per partition and
 12,000 cells (about 260,000 um2) at the top, 64,000 placed cells in all.
-RTL freeze has not been declared yet. The outlines of section 7 are fixed
-at freeze.
+The RTL is frozen at commit 0c24076, the last commit that changed
+``rtl/`` or the file list, and the outlines of section 7 are fixed with
+it:
+
+==========  ======================  ======================  ==================================
+Level       Die (um)                Core (um)               Core origin and far corner
+==========  ======================  ======================  ==================================
+vtx_part    900.00 x 1,096.20       898.08 x 1,088.64       (0.96, 3.78), (899.04, 1,092.42)
+vtx_top     3,750.24 x 1,262.52     3,742.56 x 1,258.74     (3.84, 0), (3,746.40, 1,258.74)
+==========  ======================  ======================  ==================================
+
+A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is recorded with it.
 
 2. Units
 --------
