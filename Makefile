@@ -67,7 +67,7 @@ signoff-top: vtx_top-final
 
 signoff-checks:
 	@status=0 ; \
-	for target in check-sim check-power check-antenna vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
+	for target in check-sim check-power check-antenna check-drc-places vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
@@ -126,6 +126,32 @@ antenna-faults: $(ANTENNA_DECK)
 	$(call antenna_run,late_diode_strict,$(ANTENNA_OUT)/late_diode.gds,antenna_case,$(ANTENNA_DECK))
 	grep -q '^CHECK FAIL antenna_strict late_diode_strict: ' $(ANTENNA_OUT)/late_diode_strict.rpt
 	grep -q '^  Ant.b_Metal1  *1$$' $(ANTENNA_OUT)/late_diode_strict.rpt
+
+# ---------------------------------------------------------------------
+# Places of the top's DRC markers
+# ---------------------------------------------------------------------
+# The top's sign-off DRC reads the kit SRAMs inside the partitions' GDS,
+# which the partition's own run takes as black boxes. drc_places.py
+# passes only if every marker of the top's reports lies inside a kit
+# SRAM's outline; check-drc-places-faults shows it failing on a marker
+# in the logic strip.
+DRC_PLACES_REPORTS ?= $(wildcard $(SIGNOFF_RUNS)/vtx_top.full/drc/*.lyrdb)
+SRAM_LEF_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+DRC_PLACES = python3 signoff/checks/drc_places.py \
+  --top-def build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.def \
+  --part-def build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.def \
+  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: check-drc-places check-drc-places-faults
+
+check-drc-places:
+	@test -n "$(DRC_PLACES_REPORTS)" || { echo "CHECK FAIL drc_places: no DRC report of the top"; exit 1; }
+	$(DRC_PLACES) --reports $(DRC_PLACES_REPORTS)
+
+check-drc-places-faults:
+	! $(DRC_PLACES) --reports tests/cases/checks/drc_marker_in_strip.lyrdb > build/drc_places_fault.log
+	grep -q '^CHECK FAIL drc_places: 1 markers outside the kit SRAMs, 1 inside' build/drc_places_fault.log
 
 # ---------------------------------------------------------------------
 # Hand-off views
