@@ -14,7 +14,11 @@ the section numbers in the fix column are those of the specification.
 The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
-means that it has not run yet. The IR estimate of B2 rests on planned
+means that it has not run yet, and failed that it ran and failed. B3
+failed on the routed top: flat timing gives a boundary skew of 1.565 ns
+at the slow corner, since the top's tree is balanced to the partition
+view's largest insertion delay rather than to the partition's edge
+registers (``runs/vtx_top/signoff_1.rst``). The IR estimate of B2 rests on planned
 currents, and B4 is judged on the routed partition, where hold is met at
 every corner.
 
@@ -102,7 +106,7 @@ B2   The top has no metal of its own to carry        serious    TopMetal2 straps
      TopMetal1 per rail, which for the macro
      current alone drops 1.4% at measured power
      against the top's 1.04%.
-B3   The partition's clock insertion delay of about  moderate   The top's tree delivers ``clk`` early to      flat timing           planned
+B3   The partition's clock insertion delay of about  moderate   The top's tree delivers ``clk`` early to      flat timing           failed
      1.7 ns against the top's registers leaves more             each partition by its insertion delay,
      than 1.2 ns of negative hold slack on every                within 150 ps (9.3).
      boundary bit.

@@ -11,26 +11,45 @@ run name is the level, the stage reached and a number. Slack is at
 sign-off SDC of the mode named; placement runs have ideal clocks. Area is
 the standard-cell area. A dash means the stage did not produce the figure.
 
-=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
-Run                Commit    Stage reached    WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Record
-=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
-part-place-1       ccdb78e   placement        +0.98      0         -0.28      \-        \-   206,087      ``vtx_part/place_1``
-top-place-1        dd810fa   placement        -0.42      \-        \-         \-        \-   \-           ``vtx_top/place_1``
-top-place-2        dd810fa   placement        -0.09      -0.14     \-         \-        \-   234,918      ``vtx_top/place_1``
-top-ir-1           dd810fa   floorplan        \-         \-        \-         \-        \-   \-           ``vtx_top/ir_estimate``
-part-place-ci      a62dc32   placement        +0.98      0         \-         \-        \-   206,063      ``vtx_part/place_1``
-top-place-ci       a62dc32   placement        +0.03      0         +0.29      \-        \-   234,836      ``vtx_top/place_1``
-part-cts-1         \-        global route     \-         \-        \-         overflow  \-   \-           ``vtx_part/macro_clock``
-part-route-1       \-        sign-off         -0.093     -0.093    -0.024     0         0    233,250      ``vtx_part/route_1``
-part-route-2       \-        sign-off         +0.413     0         -0.084     0         0    233,566      ``vtx_part/route_1``
-part-route-3       \-        sign-off         +0.053     0         +0.029     0         0    243,534      ``vtx_part/route_1``
-part-route-4       2210f79   sign-off         +0.463     0         +0.069     0         0    244,752      ``vtx_part/route_1``
-part-signoff-1     2210f79   sign-off PASS    +0.463     0         +0.069     0         0    244,750      ``vtx_part/signoff_1``
-top-cts-1          2481bfb   clock tree       -0.16      \-        \-         \-        \-   \-           ``vtx_top/cts_1``
-top-grt-1          2481bfb   global route     \-         \-        \-         5,035     \-   \-           ``vtx_top/grt_1``
-top-grt-2          2481bfb   global route     \-         \-        \-         0         \-   \-           ``vtx_top/grt_1``
-top-route-1        2481bfb   stopped          \-         \-        \-         0         78   \-           ``vtx_top/route_1``
-=================  ========  ===============  =========  ========  =========  ========  ===  ===========  ======================
+==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+Run             Commit   Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+part-place-1    ccdb78e  placement        +0.98     0         -0.28      \-        \-     206,087     ``vtx_part/place_1``
+top-place-1     dd810fa  placement        -0.42     \-        \-         \-        \-     \-          ``vtx_top/place_1``
+top-place-2     dd810fa  placement        -0.09     -0.14     \-         \-        \-     234,918     ``vtx_top/place_1``
+top-ir-1        dd810fa  floorplan        \-        \-        \-         \-        \-     \-          ``vtx_top/ir_estimate``
+part-place-ci   a62dc32  placement        +0.98     0         \-         \-        \-     206,063     ``vtx_part/place_1``
+top-place-ci    a62dc32  placement        +0.03     0         +0.29      \-        \-     234,836     ``vtx_top/place_1``
+part-cts-1      \-       global route     \-        \-        \-         overflow  \-     \-          ``vtx_part/macro_clock``
+part-route-1    \-       sign-off         -0.093    -0.093    -0.024     0         0      233,250     ``vtx_part/route_1``
+part-route-2    \-       sign-off         +0.413    0         -0.084     0         0      233,566     ``vtx_part/route_1``
+part-route-3    \-       sign-off         +0.053    0         +0.029     0         0      243,534     ``vtx_part/route_1``
+part-route-4    2210f79  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/route_1``
+part-signoff-1  2210f79  sign-off PASS    +0.463    0         +0.069     0         0      244,750     ``vtx_part/signoff_1``
+top-cts-1       2481bfb  clock tree       -0.16     \-        \-         \-        \-     \-          ``vtx_top/cts_1``
+top-grt-1       2481bfb  global route     \-        \-        \-         5,035     \-     \-          ``vtx_top/grt_1``
+top-grt-2       2481bfb  global route     \-        \-        \-         0         \-     \-          ``vtx_top/grt_1``
+top-route-1     2481bfb  stopped          \-        \-        \-         0         78     \-          ``vtx_top/route_1``
+part-route-5    dd54de8  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+part-signoff-2  dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+part-signoff-3  dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+top-cts-2       558e4a3  clock tree       0.00      \-        \-         \-        \-     \-          ``vtx_top/cts_2``
+top-route-2     367d301  GDS              \-        \-        \-         0         0      \-          ``vtx_top/route_2``
+top-route-3     dd54de8  GDS              -2.12     -53.90    \-         0         0      257,857     ``vtx_top/route_2``
+top-signoff-1   dd54de8  sign-off FAIL    -2.830    -102.2    -0.025     0         4,096  257,857     ``vtx_top/signoff_1``
+top-signoff-1b  dd54de8  lvs, levels, ir  \-        \-        \-         \-        \-     \-          ``vtx_top/signoff_1``
+==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+The runs at commit dd54de8 rebuilt both levels from a clean checkout of
+that commit on a new machine (``make vtx_part-views``, then
+``make vtx_top-final``), and the sign-off runs judged those databases
+with the configuration of the commit that records them. ``top-cts-2``
+and ``top-route-2`` ran on the working trees that became commits 558e4a3
+and 367d301; ``top-route-3`` repeated ``top-route-2`` pass for pass. The
+slack of ``top-cts-2`` is the tree's hook, and that of ``top-route-3``
+the flow's final report (flow SDC, slow corner); the DRC column of
+``top-signoff-1`` counts the sign-off deck's markers, all inside the kit
+SRAMs.
 
 The partition's clock-tree and route runs ran on working trees between
 commits 5107806 and 0c24076, ``part-route-4`` again from synthesis on the

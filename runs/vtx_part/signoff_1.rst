@@ -77,6 +77,12 @@ minutes to GDS and views) and ran the full sign-off again with
 ``--record`` at ``-j 4`` (9 min 43 s). It gave SIGNOFF PASS with the
 same 28 checks passed and the same figures as the table above; the
 record check rewrote the 17 figures of ``runs/signoff.csv`` unchanged.
+The partition's final check then ran the flow's finish step again, which
+wrote the partition GDS anew (same layout, new file), and the top's
+levels check found no partition run that had judged that file. Run
+``part-signoff-3`` judged the new file at ``-j 4`` (8 min 59 s): SIGNOFF
+PASS with 29 checks, the record check among them. The final check now
+needs only the database, so it no longer rewrites the GDS.
 
 Not covered
 -----------
