@@ -155,7 +155,7 @@ at the flow scripts.
 | `make vtx_top-final`, `make vtx_top-handoff-views` | The top routed to GDS with the partitions merged, and its abstract and timing views |
 | `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each, then the project's own checks (hours) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
-| `make check-sim`, `make check-power`, `make check-antenna` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check |
+| `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
 | `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan and scan targets, and the clock balance, on the final databases |
 | `make handoff` | The views, netlists, parasitics, constraints and supply reports of both levels in `build/handoff/` |
 
