@@ -582,15 +582,40 @@ and every spine and merge stage at the top is a register. Each boundary
 path is therefore a register-to-register path of wire and repeaters, and
 takes at most half a cycle (4.17 ns).
 
-The partition's own tree is planned at an insertion delay of about
-1.7 ns from its clock pin, and the measured figure is recorded with the
-partition's clock tree run. The top's tree delivers ``clk`` to each
-partition's clock pin early by the insertion delay that the partition's
-timing view states, so that top and partition registers are balanced
-within 150 ps. Without this, every boundary bit would see about -1.3 ns
-of hold slack before wire delay (0.44 ns clock-to-output less the 1.7-ns
+The partition's boundary registers (those that capture ``bc_*``,
+``bist_run`` and ``rst_n``, and those that launch ``pk_*`` and
+``bist_*``, 143 in all) are the only partition registers that meet a top
+register. They are found by query from the ports, placed within 200 um of
+the partition's north edge, and clocked by a tree of their own behind one
+buffer below the ``clk`` pin. The tree builder balances that tree against
+the rest of the partition's tree, and delay cells ahead of its buffer
+correct any remaining difference of the means. The top's tree delivers
+``clk`` to each partition's clock pin early by the boundary registers'
+insertion delay, which the partition's views state for each corner
+beside the Liberty view. The view's own largest insertion delay belongs
+to a register deep in the partition that meets no top register, so it is
+not used.
+
+The 150-ps balance between top and partition registers is shared out as
+below. The targets are well below the skew of the first routed
+partition, whose boundary registers spread over 0.7 ns at the slow
+corner because the stock tree gave them no common branch.
+
+================================================  ==============  ==========
+Figure                                            Target          Corner
+================================================  ==============  ==========
+Spread of the partition's boundary registers      60 ps           each
+Their mean against the other partition registers  40 ps           slow, fast
+Top registers' mean against the boundary mean     150 ps          each
+Boundary insertion delay after the clock pin      2.3 ns at most  slow
+================================================  ==============  ==========
+
+Without this balance every boundary bit would see about -1.3 ns of hold
+slack before wire delay (0.44 ns clock-to-output less a 1.7-ns insertion
 delay and the 0.05-ns hold uncertainty), and would need hold buffers in
-bulk. Timing across both levels is checked flat at every corner.
+bulk. The flow measures the first two figures when it builds the tree
+and again when it writes the views, and the project's clock balance and
+flat timing checks judge the other two on the routed top at every corner.
 
 9.4 Memory paths
 ~~~~~~~~~~~~~~~~

@@ -105,7 +105,10 @@ set_false_path -hold -from [get_clocks clk] -to $fail_copy
 # ---------------------------------------------------------------------
 # Both resets are asserted without a clock, so their input delays only
 # name the domain that they enter. The bounds below replace the timing.
-set_input_delay {*}$outside  0.0 [get_ports rst_n]
+# rst_n takes no reference pin, because the bound ignores clock latency
+# but not a reference pin's arrival, which would count the top's whole
+# insertion delay (4.3 ns) into the 4-ns wire bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay {*}$tap_side 0.0 [get_ports trst_n]
 
 # rst_n is released through the reset synchronizer. The bound keeps the

@@ -2,7 +2,7 @@
 # config.mk: ORFS settings of the partition vtx_part
 # =====================================================================
 
-VTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export VTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export DESIGN_NAME     = vtx_part
@@ -85,6 +85,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # ---------------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(VTX_ROOT)/flow/vtx_part/global_place.tcl
+export VTX_EDGE_REACH        = 200
 export POST_RESIZE_TCL       = $(VTX_ROOT)/flow/common/connect_supplies.tcl
 export SCAN_CHAINS           = 2
 export SCAN_BUFFER           = sg13g2_buf_2

@@ -94,6 +94,75 @@ repair_clock_nets -max_wire_length 400
 global_connect
 
 # ---------------------------------------------------------------------
+# Edge register delay
+# ---------------------------------------------------------------------
+# Delay cells ahead of the edge tree's root bring the edge registers'
+# mean arrival to the mean of the other registers, at the mean of the
+# slow and the fast error, so that paths inside the partition keep the
+# skew of the stock tree.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+set edge_names $::edge_names
+lassign [$::edge_root getLocation] edge_x edge_y
+
+# Mean arrival of the edge registers and of the others
+proc register_means {property edge_names} {
+  set edge  {}
+  set other {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory] || [string match *slgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $edge_names $name]} {
+      lappend edge [get_property $pin $property]
+    } else {
+      lappend other [get_property $pin $property]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$edge] / [llength $edge]}] \
+               [expr {[tcl::mathop::+ {*}$other] / [llength $other]}] \
+               [tcl::mathfunc::min {*}$edge] [tcl::mathfunc::max {*}$edge]]
+}
+
+proc edge_error {edge_names} {
+  lassign [register_means arrival_max_rise $edge_names] slow_edge slow_other
+  lassign [register_means arrival_min_rise $edge_names] fast_edge fast_other
+  return [expr {(($slow_edge - $slow_other) + ($fast_edge - $fast_other)) / 2.0}]
+}
+
+set delay_cells 0
+set error [edge_error $edge_names]
+while {$error < -0.04} {
+  if {$delay_cells == 20} {
+    utl::error FLW 946 [format "edge tree still %.3f ns early after 20 cells" $error]
+  }
+  if {$error < -0.32} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$error < -0.13} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    set master sg13g2_buf_2
+  }
+  insert_buffer -buffer_cell $master -load_pins [get_pins clkbuf_edge_root/A] \
+    -location [list [expr {$edge_x / double($dbu)}] [expr {$edge_y / double($dbu)}]] \
+    -buffer_name clkdly_edge -net_name clknet_dly_edge
+  incr delay_cells
+  estimate_parasitics -placement
+  set error [edge_error $edge_names]
+}
+
+foreach property {arrival_max_rise arrival_min_rise} {
+  lassign [register_means $property $edge_names] edge other earliest latest
+  utl::info FLW 947 [format "%s: edge registers mean %.3f ns (%.3f to %.3f), other registers mean %.3f ns" \
+    $property $edge $earliest $latest $other]
+}
+utl::info FLW 948 "edge tree: [dict size $edge_names] registers, $delay_cells delay cells ahead of its root"
+global_connect
+
+# ---------------------------------------------------------------------
 # Constraints against the tree
 # ---------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the registers,

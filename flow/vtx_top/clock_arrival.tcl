@@ -2,15 +2,17 @@
 # clock_arrival.tcl: clock arrivals at top registers and partitions
 # =====================================================================
 
-# The partition's timing view of a corner gives its latest register as
-# the max_clock_tree_path of its clk pin.
+# The partition's views of a corner come with a file of the edge
+# registers' clk arrival after the pin, which the top is balanced to.
+# The view's max_clock_tree_path is the latest register of all, which
+# lies inside the partition and meets no top register.
 proc view_insertion {lib} {
-  set file [open $lib]
+  set name [file rootname $lib].clock
+  set file [open $name]
   set text [read $file]
   close $file
-  set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-  if {![regexp $pattern $text -> value]} {
-    error "$lib gives no max_clock_tree_path for clk"
+  if {![regexp -line {^edge_insertion\s+([-0-9.]+)$} $text -> value]} {
+    error "$name gives no edge_insertion"
   }
   return $value
 }

@@ -82,23 +82,12 @@ estimate_parasitics -placement
 # Trunk wiring rule
 # ---------------------------------------------------------------------
 # Double width against electromigration of the trunk's average current,
-# and double spacing against coupling. The few micrometres from each
-# last buffer into its partition pin keep the default rule, because the
-# pin lies in the partition's blocked edge, where global routing finds
-# no room for the wider wire and drops the rule net by net. The rule
-# goes on before the delay is set, so that the delay is measured on the
-# trunk as it will be routed.
+# and double spacing against coupling, from the port to each partition
+# pin, last stubs included. The rule goes on before the delay is set, so
+# that the delay is measured on the trunk as it will be routed.
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $::trunk_nets {
-  set to_partition 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "vtx_part"} {
-      set to_partition 1
-    }
-  }
-  if {!$to_partition} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 estimate_parasitics -placement
 
@@ -181,6 +170,58 @@ foreach property {arrival_max_rise arrival_min_rise} insertion [list $::insertio
       [expr {$arrival + $insertion}]]
   }
   utl::info FLW 957 [format "top registers %s %.3f ns" $property [lindex [top_register_arrivals $property] 0]]
+}
+
+# ---------------------------------------------------------------------
+# Clock fanout
+# ---------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds clock nets too, and the tree builder
+# left the tck root driving 16 sinks. Any clock net over the limit gets
+# its loads split by x into groups of eight, each behind a copy of the
+# net's driver, so that every sink keeps the same depth.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= 8 || [llength [$net getBTerms]] > 0
+      || [[[$driver getInst] getMaster] findMTerm A] eq "NULL"} {
+    continue
+  }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    set inst [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_split_[$net getId]_$first]
+    set part [odb::dbNet_create $block clknet_split_[$net getId]_$first]
+    $part setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $part
+    foreach load $group {
+      [lindex $load 2] connect $part
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 959 "[$net getName]: [llength $loads] loads split over $groups buffers"
+  incr split
+}
+if {$split} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 global_connect
