@@ -64,10 +64,46 @@ proc output_net {block iterm} {
   return $net
 }
 
+# Removes the cells that drove a net which has lost its last load, and
+# the buffers behind them that are left without a load in turn. These
+# are the tie that held a port low in the RTL, or the repeaters that
+# placement put between a partition's scan output and its port.
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      lappend drivers [$iterm getInst]
+    }
+    if {[llength $drivers] > 1} {
+      return
+    }
+    set inst  [lindex $drivers 0]
+    set input NULL
+    if {$inst ne ""} {
+      set input [lindex [buffer_pins $inst] 0]
+      if {$input ne "NULL" && ![is_buffer [$inst getMaster]]} {
+        return
+      }
+    }
+    set next NULL
+    if {$input ne "NULL"} {
+      set next [$input getNet]
+    }
+    odb::dbNet_destroy $net
+    if {$inst ne ""} {
+      odb::dbInst_destroy $inst
+    }
+    set net $next
+  }
+}
+
 # Drives a scan output port from the net of a chain's last flop. An
 # output buffer already in front of the port is reused, otherwise one
-# is added beside the flop. The tie cell that held the port low in the
-# RTL is removed once it drives nothing.
+# is added beside the flop. What drove the port before is removed once
+# it drives nothing.
 proc drive_output {block port from_net last buffer_master} {
   set port_net [[$block findBTerm $port] getNet]
   set driver NULL
@@ -82,10 +118,7 @@ proc drive_output {block port from_net last buffer_master} {
     set old_net [$input getNet]
     $input disconnect
     $input connect $from_net
-    if {[llength [$old_net getITerms]] == 1} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      odb::dbNet_destroy $old_net
-    }
+    drop_unloaded $old_net
   } else {
     if {$driver ne "NULL"} {
       set tie [$driver getInst]
