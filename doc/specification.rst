@@ -322,9 +322,12 @@ unit, and one each for the MBIST controller, the lanes and the merge.
 Every ``clk`` flip-flop is on a scan chain. The TAP controller and its
 registers stay off the chains, because they hold the test set-up while
 the chains shift. There are eight chains at the top, from ``scan_in[k]``
-to ``scan_out[k]``. Chain k runs through top segment k and then through
-chain k mod 2 of partition k/2 (rounded down), so chains 0 and 1 pass
-through ``u_part0`` and chains 6 and 7 through ``u_part3``.
+to ``scan_out[k]``. Chain k runs first through chain k mod 2 of
+partition k/2 (rounded down) and then through top segment k, so chains
+0 and 1 pass through ``u_part0`` and chains 6 and 7 through ``u_part3``.
+Each ``scan_in[k]`` pin drives its partition's scan input directly, as
+in the RTL, and the top segment runs from that partition's scan output
+to ``scan_out[k]``.
 
 The partitions are identical and each balances its own two chains, so
 the eight chains are as equal as the eight top segments. The longest

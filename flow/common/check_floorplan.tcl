@@ -82,12 +82,14 @@ proc pin_side {inst} {
 # Follows a net through single-input, single-output cells (buffers
 # added by repair) and through gates whose other inputs are on the scan
 # enable, and returns the scan flops whose SCD it reaches, or "port"
-# when it reaches the named output port.
+# when it reaches the named output port. The search goes 16 cells deep
+# because the last hop of an east chain crosses the die to its port on
+# the west edge through up to ten repeaters.
 proc chain_successors {net port} {
   global scan_blocks scan_enable_nets
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

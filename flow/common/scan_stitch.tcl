@@ -16,6 +16,9 @@ if {[info exists ::env(SCAN_SYNC_FIRST)]} {
   set sync_first $::env(SCAN_SYNC_FIRST)
 }
 
+# Chains start at the scan_in ports, unless the caller has set
+# chain_starts to one net a chain
+
 # ---------------------------------------------------------------------
 # Nets
 # ---------------------------------------------------------------------
@@ -257,7 +260,11 @@ foreach inst $flops {
 
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
-  set previous [net_behind_input $block "scan_in\[$k\]"]
+  if {[info exists chain_starts]} {
+    set previous [lindex $chain_starts $k]
+  } else {
+    set previous [net_behind_input $block "scan_in\[$k\]"]
+  }
   set count 0
   set wire 0
   set last NULL

@@ -117,10 +117,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # merge's compare path. Repair aims at half the limit.
 export SLEW_MARGIN = 50
 
-# Eight chains, one top segment ahead of each partition chain. They are
-# stitched by location at the start of the resize step, before parasitics
-# are estimated: after global placement every connection to the large
-# scan_en net re-estimates it, and the stitch took over half an hour.
+# Eight chains, each a partition chain followed by a top segment. They
+# are stitched by location at the start of the resize step, before
+# parasitics are estimated: after global placement every connection to
+# the large scan_en net re-estimates it, and the stitch took over half
+# an hour.
 export PRE_RESIZE_TCL        = $(VTX_TOP_FLOW)/pre_resize.tcl
 export SCAN_CHAINS           = 8
 export SCAN_BUFFER           = sg13g2_buf_2

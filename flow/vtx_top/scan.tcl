@@ -1,14 +1,11 @@
 # =====================================================================
-# scan.tcl: top scan segments ahead of the partition chains
+# scan.tcl: top scan segments behind the partition chains
 # =====================================================================
 
-# Chain k runs from scan_in[k] through top segment k into scan_in[k mod
-# 2] of partition k/2, whose scan_out[k mod 2] drives scan_out[k]. The
-# RTL wires each partition chain straight to its ports. The partition's
-# scan outputs are moved onto nets of their own, the common stitch
-# script then builds each top segment from port to port, and finally the
-# segment's end is moved from the output port onto the partition's scan
-# input, and the output port onto the partition's scan output.
+# Chain k enters scan_in[k mod 2] of partition k/2 straight from
+# scan_in[k], as the RTL wires it, and runs from that partition's
+# scan_out[k mod 2] through top segment k to scan_out[k]. Only the
+# output ports lose their RTL connection.
 set block  [ord::get_db_block]
 set common [file join $::env(VTX_ROOT) flow common]
 
@@ -59,21 +56,22 @@ foreach inst [$block getInsts] {
 puts "scan inputs tied low on $held registers off the chains"
 
 # ---------------------------------------------------------------------
-# Partition chains off the output ports
+# Segment starts at the partition outputs
 # ---------------------------------------------------------------------
-set partition_in  {}
-set partition_out {}
+# Placement's repeaters between a partition output and its port stay on
+# the net here. Once the port's buffer is moved onto the segment's end
+# they drive nothing, and the stitch removes them.
+set chain_starts {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set part  [$block findInst [lindex $partition_names [expr {$chain / 2}]]]
-  set local [expr {$chain % 2}]
-
-  set pin_out [$part findITerm "scan_out\[$local\]"]
-  $pin_out disconnect
-  set net_out [odb::dbNet_create $block "scan_part_out_$chain"]
-  $pin_out connect $net_out
-
-  lappend partition_in  [$part findITerm "scan_in\[$local\]"]
-  lappend partition_out $net_out
+  set part    [$block findInst [lindex $partition_names [expr {$chain / 2}]]]
+  set pin_out [$part findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set net_out [$pin_out getNet]
+  if {$net_out eq "NULL" || [llength [$net_out getBTerms]] > 0} {
+    $pin_out disconnect
+    set net_out [odb::dbNet_create $block "scan_part_out_$chain"]
+    $pin_out connect $net_out
+  }
+  lappend chain_starts $net_out
 }
 
 # ---------------------------------------------------------------------
@@ -82,63 +80,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 source [file join $common scan_stitch.tcl]
 
 # ---------------------------------------------------------------------
-# Segment ends onto the partitions
-# ---------------------------------------------------------------------
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set buffer NULL
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "NULL"} {
-    error "scan_out\[$chain\] has no driver after stitching"
-  }
-  set buffer_in NULL
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-      set buffer_in $iterm
-    }
-  }
-  set segment_end [$buffer_in getNet]
-  $buffer_in disconnect
-  $buffer_in connect [lindex $partition_out $chain]
-
-  set pin_in [lindex $partition_in $chain]
-  $pin_in disconnect
-  $pin_in connect $segment_end
-}
-
-# ---------------------------------------------------------------------
 # Scan outputs held low outside shift
 # ---------------------------------------------------------------------
-# Each partition chain ends on a register without a reset, so in
-# functional mode scan_out would be unknown after reset. An AND with
-# scan_en ahead of each output buffer holds the port low unless the
-# chains shift.
+# A chain can end on a register without a reset, so in functional mode
+# scan_out would be unknown after reset. An AND with scan_en ahead of
+# each output buffer holds the port low unless the chains shift. The
+# gate stands beside the last flop, to keep the long wire to the port
+# off that flop's own net.
 set gate_master [[ord::get_db] findMaster [lindex $::env(SCAN_OUT_GATE) 0]]
 lassign [lrange $::env(SCAN_OUT_GATE) 1 end] gate_data gate_enable gate_out
 set enable_net [[[$block findInst [lindex $partition_names 0]] findITerm scan_en] getNet]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net_out [lindex $partition_out $chain]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set buffer_in NULL
-  foreach iterm [$net_out getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "vtx_part"} {
-      set buffer_in $iterm
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer_in [lindex [buffer_pins [$iterm getInst]] 0]
     }
   }
-  set buffer [$buffer_in getInst]
+  if {$buffer_in eq "NULL"} {
+    error "scan_out\[$chain\] has no buffer after stitching"
+  }
+  set segment_end [$buffer_in getNet]
+  set last NULL
+  foreach iterm [$segment_end getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set last [$iterm getInst]
+    }
+  }
 
   set gate     [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
-  [$gate findITerm $gate_data] connect $net_out
+  [$gate findITerm $gate_data] connect $segment_end
   [$gate findITerm $gate_enable] connect $enable_net
   [$gate findITerm $gate_out] connect $gate_net
   $buffer_in disconnect
   $buffer_in connect $gate_net
-  $gate setLocation {*}[$buffer getLocation]
+  $gate setLocation {*}[$last getLocation]
   $gate setPlacementStatus PLACED
 }
 puts "scan outputs gated by scan_en on $chains chains"

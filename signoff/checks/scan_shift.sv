@@ -28,7 +28,7 @@ module scan_shift;
   logic              clk     = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
-  wire  [CHAINS-1:0] partition_in;
+  wire  [CHAINS-1:0] partition_out;
 
   // -------------------------------------------------------------------
   // Design in shift mode
@@ -53,9 +53,10 @@ module scan_shift;
     .scan_out  (scan_out)
   );
 
-  // Chain k enters partition k/2 at its scan input k mod 2
-  assign partition_in = {dut.u_part3.scan_in, dut.u_part2.scan_in,
-                         dut.u_part1.scan_in, dut.u_part0.scan_in};
+  // Chain k leaves partition k/2 at its scan output k mod 2 for the top
+  // segment
+  assign partition_out = {dut.u_part3.scan_out, dut.u_part2.scan_out,
+                          dut.u_part1.scan_out, dut.u_part0.scan_out};
 `else
   vtx_part dut (
     .clk       (clk),
@@ -74,7 +75,7 @@ module scan_shift;
     .scan_out  (scan_out)
   );
 
-  assign partition_in = scan_in;
+  assign partition_out = scan_out;
 `endif
 
   // -------------------------------------------------------------------
@@ -82,7 +83,7 @@ module scan_shift;
   // -------------------------------------------------------------------
   bit pattern  [CHAINS][SHIFTS];
   bit observed [CHAINS][SHIFTS];
-  bit entered  [CHAINS][SHIFTS];
+  bit passed   [CHAINS][SHIFTS];
 
   function automatic string grouped(input int value);
     string text;
@@ -149,7 +150,7 @@ module scan_shift;
       #(PERIOD / 4);
       for (int k = 0; k < CHAINS; k++) begin
         observed[k][t] = scan_out[k];
-        entered[k][t]  = partition_in[k];
+        passed[k][t]   = partition_out[k];
       end
       #(PERIOD / 4);
       clk = 1'b1;
@@ -188,19 +189,19 @@ module scan_shift;
 
       route = "";
 `ifdef SCAN_TOP
-      segment = arrival(entered[k], 1'b1);
+      segment = arrival(passed[k], 1'b1);
       if (segment < 1 || segment >= length) begin
         $display("chain %0d: the walking one does not pass u_part%0d chain %0d", k, k / 2, k % 2);
         problem($sformatf("chain %0d misses u_part%0d", k, k / 2));
       end else begin
-        count = mismatches(entered[k], pattern[k], segment, first);
+        count = mismatches(passed[k], pattern[k], segment, first);
         if (count != 0) begin
-          $display("chain %0d: %0d bits changed at u_part%0d scan_in[%0d], first at pattern bit %0d",
+          $display("chain %0d: %0d bits changed at u_part%0d scan_out[%0d], first at pattern bit %0d",
                    k, count, k / 2, k % 2, first);
           problem($sformatf("chain %0d changes the pattern", k));
         end
-        route = $sformatf(", %0d at the top and %0d in u_part%0d chain %0d",
-                          segment, length - segment, k / 2, k % 2);
+        route = $sformatf(", %0d in u_part%0d chain %0d and %0d at the top",
+                          segment, k / 2, k % 2, length - segment);
       end
 `endif
       count = mismatches(observed[k], pattern[k], length, first);

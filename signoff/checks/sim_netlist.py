@@ -33,6 +33,12 @@ class Module:
         for match in STATEMENT.finditer(text):
             cell, name = match.group(1), match.group(2).strip()
             pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+            for pin, net in list(pins.items()):
+                if net.startswith("{"):
+                    bits = [bit.strip() for bit in net[1:-1].split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                    del pins[pin]
             self.instances[name] = (cell, pins, match.span())
             for pin, net in pins.items():
                 if pin in OUTPUTS:
@@ -53,13 +59,17 @@ class Module:
             driver = self.drivers.get(self.instances[driver[0]][1]["A"])
         return not (driver and TIE.match(self.cell(driver[0])))
 
-    # Scan inputs reached from a net through buffers and inverters
+    # Scan inputs reached from a net through buffers and inverters, and
+    # through the chains of hardened blocks, whose flops are not counted
     def next_scan_inputs(self, net):
         found = []
         for name, pin in self.sinks.get(net, []):
             cell = self.cell(name)
+            block_pin = re.fullmatch(r"scan_in\[(\d+)\]", pin)
             if pin == "SCD":
                 found.append(name)
+            elif block_pin and f"scan_out[{block_pin.group(1)}]" in self.instances[name][1]:
+                found += self.next_scan_inputs(self.instances[name][1][f"scan_out[{block_pin.group(1)}]"])
             elif BUFFER.match(cell) and pin == "A":
                 found += self.next_scan_inputs(self.instances[name][1]["X"])
             elif INVERTER.match(cell) and pin == "A":
