@@ -122,4 +122,67 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "scan outputs gated by scan_en on $chains chains"
 
+# ---------------------------------------------------------------------
+# Inputs without a driver, buffers without a load
+# ---------------------------------------------------------------------
+# The stitch moves nets that placement had already buffered, and the
+# resizer would take a cell left on a dead net as it stands. The step
+# stops on any instance input whose net has no driver and on any
+# buffer that drives nothing.
+set net_state {}
+foreach net [$block getNets] {
+  set driven 0
+  set loaded 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driven 1
+    } else {
+      set loaded 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    }
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    }
+  }
+  dict set net_state [$net getId] [list $driven $loaded]
+}
+
+set buffer_masters {}
+set undriven {}
+set unloaded {}
+set inputs   0
+set buffers  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr inputs
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![lindex [dict get $net_state [$net getId]] 0]} {
+      lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![dict exists $buffer_masters [$master getName]]} {
+    dict set buffer_masters [$master getName] [is_buffer $master]
+  }
+  if {[dict get $buffer_masters [$master getName]]} {
+    incr buffers
+    set net [[lindex [buffer_pins $inst] 1] getNet]
+    if {$net eq "NULL" || ![lindex [dict get $net_state [$net getId]] 1]} {
+      lappend unloaded [$inst getName]
+    }
+  }
+}
+if {[llength $undriven] || [llength $unloaded]} {
+  utl::error FLW 924 "After the scan stitch [llength $undriven] inputs have no driver\
+    ([lrange $undriven 0 9]) and [llength $unloaded] buffers no load ([lrange $unloaded 0 9])"
+}
+utl::info FLW 925 "After the scan stitch all $inputs instance inputs have a driver and all $buffers buffers a load"
+
 source [file join $common connect_supplies.tcl]
