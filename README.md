@@ -24,10 +24,14 @@ with its figure, and the record sorts them by class.
 
 Unless the run column names another, the figures below come from the
 database that `make` rebuilt from a clean checkout of commit dd54de8
-(`part-route-5`, `top-route-3`); later commits change no step that
-builds it. The sign-off runs (`part-signoff-3`, `top-signoff-1`,
-`top-signoff-1b`) and the project's own checks ran on that database with
-the checks and configuration of this commit (`runs/runs.rst`).
+(`part-route-5`, `top-route-3`). The sign-off runs (`part-signoff-3`,
+`top-signoff-1`, `top-signoff-1b`) and the project's own checks ran on
+that database (`runs/runs.rst`). Since then the top's scan stitch has
+changed, so that each top segment follows its partition chain, and the
+scan checks have changed with it. The new order has been checked on the
+placed top only (`make vtx_top-check`, and `make check-scan-top` on the
+placed netlist, 1,087 to 1,090 flops), and the routed top has not been
+rebuilt with it.
 
 ![Routed top level: the logic strip along the north edge, four partitions below under the top's TopMetal2 straps](runs/pictures/vtx_top_routed.png)
 
