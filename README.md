@@ -119,12 +119,9 @@ Open, by class (`runs/vtx_top/signoff_1.rst`, `signoff/pending`):
 - the FIFO entries' clock leaf nets (415 ps of slew at typ), since the
   FIFO is laid out bit by bit and each entry's tree spans 1.3 mm;
 - the `tck` tree's root drives 16 loads against 8;
-- six dead buffer chains left undriven on the old scan_out nets;
 - the last stub of each clock trunk lacks the double-width rule;
-- equivalence of the partitions' `scan_in` pins, which scan stitching
-  rewires (the scan shift simulation stands in), and three decoder
-  registers that lose their names in synthesis, so the RTL comparison
-  cannot pair them;
+- three decoder registers that lose their names in synthesis, so the
+  RTL comparison cannot pair them;
 - DRC of the top: the sign-off deck reads the kit SRAMs inside the
   partitions' GDS and marks 4,096 off-grid Metal1 pin shapes in them,
   where the partition's own run takes the same macros as black boxes;
