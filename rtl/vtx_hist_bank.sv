@@ -158,6 +158,7 @@ module vtx_hist_bank (
   // Port A reads, port B writes
   vtx_sram_bank u_sram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .a_men       (a_men),
     .a_wen       (1'b0),
     .a_ren       (a_men),

@@ -128,6 +128,7 @@ module vtx_part
 
   vtx_time_table u_time_table (
     .clk        (clk),
+    .scan_en    (scan_en),
     .reset      (reset),
     .word_valid (bc_valid),
     .word       (bc_data),

@@ -4,6 +4,7 @@
 
 module vtx_sram_bank (
   input  logic        clk,
+  input  logic        scan_en,
 
   // Functional port A
   input  logic        a_men,
@@ -42,9 +43,62 @@ module vtx_sram_bank (
   input  logic [31:0] b_bist_bm
 );
 
+  logic macro_a_men;
+  logic macro_b_men;
+  logic macro_a_bist_en;
+  logic macro_b_bist_en;
+  logic macro_a_bist_men;
+  logic macro_b_bist_men;
+
+  // ---------------------------------------------------------------------
+  // Enables held off in scan shift
+  // ---------------------------------------------------------------------
+
+  // The input registers shift with the chains, so each enable passes one
+  // kit gate (enable and not scan_en) that synthesis cannot merge or split.
+  sg13g2_nor2b_1 u_a_men_gate (
+    .A   (scan_en),
+    .B_N (a_men),
+    .Y   (macro_a_men)
+  );
+
+  sg13g2_nor2b_1 u_b_men_gate (
+    .A   (scan_en),
+    .B_N (b_men),
+    .Y   (macro_b_men)
+  );
+
+  sg13g2_nor2b_1 u_a_bist_en_gate (
+    .A   (scan_en),
+    .B_N (a_bist_en),
+    .Y   (macro_a_bist_en)
+  );
+
+  sg13g2_nor2b_1 u_b_bist_en_gate (
+    .A   (scan_en),
+    .B_N (b_bist_en),
+    .Y   (macro_b_bist_en)
+  );
+
+  sg13g2_nor2b_1 u_a_bist_men_gate (
+    .A   (scan_en),
+    .B_N (a_bist_men),
+    .Y   (macro_a_bist_men)
+  );
+
+  sg13g2_nor2b_1 u_b_bist_men_gate (
+    .A   (scan_en),
+    .B_N (b_bist_men),
+    .Y   (macro_b_bist_men)
+  );
+
+  // ---------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_men),
+    .A_MEN       (macro_a_men),
     .A_WEN       (a_wen),
     .A_REN       (a_ren),
     .A_ADDR      (a_addr),
@@ -53,15 +107,15 @@ module vtx_sram_bank (
     .A_DOUT      (a_dout),
     .A_BM        (a_bm),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (a_bist_en),
-    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_EN   (macro_a_bist_en),
+    .A_BIST_MEN  (macro_a_bist_men),
     .A_BIST_WEN  (a_bist_wen),
     .A_BIST_REN  (a_bist_ren),
     .A_BIST_ADDR (a_bist_addr),
     .A_BIST_DIN  (a_bist_din),
     .A_BIST_BM   (a_bist_bm),
     .B_CLK       (clk),
-    .B_MEN       (b_men),
+    .B_MEN       (macro_b_men),
     .B_WEN       (b_wen),
     .B_REN       (b_ren),
     .B_ADDR      (b_addr),
@@ -70,8 +124,8 @@ module vtx_sram_bank (
     .B_DOUT      (b_dout),
     .B_BM        (b_bm),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (b_bist_en),
-    .B_BIST_MEN  (b_bist_men),
+    .B_BIST_EN   (macro_b_bist_en),
+    .B_BIST_MEN  (macro_b_bist_men),
     .B_BIST_WEN  (b_bist_wen),
     .B_BIST_REN  (b_bist_ren),
     .B_BIST_ADDR (b_bist_addr),

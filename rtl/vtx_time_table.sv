@@ -6,6 +6,7 @@ module vtx_time_table
   import vtx_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   // Partition input word
@@ -78,6 +79,7 @@ module vtx_time_table
 
   vtx_sram_tt u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .men       (enable),
     .wen       (write),
     .ren       (read),
