@@ -1,6 +1,44 @@
 // =====================================================================
-// scan_shift.sv: pattern flush through every scan chain
+// scan_shift.sv: chain flush, with every SRAM held quiet
 // =====================================================================
+
+package scan_shift_macros;
+  int watched  = 0;
+  int asserted = 0;
+endpackage
+
+// One macro enable pin, counted at every shift it is high
+module scan_shift_enable #(
+  parameter string PIN = ""
+) (
+  input logic clk,
+  input logic pin
+);
+
+  int    shifts = 0;
+  int    high   = 0;
+  string place;
+
+  initial begin
+    place = $sformatf("%m");
+    place = place.substr(0, place.len() - PIN.len() - 10);
+    if (place.substr(0, 14) == "scan_shift.dut.") place = place.substr(15, place.len() - 1);
+    scan_shift_macros::watched++;
+  end
+
+  // Sampled once the shift edge has settled, as the next edge takes it
+  always @(negedge clk) begin
+    if (pin) begin
+      if (high == 0) begin
+        $display("macro %s %s asserted at shift %0d", place, PIN, shifts);
+        scan_shift_macros::asserted++;
+      end
+      high++;
+    end
+    shifts++;
+  end
+
+endmodule
 
 module scan_shift;
 
@@ -78,6 +116,21 @@ module scan_shift;
 `endif
 
   // -------------------------------------------------------------------
+  // Macro enables
+  // -------------------------------------------------------------------
+  // Every kit SRAM of the netlist, by master name. The netlist's own
+  // count of these pins (+macro_pins) shows that none was missed.
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist scan_shift_enable #(.PIN("A_MEN"))      u_watch_A_MEN      (.clk(A_CLK), .pin(A_MEN));
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist scan_shift_enable #(.PIN("A_BIST_EN"))  u_watch_A_BIST_EN  (.clk(A_CLK), .pin(A_BIST_EN));
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist scan_shift_enable #(.PIN("A_BIST_MEN")) u_watch_A_BIST_MEN (.clk(A_CLK), .pin(A_BIST_MEN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("A_MEN"))      u_watch_A_MEN      (.clk(A_CLK), .pin(A_MEN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("A_BIST_EN"))  u_watch_A_BIST_EN  (.clk(A_CLK), .pin(A_BIST_EN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("A_BIST_MEN")) u_watch_A_BIST_MEN (.clk(A_CLK), .pin(A_BIST_MEN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("B_MEN"))      u_watch_B_MEN      (.clk(B_CLK), .pin(B_MEN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("B_BIST_EN"))  u_watch_B_BIST_EN  (.clk(B_CLK), .pin(B_BIST_EN));
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist scan_shift_enable #(.PIN("B_BIST_MEN")) u_watch_B_BIST_MEN (.clk(B_CLK), .pin(B_BIST_MEN));
+
+  // -------------------------------------------------------------------
   // Shift
   // -------------------------------------------------------------------
   bit pattern  [CHAINS][SHIFTS];
@@ -117,6 +170,7 @@ module scan_shift;
   endfunction
 
   int    expected_flops;
+  int    expected_pins;
   string problems = "";
 
   function automatic void problem(input string text);
@@ -131,6 +185,10 @@ module scan_shift;
 
     if (!$value$plusargs("flops=%d", expected_flops)) begin
       $display("CHECK FAIL scan_shift: no +flops count of scan flops given");
+      $fatal(1);
+    end
+    if (!$value$plusargs("macro_pins=%d", expected_pins)) begin
+      $display("CHECK FAIL scan_shift: no +macro_pins count of macro enable pins given");
       $fatal(1);
     end
 
@@ -230,9 +288,24 @@ module scan_shift;
       end
     end
 
+    // -----------------------------------------------------------------
+    // Every macro enable low through the shift
+    // -----------------------------------------------------------------
+    $display("macro enables: %0d pins watched, %0d in the netlist, %0d asserted during %s shifts",
+             scan_shift_macros::watched, expected_pins, scan_shift_macros::asserted, grouped(SHIFTS));
+    if (scan_shift_macros::watched == 0 || expected_pins == 0) begin
+      problem("no macro enable pin watched");
+    end else if (scan_shift_macros::watched != expected_pins) begin
+      problem($sformatf("%0d of %0d macro enable pins watched", scan_shift_macros::watched, expected_pins));
+    end
+    if (scan_shift_macros::asserted != 0) begin
+      problem($sformatf("%0d of %0d macro enable pins asserted in shift", scan_shift_macros::asserted,
+                        scan_shift_macros::watched));
+    end
+
     if (problems == "") begin
-      $display("CHECK PASS scan_shift: %s, %0d chains, %s to %s flops, %s in all", LEVEL, CHAINS,
-               grouped(shortest), grouped(longest), grouped(total));
+      $display("CHECK PASS scan_shift: %s, %0d chains, %s to %s flops, %s in all, %0d macro enables held low",
+               LEVEL, CHAINS, grouped(shortest), grouped(longest), grouped(total), scan_shift_macros::watched);
       $finish;
     end else begin
       $display("CHECK FAIL scan_shift: %s, %s", LEVEL, problems);

@@ -62,6 +62,12 @@ sim_need = test -f $(1) || { echo "CHECK FAIL $(2): no netlist at $(1)"; exit 1;
 # Scan flops on chains: top module, netlists
 sim_flops = $$(python3 $(SIM_CHECKS)/sim_netlist.py count $(1) $(2))
 
+# Enable pins of the kit SRAMs: top module, netlists
+sim_pins = $$(python3 $(SIM_CHECKS)/sim_netlist.py enables $(1) $(2))
+
+# Both counts for the scan shift bench: top module, netlists
+sim_scan_args = +flops=$(call sim_flops,$(1),$(2)) +macro_pins=$(call sim_pins,$(1),$(2))
+
 # ---------------------------------------------------------------------
 # Cell models
 # ---------------------------------------------------------------------
@@ -103,7 +109,7 @@ check-scan-part: $(SIM_WORK)/cells.v
 	rm -rf $(SIM_WORK)/scan/part* && mkdir -p $(SIM_WORK)/scan
 	$(call sim_verilate,scan_shift,$(SIM_WORK)/scan/part,$< $(SIM_SRAM_MACROS) $(SIM_SRAM_2P_CORE) \
 	  $(SIM_PART_NETLIST) $(SIM_CHECKS)/scan_shift.sv)
-	$(call sim_judge,$(SIM_WORK)/scan/part/scan_shift +flops=$(call sim_flops,vtx_part,$(SIM_PART_NETLIST)),$(SIM_WORK)/scan/part.log)
+	$(call sim_judge,$(SIM_WORK)/scan/part/scan_shift $(call sim_scan_args,vtx_part,$(SIM_PART_NETLIST)),$(SIM_WORK)/scan/part.log)
 
 check-scan-top: $(SIM_WORK)/cells.v
 	@$(call sim_need,$(SIM_PART_NETLIST),scan_shift)
@@ -112,27 +118,32 @@ check-scan-top: $(SIM_WORK)/cells.v
 	$(call sim_verilate,scan_shift,$(SIM_WORK)/scan/top,-DSCAN_TOP $< $(SIM_SRAM_MACROS) $(SIM_SRAM_2P_CORE) \
 	  $(SIM_PART_NETLIST) $(SIM_TOP_NETLIST) $(SIM_CHECKS)/scan_shift.sv)
 	$(call sim_judge,$(SIM_WORK)/scan/top/scan_shift \
-	  +flops=$(call sim_flops,vtx_top,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)),$(SIM_WORK)/scan/top.log)
+	  $(call sim_scan_args,vtx_top,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)),$(SIM_WORK)/scan/top.log)
 
-# A cut in a partition chain and an inversion in a top segment
+# A cut in a partition chain with a macro enable tied high, and an
+# inversion in a top segment
 check-scan-faults: $(SIM_WORK)/cells.v
 	@$(call sim_need,$(SIM_PART_NETLIST),scan_shift)
 	@$(call sim_need,$(SIM_TOP_NETLIST),scan_shift)
 	rm -rf $(SIM_WORK)/scan_faults && mkdir -p $(SIM_WORK)/scan_faults
 	python3 $(SIM_CHECKS)/sim_netlist.py cut $(SIM_PART_NETLIST) $(SIM_WORK)/scan_faults/part_cut.v \
 	  --chain 1 --position 400
+	python3 $(SIM_CHECKS)/sim_netlist.py enable $(SIM_WORK)/scan_faults/part_cut.v \
+	  $(SIM_WORK)/scan_faults/part_faults.v --pin A_MEN
 	$(call sim_verilate,scan_shift,$(SIM_WORK)/scan_faults/part,$< $(SIM_SRAM_MACROS) $(SIM_SRAM_2P_CORE) \
-	  $(SIM_WORK)/scan_faults/part_cut.v $(SIM_CHECKS)/scan_shift.sv)
-	! ( $(call sim_judge,$(SIM_WORK)/scan_faults/part/scan_shift +flops=$(call sim_flops,vtx_part,$(SIM_PART_NETLIST)),$(SIM_WORK)/scan_faults/part.log) )
+	  $(SIM_WORK)/scan_faults/part_faults.v $(SIM_CHECKS)/scan_shift.sv)
+	! ( $(call sim_judge,$(SIM_WORK)/scan_faults/part/scan_shift \
+	  $(call sim_scan_args,vtx_part,$(SIM_PART_NETLIST)),$(SIM_WORK)/scan_faults/part.log) )
 	grep -q '^chain 1: the walking one did not come out' $(SIM_WORK)/scan_faults/part.log
+	grep -q '^macro g_bank\[0\]\.u_bank/u_sram/u_macro A_MEN asserted at shift 0$$' $(SIM_WORK)/scan_faults/part.log
 	python3 $(SIM_CHECKS)/sim_netlist.py invert $(SIM_TOP_NETLIST) $(SIM_WORK)/scan_faults/top_inverted.v \
 	  --chain 5 --position 150
 	$(call sim_verilate,scan_shift,$(SIM_WORK)/scan_faults/top,-DSCAN_TOP $< $(SIM_SRAM_MACROS) $(SIM_SRAM_2P_CORE) \
 	  $(SIM_PART_NETLIST) $(SIM_WORK)/scan_faults/top_inverted.v $(SIM_CHECKS)/scan_shift.sv)
 	! ( $(call sim_judge,$(SIM_WORK)/scan_faults/top/scan_shift \
-	  +flops=$(call sim_flops,vtx_top,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)),$(SIM_WORK)/scan_faults/top.log) )
+	  $(call sim_scan_args,vtx_top,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)),$(SIM_WORK)/scan_faults/top.log) )
 	grep -q '^chain 5: the pattern comes out inverted' $(SIM_WORK)/scan_faults/top.log
-	@echo "FAULTS SEEN scan_shift: vtx_part chain 1 cut, vtx_top chain 5 inverted"
+	@echo "FAULTS SEEN scan_shift: vtx_part chain 1 cut and a bank's A_MEN high, vtx_top chain 5 inverted"
 
 # ---------------------------------------------------------------------
 # MBIST through the TAP

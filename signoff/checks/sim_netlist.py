@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =====================================================================
-# sim_netlist.py: scan flop count and faulty netlist copies
+# sim_netlist.py: scan flops, macro enables and faulty netlist copies
 # =====================================================================
 
 import argparse
@@ -11,6 +11,8 @@ from pathlib import Path
 BUFFER   = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
 TIE      = re.compile(r"sg13g2_tie(hi|lo)$")
+SRAM     = re.compile(r"RM_IHPSG13_\w+$")
+ENABLE   = re.compile(r"[AB]_(MEN|BIST_EN|BIST_MEN)$")
 OUTPUTS  = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 STATEMENT = re.compile(r"(?ms)^ (\w+) (\\\S+ |\w+) ?\((.*?)\);$")
@@ -103,6 +105,18 @@ def count(modules, name):
     return total
 
 
+# Enable pins of the kit SRAMs below a module, hardened blocks included
+def enables(modules, name):
+    module = modules[name]
+    total = 0
+    for instance, (cell, pins, _) in module.instances.items():
+        if cell in modules:
+            total += enables(modules, cell)
+        elif SRAM.match(cell):
+            total += sum(1 for pin in pins if ENABLE.match(pin))
+    return total
+
+
 def replace_pin(module, instance, pin, new_net):
     cell, pins, (start, end) = module.instances[instance]
     statement = module.text[start:end]
@@ -125,9 +139,10 @@ def chain_flop(module, chain, position):
 parser   = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
-command = commands.add_parser("count")
-command.add_argument("top")
-command.add_argument("netlists", nargs="+")
+for name in ("count", "enables"):
+    command = commands.add_parser(name)
+    command.add_argument("top")
+    command.add_argument("netlists", nargs="+")
 
 for name in ("cut", "invert"):
     command = commands.add_parser(name)
@@ -136,6 +151,11 @@ for name in ("cut", "invert"):
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--position", type=int, required=True)
 
+command = commands.add_parser("enable")
+command.add_argument("netlist")
+command.add_argument("output")
+command.add_argument("--pin", required=True)
+
 command = commands.add_parser("unreset")
 command.add_argument("netlist")
 command.add_argument("output")
@@ -143,13 +163,13 @@ command.add_argument("--port", required=True)
 
 args = parser.parse_args()
 
-if args.command == "count":
+if args.command in ("count", "enables"):
     modules = {}
     for path in args.netlists:
         modules.update(read(path)[1])
     if args.top not in modules:
         fail(f"no module {args.top}")
-    print(count(modules, args.top))
+    print(count(modules, args.top) if args.command == "count" else enables(modules, args.top))
     sys.exit(0)
 
 text, modules = read(args.netlist)
@@ -173,6 +193,15 @@ elif args.command == "invert":
     text = text[:start] + statement + "\n" + inverter + text[end + 1:]
     text = text.replace("\n wire ", "\n wire scan_fault_inverted;\n wire ", 1)
     note = f"inverter added ahead of {flop} (chain {args.chain}, flop {args.position})"
+
+elif args.command == "enable":
+    macros = sorted(name for name, (cell, pins, _) in module.instances.items()
+                    if SRAM.match(cell) and args.pin in pins)
+    if not macros:
+        fail(f"no kit SRAM with pin {args.pin} in {module.name}")
+    start, end, statement = replace_pin(module, macros[0], args.pin, "1'b1")
+    text = text[:start] + statement + text[end:]
+    note = f"{args.pin} of {macros[0]} tied high"
 
 elif args.command == "unreset":
     driver = module.drivers.get(args.port)
