@@ -84,6 +84,10 @@ module vtx_decoder
   logic                  drained;
   logic                  capture;
   logic                  running_next;
+  // state_next also sets bist_run, mbist_running and in_ready, so a
+  // recoded state machine kept the binary register beside its one-hot copy
+  // as three unnamed flops. The state is therefore kept in its own code.
+  (* fsm_encoding = "none" *)
   logic [2:0]            state;
   logic [2:0]            state_next;
 
