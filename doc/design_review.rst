@@ -20,7 +20,9 @@ at the slow corner, since the top's tree is balanced to the partition
 view's largest insertion delay rather than to the partition's edge
 registers (``runs/vtx_top/signoff_1.rst``). The IR estimate of B2 rests on planned
 currents, and B4 is judged on the routed partition, where hold is met at
-every corner.
+every corner. E7 was found after the RTL freeze. Its check failed on the
+final netlists built before the fix, where all 27 enable pins of the
+partition's five macros are asserted during shift.
 
 1. Ordinary operation
 ---------------------
@@ -86,6 +88,12 @@ E5   An asynchronous ``rst_n`` edge 0.3 ns after a   moderate   Every register f
 E6   A ``VERTEX_BASE`` above 480 wraps the vertex    minor      The 4-bit ``CHIP_INDEX`` replaces it, so      ``bins``              passed
      numbers and breaks the tie rule.                           vertex numbers never wrap (Penkridge-VTX
                                                                 interface, section 3).
+E7   In scan shift the time table's input            moderate   Each wrapper passes every memory and BIST     scan shift check      failed
+     registers shift with the chains at 25 MHz, so              enable through one gate that holds it low
+     the macro sees ``A_MEN`` and ``A_WEN`` high                while ``scan_en`` is high (6).
+     with a shifting address and writes the table.
+     The banks read and write at random, and
+     ``BIST_EN`` changes beside live operations.
 ===  ==============================================  =========  ============================================  ====================  =======
 
 3. Budgets

@@ -23,20 +23,22 @@ on the rising edge.
 =============  =====  =====  ========  ==============================================
 Port           Dir    Width  Clock     Function
 =============  =====  =====  ========  ==============================================
-``clk``        in     1               Core clock, 8.333 ns (40 ns in scan shift)
+``clk``        in     1                Core clock, 8.333 ns (40 ns in scan shift)
 ``rst_n``      in     1      async     Core reset, active low
 ``in_data``    in     32     clk       Input word (section 2)
 ``in_valid``   in     1      clk       ``in_data`` holds a word
 ``in_ready``   out    1      clk       The block takes the word in this cycle
 ``out_data``   out    32     clk       Primitive word (section 6), zero while ``out_valid`` is low
 ``out_valid``  out    1      clk       ``out_data`` holds a primitive word
-``tck``        in     1               Test clock, 100 ns, asynchronous to ``clk``
+``tck``        in     1                Test clock, 100 ns, asynchronous to ``clk``
 ``trst_n``     in     1      async     Test reset, active low
 ``tms``        in     1      tck       TAP mode select
 ``tdi``        in     1      tck       TAP data in
 ``tdo``        out    1      tck       TAP data out, driven low outside Shift-IR and Shift-DR
-``scan_en``    in     1               Scan shift enable, 0 in functional and BIST use
-``test_mode``  in     1               Scan test mode, 0 in functional and BIST use
+``scan_en``    in     1                Scan shift enable, 0 in functional and BIST use.
+                                       No SRAM is read, written or put in BIST while it
+                                       is high
+``test_mode``  in     1                Scan test mode, 0 in functional and BIST use
 ``scan_in``    in     8      clk       Scan chain inputs
 ``scan_out``   out    8      clk       Scan chain outputs
 =============  =====  =====  ========  ==============================================

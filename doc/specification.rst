@@ -55,7 +55,11 @@ vtx_top     3,750.24 x 1,262.52     3,742.56 x 1,258.74     (3.84, 0), (3,746.40
 ==========  ======================  ======================  ==================================
 
 A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and is recorded with it.
+finding or a failing test, and is recorded with it. Two such changes
+followed. The macro enables are held off in scan shift (design review,
+finding E7), and the decoder's state register keeps its binary code
+through synthesis, so that the RTL comparison of the top's sign-off
+finds every decoder register by name.
 
 2. Units
 --------
@@ -83,8 +87,10 @@ part   ``vtx_hist_bank``     Read-modify-write of one bank, bypass for each of i
 part   ``vtx_peak_scan``     Read and clear of one bank, 10-ns sliding sum, peak of each vertex
                              (four instances)
 part   ``vtx_mbist``         March C- controller for the five macros of the partition
-both   ``vtx_sram_tt``       Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-both   ``vtx_sram_bank``     Wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+both   ``vtx_sram_tt``       Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, enables held low in
+                             scan shift
+both   ``vtx_sram_bank``     Wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``, enables held low in
+                             scan shift
 both   ``vtx_clock_gate``    Wrapper of ``sg13g2_slgcp_1`` with the scan enable on its test input
 =====  ====================  ======================================================================
 
@@ -330,6 +336,12 @@ The partitions are identical and each balances its own two chains, so
 the eight chains are as equal as the eight top segments. The longest
 chain may be at most 2% longer than the shortest. Shift runs at 25 MHz
 (40 ns).
+
+The SRAM input registers are on the chains and shift with them. Each
+SRAM wrapper therefore holds the macro's memory enables, BIST enables and
+BIST memory enables low while ``scan_en`` is high, through one gate
+between each input register and its macro pin, so no macro is read,
+written or switched into BIST during shift.
 
 7. Floorplan
 ------------
