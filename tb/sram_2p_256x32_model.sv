@@ -102,6 +102,16 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic       prior_reading_a = 1'b0;
   logic [7:0] prior_where_a   = '0;
 
+  // Update order: words read since their last write, last update of each half
+  bit         read_since_write [0:255];
+  bit         last_update_valid [0:1];
+  logic [7:0] last_update_where [0:1];
+
+  initial begin
+    foreach (read_since_write[index]) read_since_write[index] = 1'b0;
+    last_update_valid = '{1'b0, 1'b0};
+  end
+
   // The macro defines no result when both ports meet on one word on one edge
   function automatic void check_collision();
     if (vtx_tb_pkg::sram_checks && edge_a == edge_b && access_a && access_b
@@ -133,6 +143,27 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endfunction
 
+  // A histogram update writes a word that port A read after its last
+  // write, or, through the bypass, the word of the last update of the
+  // same vertex, which address bit 7 selects (Penkridge-VTX
+  // specification, sections 3.2 and 3.3). Clears write zero and end
+  // every bypass, and so do March writes.
+  function automatic void check_update(input logic [7:0] where, input logic [31:0] written);
+    bit half;
+    half = where[7];
+    if (B_BIST_EN || written == 32'h0) begin
+      last_update_valid = '{1'b0, 1'b0};
+    end else begin
+      if (vtx_tb_pkg::sram_checks && !read_since_write[where]
+          && !(last_update_valid[half] && last_update_where[half] == where)) begin
+        $error("%m: port B updated word %0d without reading it or repeating the last update", where);
+      end
+      last_update_valid[half] = 1'b1;
+      last_update_where[half] = where;
+    end
+    read_since_write[where] = 1'b0;
+  endfunction
+
   always @(posedge clock_a) begin
     prior_edge_a    = edge_a;
     prior_reading_a = access_a && !writing_a;
@@ -146,11 +177,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       logic [31:0] written;
       written = (memory[address_a] & ~mask_a) | (data_a & mask_a);
       write_word(address_a, 1'b0, written);
+      read_since_write[address_a] = 1'b0;
       if (read_en_a) begin
         read_a <= faulty(address_a, 1'b0, 1'b0, written);
       end
     end else if (enable_a && read_en_a) begin
       read_a <= faulty(address_a, 1'b0, prior_reading_a, memory[address_a]);
+      if (!A_BIST_EN) read_since_write[address_a] = 1'b1;
     end
   end
 
@@ -168,6 +201,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       logic [31:0] written;
       written = (memory[address_b] & ~mask_b) | (data_b & mask_b);
       check_stale_read(prior_b, written);
+      check_update(address_b, written);
       write_word(address_b, 1'b1, written);
       if (read_en_b) begin
         read_b <= faulty(address_b, 1'b1, 1'b0, written);
