@@ -38,6 +38,7 @@ top-route-2     367d301  GDS              \-        \-        \-         0      
 top-route-3     dd54de8  GDS              -2.12     -53.90    \-         0         0      257,857     ``vtx_top/route_2``
 top-signoff-1   dd54de8  sign-off FAIL    -2.830    -102.2    -0.025     0         4,096  257,857     ``vtx_top/signoff_1``
 top-signoff-1b  dd54de8  lvs, levels, ir  \-        \-        \-         \-        \-     \-          ``vtx_top/signoff_1``
+top-drc-2       dd54de8  drc PASS         \-        \-        \-         \-        0      \-          ``vtx_top/drc_2``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs at commit dd54de8 rebuilt both levels from a clean checkout of
