@@ -67,7 +67,7 @@ signoff-top: vtx_top-final
 
 signoff-checks:
 	@status=0 ; \
-	for target in check-sim check-power check-antenna check-drc-places vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
+	for target in check-sim check-power check-antenna check-drc-places check-pins vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
@@ -198,6 +198,7 @@ handoff: vtx_top-handoff-views
 test:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory antenna-faults
+	$(MAKE) --no-print-directory check-pins-faults
 	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
 	$(MAKE) --no-print-directory VTX_PART_VIEW_SOURCE=placed vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \

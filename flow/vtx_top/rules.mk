@@ -245,3 +245,45 @@ vtx_top-picture: $(VTX_TOP_RESULTS)/6_final.gds
 	  -rd gds=$(VTX_TOP_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(VTX_TOP_WORK)/vtx_top_routed.png
+
+# ---------------------------------------------------------------------
+# Pin order of the final top
+# ---------------------------------------------------------------------
+# Every port shape of the database against the north order and the
+# edge rules, with the pin table for the integration notes.
+# check-pins-faults reads a DEF of the top's ports with two north pins
+# swapped, which must fail, and the same DEF swapped back, which must
+# pass. It needs no routed database.
+PINS_LAYOUT ?= $(VTX_TOP_RESULTS)/6_final.odb
+PINS_ORDER  ?= $(VTX_TOP_FLOW)/north_pins.txt
+PINS_OUT    ?= $(VTX_TOP_ROOT)/build/checks_pins
+PINS_CASE    = $(VTX_TOP_ROOT)/tests/cases/flow/vtx_top_pins_swapped.def
+
+.PHONY: check-pins check-pins-faults doc-pins
+
+check-pins:
+	@test -f $(PINS_LAYOUT) || { echo "CHECK FAIL pin_order: no layout at $(PINS_LAYOUT)"; exit 1; }
+	mkdir -p $(PINS_OUT)
+	rm -f $(PINS_OUT)/vtx_top_pins.tsv $(PINS_OUT)/vtx_top_pins.inc
+	PIN_LAYOUT=$(PINS_LAYOUT) PIN_TABLE=$(PINS_OUT)/vtx_top_pins.tsv \
+	  PIN_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  openroad -no_init -threads 1 -exit $(VTX_TOP_FLOW)/pin_table.tcl > $(PINS_OUT)/pin_table.log 2>&1 \
+	  || { tail -5 $(PINS_OUT)/pin_table.log; echo "CHECK FAIL pin_order: the pin table was not written"; exit 1; }
+	python3 $(VTX_TOP_FLOW)/pin_check.py --table $(PINS_OUT)/vtx_top_pins.tsv --north-pins $(PINS_ORDER) \
+	  --database $(PINS_LAYOUT) --include $(PINS_OUT)/vtx_top_pins.inc
+
+check-pins-faults:
+	mkdir -p $(VTX_TOP_ROOT)/build/checks_pins_faults
+	! $(MAKE) --no-print-directory check-pins PINS_LAYOUT=$(PINS_CASE) \
+	  PINS_OUT=$(VTX_TOP_ROOT)/build/checks_pins_faults/swapped > $(VTX_TOP_ROOT)/build/checks_pins_faults/swapped.log 2>&1
+	grep -q '^CHECK FAIL pin_order: north pin 4 from the west is in_data\[4\], the order wants in_data\[3\]$$' \
+	  $(VTX_TOP_ROOT)/build/checks_pins_faults/swapped.log
+	sed -e 's/( 1774560 1262020 )/( swap )/' -e 's/( 1771200 1262020 )/( 1774560 1262020 )/' \
+	  -e 's/( swap )/( 1771200 1262020 )/' $(PINS_CASE) > $(VTX_TOP_ROOT)/build/checks_pins_faults/restored.def
+	$(MAKE) --no-print-directory check-pins PINS_LAYOUT=$(VTX_TOP_ROOT)/build/checks_pins_faults/restored.def \
+	  PINS_OUT=$(VTX_TOP_ROOT)/build/checks_pins_faults/restored > $(VTX_TOP_ROOT)/build/checks_pins_faults/restored.log 2>&1
+	@echo "FAULTS SEEN pin_order: in_data[3] and in_data[4] swapped fail, swapped back pass"
+
+# The committed pin table of the integration notes, from the final top
+doc-pins: check-pins
+	cp $(PINS_OUT)/vtx_top_pins.inc $(VTX_TOP_ROOT)/doc/vtx_top_pins.inc
