@@ -90,6 +90,7 @@ proc pin_cap {master pin} {
 # Trunk nets, traced back from each sink through buffers to the port
 # ---------------------------------------------------------------------
 set trunk {}
+set routes {}
 foreach sink $::env(TRUNK_SINKS) {
   set inst [$block findInst [file dirname $sink]]
   set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $sink]]}]
@@ -103,6 +104,7 @@ foreach sink $::env(TRUNK_SINKS) {
     if {$net ni $trunk} {
       lappend trunk $net
     }
+    dict lappend routes $sink $net
     if {[llength [$net getBTerms]] > 0} {
       set reason ""
       break
@@ -227,6 +229,8 @@ puts [format "current at %.2f times, C x %.2f V / %.3f ns; limit %.0f%% of the L
 puts [format "%-28s %8s %8s %8s %8s  %-24s %-18s %s" net wire_pF load_pF part_pF mA \
   "narrowest wire" "fewest cuts" "rule (width, spacing)"]
 
+set currents {}
+set uses {}
 foreach net $trunk {
   set name [$net getName]
   set wire_cap [expr {[dict exists $wire_caps $name] ? [dict get $wire_caps $name] : 0.0}]
@@ -317,12 +321,35 @@ foreach net $trunk {
     lappend failures "$name has rule $rule, not double width and spacing"
   }
 
+  dict set currents $name $milliamps
+  dict set uses $name $worst_use
+
   puts [format "%-28s %8.4f %8.4f %8.4f %8.3f  %-24s %-18s %s (%.2f, %.2f)  use %.0f%%" \
     $name [expr {$wire_cap * 1e12}] [expr {$load_cap * 1e12}] [expr {$inner_cap * 1e12}] $milliamps \
     [expr {$narrowest eq "" ? "-" : [format "%s %.3f um" {*}$narrowest]}] \
     [expr {$fewest eq "" ? "-" : [format "%s %d cuts" {*}$fewest]}] \
     $rule $width_ratio $spacing_ratio [expr {100 * $worst_use}]]
 }
+
+# ---------------------------------------------------------------------
+# Each trunk from the root to its sink
+# ---------------------------------------------------------------------
+puts ""
+puts "trunk of each sink, root first: nets, largest average current and use of the derated limit"
+puts [format "%-16s %4s %8s %6s  %s" sink nets mA use "nets from the root"]
+dict for {sink nets} $routes {
+  set names [lreverse [lmap net $nets {$net getName}]]
+  set largest 0.0
+  set use     0.0
+  foreach name $names {
+    if {[dict exists $currents $name]} {
+      set largest [expr {max($largest, [dict get $currents $name])}]
+      set use     [expr {max($use, [dict get $uses $name])}]
+    }
+  }
+  puts [format "%-16s %4d %8.3f %5.0f%%  %s" $sink [llength $names] $largest [expr {100 * $use}] [join $names " > "]]
+}
+puts ""
 
 # ---------------------------------------------------------------------
 # Verdict

@@ -5,17 +5,22 @@
 
 import argparse
 import csv
+import heapq
 import math
 import os
 import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_run import RunError, describe
+
 # The specification's power margin and derating of the LEF's DC limit
 POWER_MARGIN = 1.25
 DERATE = 0.6
 TOLERANCE_UM = 0.01
 BUCKET_UM = 10.0
+LISTED = 20
 
 # The solver places a via's nodes on each layer's own node grid, up to
 # about a micron outside the via's box.
@@ -26,6 +31,7 @@ arguments.add_argument("--level", required=True)
 arguments.add_argument("--lef", required=True)
 arguments.add_argument("--shapes", required=True)
 arguments.add_argument("--ir", required=True)
+arguments.add_argument("--run", required=True)
 options = arguments.parse_args()
 
 
@@ -33,6 +39,13 @@ def fail(message):
     print(f"CHECK FAIL current_density {options.level}: {message}")
     sys.exit(1)
 
+
+try:
+    print("\n".join(describe(options.run)))
+except RunError as error:
+    fail(str(error))
+print(f"currents {os.path.relpath(options.ir)}")
+print()
 
 # ---------------------------------------------------------------------
 # Technology LEF: layer order and DCCURRENTDENSITY AVERAGE
@@ -148,6 +161,8 @@ def width(net, layer, x0, y0, x1, y1):
 # segments; each goes to the via of its cut layer nearest to its ends,
 # and a via's current is their sum divided by its cut count.
 worst = {}
+wire_uses = []
+via_uses = []
 via_current = defaultdict(float)
 checked = defaultdict(int)
 unmatched = []
@@ -182,6 +197,7 @@ for net in sorted(nets):
                 row = layer0 + (" cell pins" if shape == "cell" else "")
                 use = abs(milliamps) / size / (DERATE * limit[layer0])
                 checked[row] += 1
+                wire_uses.append((use, abs(milliamps) / size, row, f"{size:.3f} um", net, x0, y0, x1, y1))
                 if use > worst.get(row, (0.0,))[0]:
                     worst[row] = (use, abs(milliamps) / size, f"{size:.3f} um wide", net, x0, y0)
                 continue
@@ -215,6 +231,7 @@ for index, milliamps in via_current.items():
     per_cut = abs(milliamps) / cuts
     use = per_cut / (DERATE * limit[cut])
     checked[cut] += 1
+    via_uses.append((use, per_cut, cut, f"{cuts} cuts", net, box[0], box[1], box[2], box[3]))
     if use > worst.get(cut, (0.0,))[0]:
         worst[cut] = (use, per_cut, f"{cuts} cuts", net, box[0], box[1])
 
@@ -235,6 +252,22 @@ for layer in layers:
               f"   {net} at ({x:.2f}, {y:.2f}), {size}")
         if use > 1.0:
             failures.append(f"{row} at {use:.0%} of the derated limit")
+
+# ---------------------------------------------------------------------
+# Worst wires and vias
+# ---------------------------------------------------------------------
+def listing(title, unit, uses, span):
+    print()
+    print(f"worst {LISTED} {title}, of {len(uses)}")
+    print(f"{'':3} {'layer':19} {'net':4} {'current':>9} {'unit':11} {'use':>7}   {'size':10} {span}")
+    for rank, (use, density, row, size, net, x0, y0, x1, y1) in enumerate(heapq.nlargest(LISTED, uses), 1):
+        print(f"{rank:3} {row:19} {net:4} {density:9.4f} {unit:11} {use:7.1%}   {size:10} "
+              f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+
+
+listing("wire segments", "mA/um", wire_uses, "segment (um)")
+listing("vias", "mA per cut", via_uses, "box (um)")
+print()
 
 if unread:
     failures.append(f"{len(unread)} lines not read")

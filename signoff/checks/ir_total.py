@@ -10,6 +10,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_run import RunError, describe
+
 # The specification's power margin and total drop limit
 POWER_MARGIN = 1.25
 TOTAL_LIMIT_PCT = 2.0
@@ -31,7 +34,7 @@ def share(path):
 
 
 # Worst drop of each rail, in percent of the supply, at measured power
-def drops(path, design):
+def drops(path, run, design):
     if not os.path.isfile(path):
         fail(f"no sign-off report {path}")
     try:
@@ -58,22 +61,29 @@ def drops(path, design):
         rails[rail.group(1)] = float(value.group(1))
     if not rails:
         fail(f"{path}: the ir check has no drop/NET item")
-    print(f"read {path}: {design}, verdict {report.get('verdict')}, "
-          f"ir {ir['status']}, workload power {power:.2f} mW")
+    try:
+        header = describe(run or os.path.dirname(path), path)
+    except RunError as error:
+        fail(str(error))
+    print(f"{design}, ir check {ir['status']}")
+    print("\n".join(header))
+    print()
     return rails
 
 
 arguments = argparse.ArgumentParser()
 arguments.add_argument("--top-report", required=True)
 arguments.add_argument("--part-report", required=True)
+arguments.add_argument("--top-run")
+arguments.add_argument("--part-run")
 arguments.add_argument("--top-limits", required=True)
 arguments.add_argument("--part-limits", required=True)
 options = arguments.parse_args()
 
 top_share = share(options.top_limits)
 part_share = share(options.part_limits)
-top = drops(options.top_report, "vtx_top")
-part = drops(options.part_report, "vtx_part")
+top = drops(options.top_report, options.top_run, "vtx_top")
+part = drops(options.part_report, options.part_run, "vtx_part")
 
 if set(top) != set(part):
     fail(f"the reports name different rails: top {sorted(top)}, partition {sorted(part)}")
@@ -81,13 +91,16 @@ if set(top) != set(part):
 # ---------------------------------------------------------------------
 # Each rail: both levels added, scaled to the margin
 # ---------------------------------------------------------------------
-print(f"{'rail':6} {'partition':>10} {'top':>10} {'sum':>10} {'at 1.25x':>10}   (% of the supply)")
+print(f"worst static drop of each rail in % of the supply, at the workload and at {POWER_MARGIN} times")
+print(f"{'':6} {'at the workload':^32}   {f'at {POWER_MARGIN} times':^32}")
+print(f"{'rail':6}" + f" {'partition':>10} {'top':>10} {'total':>10}  " * 2 + f" {'limit':>6}")
 failures = []
 worst = 0.0
 for rail in sorted(top):
     total = POWER_MARGIN * (part[rail] + top[rail])
     worst = max(worst, total)
-    print(f"{rail:6} {part[rail]:10.3f} {top[rail]:10.3f} {part[rail] + top[rail]:10.3f} {total:10.3f}")
+    print(f"{rail:6} {part[rail]:10.3f} {top[rail]:10.3f} {part[rail] + top[rail]:10.3f}   "
+          f"{POWER_MARGIN * part[rail]:10.3f} {POWER_MARGIN * top[rail]:10.3f} {total:10.3f}   {TOTAL_LIMIT_PCT:6.2f}")
     if total > TOTAL_LIMIT_PCT:
         failures.append(f"{rail} {total:.3f}% at {POWER_MARGIN} times over {TOTAL_LIMIT_PCT:.2f}%")
     if part[rail] > part_share:

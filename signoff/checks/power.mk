@@ -118,7 +118,7 @@ IR_OUT ?= $(CHECKS_OUT)/ir
 check-ir:
 	@mkdir -p $(IR_OUT)
 	python3 $(CHECKS_DIR)/ir_total.py --top-report $(TOP_REPORT) --part-report $(PART_REPORT) \
-	  --top-limits $(TOP_LIMITS) --part-limits $(PART_LIMITS) > $(IR_OUT)/both_levels.rpt 2>&1 || true
+	  --top-run $(TOP_SIGNOFF) --part-run $(PART_SIGNOFF) --top-limits $(TOP_LIMITS) --part-limits $(PART_LIMITS) > $(IR_OUT)/both_levels.rpt 2>&1 || true
 	@grep -v '^CHECK ' $(IR_OUT)/both_levels.rpt || true
 	$(call verdicts,ir_total,$(IR_OUT)/both_levels.rpt)
 
@@ -132,6 +132,8 @@ EM_LAYOUT_vtx_part = $(PART_LAYOUT)
 EM_LAYOUT_vtx_top  = $(TOP_LAYOUT)
 EM_IR_vtx_part     = $(PART_IR)
 EM_IR_vtx_top      = $(TOP_IR)
+EM_RUN_vtx_part    = $(PART_SIGNOFF)
+EM_RUN_vtx_top     = $(TOP_SIGNOFF)
 
 # Supply shapes from the layout, then the solver's segments against them
 $(EM_OUT)/%.rpt: checks-power-force
@@ -139,10 +141,10 @@ $(EM_OUT)/%.rpt: checks-power-force
 	{ DENSITY_LAYOUT=$(EM_LAYOUT_$*) DENSITY_SHAPES=$(EM_OUT)/$*.shapes \
 	    openroad -no_init -exit $(CHECKS_DIR)/current_density.tcl && \
 	  python3 $(CHECKS_DIR)/current_density.py --level $* --lef $(CHECKS_TECH_LEF) \
-	    --shapes $(EM_OUT)/$*.shapes --ir $(EM_IR_$*) ; } > $@ 2>&1 || true
+	    --shapes $(EM_OUT)/$*.shapes --ir $(EM_IR_$*) --run $(EM_RUN_$*) ; } > $@ 2>&1 || true
 
 check-em: $(foreach level,$(EM_LEVELS),$(EM_OUT)/$(level).rpt)
-	@sed -s -n '/^read /,$$p' $^ | grep -v '^CHECK ' || true
+	@sed -s -n '/^run /,$$p' $^ | grep -v '^CHECK ' || true
 	$(call verdicts,current_density,$^)
 
 # ---------------------------------------------------------------------
@@ -158,16 +160,17 @@ TRUNK_SINKS       ?= $(addsuffix /clk,$(PARTITIONS))
 TRUNK_SUPPLY      ?= 1.2
 TRUNK_PERIOD_NS   ?= 8.333
 TRUNK_OUT         ?= $(CHECKS_OUT)/trunk
+TRUNK_RUN         ?= $(TOP_SIGNOFF)
 
 check-trunk:
 	@mkdir -p $(TRUNK_OUT)
-	cd $(CHECKS_ROOT) && \
+	{ python3 $(CHECKS_DIR)/signoff_run.py $(TRUNK_RUN) && echo && cd $(CHECKS_ROOT) && \
 	  TRUNK_LIBS="$(CORNER_LIBS_$(TRUNK_CORNER))" TRUNK_LAYOUT=$(TRUNK_LAYOUT) TRUNK_SPEF=$(TRUNK_SPEF) \
 	  TRUNK_PART_LAYOUT=$(TRUNK_PART_LAYOUT) TRUNK_PART_SPEF=$(TRUNK_PART_SPEF) \
 	  TRUNK_SINKS="$(TRUNK_SINKS)" TRUNK_SUPPLY=$(TRUNK_SUPPLY) TRUNK_PERIOD_NS=$(TRUNK_PERIOD_NS) \
 	  TRUNK_TECH_LEF=$(CHECKS_TECH_LEF) \
-	  openroad -no_init -exit $(CHECKS_DIR)/clock_trunk.tcl > $(TRUNK_OUT)/vtx_top.rpt 2>&1 || true
-	@sed -n '/^clock trunks/,$$p' $(TRUNK_OUT)/vtx_top.rpt | grep -v '^CHECK ' || true
+	  openroad -no_init -exit $(CHECKS_DIR)/clock_trunk.tcl ; } > $(TRUNK_OUT)/vtx_top.rpt 2>&1 || true
+	@sed -n '/^run /,/^power /p;/^clock trunks/,$$p' $(TRUNK_OUT)/vtx_top.rpt | grep -v '^CHECK ' || true
 	$(call verdicts,clock_trunk,$(TRUNK_OUT)/vtx_top.rpt)
 
 # ---------------------------------------------------------------------
