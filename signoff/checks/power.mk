@@ -174,6 +174,20 @@ check-trunk:
 	$(call verdicts,clock_trunk,$(TRUNK_OUT)/vtx_top.rpt)
 
 # ---------------------------------------------------------------------
+# Drop map of the top
+# ---------------------------------------------------------------------
+# A picture of the top's ir run, not a check
+DROP_OUT       ?= $(CHECKS_OUT)/drop
+DROP_BLOCK_LEF ?= $(CHECKS_ROOT)/build/vtx_part/views/vtx_part.lef
+
+.PHONY: drop-map
+
+drop-map:
+	mkdir -p $(DROP_OUT)
+	set -o pipefail ; python3 $(CHECKS_DIR)/drop_map.py --run $(TOP_SIGNOFF) --block-lef $(DROP_BLOCK_LEF) \
+	  --png $(DROP_OUT)/vtx_top_drop.png | tee $(DROP_OUT)/vtx_top_drop.log
+
+# ---------------------------------------------------------------------
 # Each check fails on a bad input, for the reason expected
 # ---------------------------------------------------------------------
 FAULTS_OUT ?= $(CHECKS_OUT)/faults
