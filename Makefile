@@ -154,42 +154,96 @@ check-drc-places-faults:
 	grep -q '^CHECK FAIL drc_places: 1 markers outside the kit SRAMs, 1 inside' build/drc_places_fault.log
 
 # ---------------------------------------------------------------------
-# Hand-off views
+# Hand-off to chip integration
 # ---------------------------------------------------------------------
 # GDS, abstract, timing views, netlist, parasitics by corner and the
-# constraints of each level, from the full sign-off runs and the flow,
-# with the pin order and the supply reports of the top.
-HANDOFF        = build/handoff
-HANDOFF_MODES  = func bist shift
-HANDOFF_SPEF   = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+# constraints of each mode for both levels, with the pin table, the
+# supply reports and a manifest. Everything comes from the databases
+# that each level's sign-off run judged, and the handoff never rebuilds
+# one, so a missing view stops it (make vtx_part-views,
+# make vtx_top-handoff-views). The pin check, the supply reports and
+# the manifest all run, and the target fails if any of them failed.
+HANDOFF              = build/handoff
+HANDOFF_SOURCES      = build/handoff.sources
+HANDOFF_LOGS         = build/handoff.logs
+HANDOFF_MODES        = func bist shift
+HANDOFF_CORNERS      = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_RUN_vtx_part ?= $(SIGNOFF_RUNS)/vtx_part.full
+HANDOFF_RUN_vtx_top  ?= $(SIGNOFF_RUNS)/vtx_top.full
+HANDOFF_PART_VIEWS   = build/vtx_part/views
 
-handoff: vtx_top-handoff-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+# Short corner name of the views and parasitics: slow, typ or fast
+corner_short = $(firstword $(subst _, ,$(1)))
+
+HANDOFF_LIBS_vtx_part = $(CORNER_LIBS_$(1))
+HANDOFF_LIBS_vtx_top  = $(CELL_LIB)/sg13g2_stdcell_$(1).lib $(HANDOFF_PART_VIEWS)/vtx_part_$(call corner_short,$(1)).lib
+
+# Copy: source, name in the handoff, level whose run it belongs to
+handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' $(2) $(1) $(3) >> $(HANDOFF_SOURCES)
+
+# Constraints of one level and mode, resolved in sta on the final netlist
+define handoff_sdc
+	$(foreach corner,$(HANDOFF_CORNERS),SDC_LIBS_$(corner)="$(call HANDOFF_LIBS_$(1),$(corner))" \
+	  SDC_SPEF_$(corner)=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef) \
+	  SDC_CORNERS="$(HANDOFF_CORNERS)" SDC_NETLISTS=$(HANDOFF_RUN_$(1))/layout/final.v SDC_DESIGN=$(1) \
+	  SDC_MODE_FILE=constraints/$(1)/$(2).sdc SDC_OUT=$(HANDOFF)/$(1)_$(2).sdc \
+	  sta -no_init -threads 1 -exit flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log ; exit 1 ; }
+	printf '%s\t%s\t%s\n' $(1)_$(2).sdc constraints/$(1)/$(2).sdc $(1) >> $(HANDOFF_SOURCES)
+
+endef
+
+.PHONY: handoff-views handoff-reports
+
+handoff:
+	@status=0 ; \
+	for target in handoff-views handoff-reports ; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
+	done ; \
+	python3 flow/common/handoff_manifest.py --handoff $(HANDOFF) --sources $(HANDOFF_SOURCES) \
+	  --run vtx_part=$(HANDOFF_RUN_vtx_part) --run vtx_top=$(HANDOFF_RUN_vtx_top) \
+	  --out $(HANDOFF)/MANIFEST || status=1 ; \
+	exit $$status
+
+handoff-views:
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_SOURCES) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	for level in vtx_part vtx_top ; do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/base ; \
 	  views=build/$$level/views ; \
-	  run=$(SIGNOFF_RUNS)/$$level.full ; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds || exit 1 ; \
-	  cp $$views/$$level.lef $(HANDOFF)/$$level.lef || exit 1 ; \
-	  for corner in slow typ fast ; do \
-	    cp $$views/$${level}_$$corner.lib $(HANDOFF)/ || exit 1 ; \
+	  run=$$(test $$level = vtx_top && echo $(HANDOFF_RUN_vtx_top) || echo $(HANDOFF_RUN_vtx_part)) ; \
+	  $(call handoff_copy,$$results/6_final.gds,$$level.gds,$$level) || exit 1 ; \
+	  $(call handoff_copy,$$views/$$level.lef,$$level.lef,$$level) || exit 1 ; \
+	  $(call handoff_copy,$$run/layout/final.v,$$level.v,$$level) || exit 1 ; \
+	  for corner in $(HANDOFF_CORNERS) ; do \
+	    short=$${corner%%_*} ; \
+	    $(call handoff_copy,$$views/$${level}_$$short.lib,$${level}_$$short.lib,$$level) || exit 1 ; \
+	    $(call handoff_copy,$$run/parasitics/$$corner.spef,$${level}_$$short.spef,$$level) || exit 1 ; \
 	  done ; \
-	  cp $$run/layout/final.v $(HANDOFF)/$$level.v || exit 1 ; \
-	  for pair in $(HANDOFF_SPEF) ; do \
-	    cp $$run/parasitics/$${pair#*:}.spef $(HANDOFF)/$${level}_$${pair%%:*}.spef || exit 1 ; \
-	  done ; \
-	  for mode in $(HANDOFF_MODES) ; do \
-	    sed "s/common.sdc/$${level}_common.sdc/" constraints/$$level/$$mode.sdc > $(HANDOFF)/$${level}_$$mode.sdc || exit 1 ; \
-	  done ; \
-	  cp constraints/$$level/common.sdc $(HANDOFF)/$${level}_common.sdc ; \
 	  mkdir -p $(HANDOFF)/$${level}_supply ; \
-	  cp $$run/ir/*.voltage.csv $$run/ir/*.current.csv $(HANDOFF)/$${level}_supply/ || exit 1 ; \
+	  for rail in VDD VSS ; do \
+	    $(call handoff_copy,$$run/ir/$$rail.voltage.csv,$${level}_supply/$$rail.voltage.csv,$$level) || exit 1 ; \
+	    $(call handoff_copy,$$run/ir/$$rail.current.csv,$${level}_supply/$$rail.current.csv,$$level) || exit 1 ; \
+	  done ; \
 	done
-	grep -v '^#' flow/vtx_top/north_pins.txt | grep . > $(HANDOFF)/vtx_top_pins.txt
-	cp $(CHECKS_OUT)/ir/both_levels.rpt $(HANDOFF)/vtx_top_supply/drop_both_levels.rpt
-	cp $(CHECKS_OUT)/em/vtx_top.rpt $(HANDOFF)/vtx_top_supply/current_density.rpt
-	cp $(CHECKS_OUT)/trunk/vtx_top.rpt $(HANDOFF)/vtx_top_supply/clock_trunk.rpt
-	ls -l $(HANDOFF)
+	$(foreach level,vtx_part vtx_top,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
+
+# Pin table, supply reports and drop map, from the runs named above
+handoff-reports:
+	@mkdir -p $(HANDOFF)/vtx_top_supply $(HANDOFF)/vtx_part_supply $(HANDOFF_LOGS)
+	@status=0 ; \
+	for target in check-pins check-ir check-em check-trunk drop-map ; do \
+	  $(MAKE) --no-print-directory $$target TOP_SIGNOFF=$(abspath $(HANDOFF_RUN_vtx_top)) \
+	    PART_SIGNOFF=$(abspath $(HANDOFF_RUN_vtx_part)) > $(HANDOFF_LOGS)/$$target.log 2>&1 \
+	    || { echo "FAILED $$target, see $(HANDOFF_LOGS)/$$target.log" ; status=1 ; } ; \
+	done ; \
+	$(call handoff_copy,$(PINS_OUT)/vtx_top_pins.inc,vtx_top_pins.inc,vtx_top) || status=1 ; \
+	$(call handoff_copy,$(PINS_OUT)/vtx_top_pins.tsv,vtx_top_pins.tsv,vtx_top) || status=1 ; \
+	$(call handoff_copy,$(CHECKS_OUT)/ir/both_levels.rpt,vtx_top_supply/drop_both_levels.rpt,vtx_top) || status=1 ; \
+	$(call handoff_copy,$(CHECKS_OUT)/em/vtx_top.rpt,vtx_top_supply/current_density.rpt,vtx_top) || status=1 ; \
+	$(call handoff_copy,$(CHECKS_OUT)/em/vtx_part.rpt,vtx_part_supply/current_density.rpt,vtx_part) || status=1 ; \
+	$(call handoff_copy,$(CHECKS_OUT)/trunk/vtx_top.rpt,vtx_top_supply/clock_trunk.rpt,vtx_top) || status=1 ; \
+	$(call handoff_copy,$(CHECKS_OUT)/drop/vtx_top_drop.png,vtx_top_supply/drop_map.png,vtx_top) || status=1 ; \
+	exit $$status
 
 # ---------------------------------------------------------------------
 # Continuous integration
