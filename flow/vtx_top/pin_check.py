@@ -188,6 +188,10 @@ if options.include:
     with open(options.database, "rb") as database_file:
         digest = hashlib.sha256(database_file.read()).hexdigest()
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.strip()
+    if commit and changed:
+        commit += "-dirty"
     clock_note = ""
     if "clk" in signals and signals["clk"][0] == "north":
         offset = centre(signals["clk"][2])[0] - 0.5 * (die[0] + die[2])
