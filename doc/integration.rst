@@ -7,178 +7,507 @@ Penkridge-VTX integration
 
 Penkridge-VTX is delivered as one hard macro, ``vtx_top``, which
 contains the four partitions and all 20 SRAM macros and is integrated
-unchanged. Its outline is 3,750.24 x 1,262.52 um with the long side
-north, as derived in the Penkridge-VTX specification (section 7.2). Its
-behaviour at the ports is given in the Penkridge-VTX interface, and its
-floorplan, supply and timing budgets in the Penkridge-VTX specification.
+unchanged. Its behaviour at the ports is given in the Penkridge-VTX
+interface, and its floorplan, supply and timing budgets in the
+Penkridge-VTX specification. The partition ``vtx_part`` is signed off
+(run ``part-signoff-3``). The top is not. Its first full sign-off run
+(``top-signoff-1``) gives SIGNOFF FAIL, so the figures below describe
+the databases as they stand and can change before release. Runs are
+named as in the Penkridge-VTX runs.
 
-1. Views
+Every figure names the run that made it. The databases are those of
+``part-route-5`` and ``top-route-3``, judged by ``part-signoff-3`` and
+``top-signoff-1b``. A make target in the run column ran on those
+databases or on those runs' outputs. Figures marked as estimates are
+derived from measured ones by the stated rule and were not measured
+themselves.
+
+1. Outline and layers
+---------------------
+
+1.1 Outline
+~~~~~~~~~~~
+
+The block is a rectangle with its long side north, placed R0. Its
+outline is given below (Penkridge-VTX specification, section 7.2).
+
+==========  ==============================================  ===============
+Item        Value                                           Run
+==========  ==============================================  ===============
+Die         3,750.24 x 1,262.52 um                          ``top-route-3``
+Origin      (0, 0), the south-west corner of the die
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-3``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-3``
+            23.52, 957.60, 1,891.68 and 2,825.76 um
+==========  ==============================================  ===============
+
+1.2 Routing layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block routes on Metal2 to TopMetal2, draws its cell rails on
+Metal1, and runs its TopMetal2 supply straps from the south edge to the
+north edge over the partitions. The abstract therefore obstructs every
+layer from Metal1 to TopMetal2 over the outline, and the chip may route
+no layer over the block.
+
+The obstruction in the abstract ends at x = 3,749.24 um, 1 um short of
+the east edge, because the block's own shapes stop there. The chip must
+treat the whole outline as a keep-out on every layer, including that
+strip. The chip reaches the block
+only at its pins, which all touch the die edge. The signal pins are on
+Metal2 at the north edge and on Metal3 at the west edge, and the supply
+taps are on TopMetal2 at the south edge. The east edge has no pin.
+
+2. Views
 --------
 
-``make handoff`` builds the views below into ``build/handoff/``. The
-same set is written for ``vtx_part``, for timing the two levels flat.
+2.1 Contents
+~~~~~~~~~~~~
 
-============  ==================================================  ==========================
-View          Files                                               Use
-============  ==================================================  ==========================
-GDS           ``vtx_top.gds``                                     Chip assembly
-LEF abstract  ``vtx_top.lef``                                     Chip floorplan and routing
-Liberty       ``vtx_top_slow.lib``, ``vtx_top_typ.lib``,          Chip timing, one per
-              ``vtx_top_fast.lib``                                corner
-Netlist       ``vtx_top.v``                                       Simulation, LVS, flat STA
-SPEF          ``vtx_top_slow.spef``, ``vtx_top_typ.spef``,        Flat STA
-              ``vtx_top_fast.spef``
-SDC           ``vtx_top_func.sdc``, ``vtx_top_bist.sdc``,         Block constraints, one per
-              ``vtx_top_shift.sdc``                               mode
-Pin order     ``vtx_top_pins.txt``                                Event builder connection
-============  ==================================================  ==========================
+``make handoff`` writes the files below into ``build/handoff/``, for
+``vtx_top`` and for ``vtx_part``. The partition's set serves flat
+timing of the two levels. Nothing in the handoff is rebuilt by it. Each
+file comes from the database that a level's sign-off run judged, or
+from that run's own outputs.
+
+=================  ================================================  ==================================
+View               Files                                             Use
+=================  ================================================  ==================================
+GDS                ``vtx_top.gds``                                   Chip assembly
+LEF abstract       ``vtx_top.lef``                                   Chip floorplan and routing
+Liberty            ``vtx_top_slow.lib``, ``vtx_top_typ.lib``,        Chip timing, one a corner
+                   ``vtx_top_fast.lib``
+Netlist            ``vtx_top.v``                                     Simulation, LVS, flat timing
+SPEF               ``vtx_top_slow.spef``, ``vtx_top_typ.spef``,      Flat timing, one a corner
+                   ``vtx_top_fast.spef``
+SDC                ``vtx_top_func.sdc``, ``vtx_top_bist.sdc``,       Constraints of each mode
+                   ``vtx_top_shift.sdc``
+Pin table          ``vtx_top_pins.inc``, ``vtx_top_pins.tsv``        Chip floorplan (section 3)
+Supply reports     ``vtx_top_supply/``, ``vtx_part_supply/``         Chip grid (section 4)
+Manifest           ``MANIFEST``                                      Size, SHA-256, run and commit of
+                                                                     every file
+=================  ================================================  ==================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V). The IR and EM reports of the peak workload are delivered with
-the views, in ``vtx_top_supply/``: the solver's voltages and currents of
-each rail, the drop of both levels together, the current density of every
-supply wire and via, and the clock trunks' average current.
+(1.32 V, -40 C for the cells). Each Liberty view is written in a session
+that loads one corner alone, from the views' own constraints, which
+hold the clocks, the crossing groups and the derates but no driving
+cell, load or uncertainty, because the view would count them into every
+arc. ``scan_en`` and ``test_mode`` are left free in the views, so the
+shift paths keep their arcs.
 
-The SDC files are the block's own sign-off constraints. They source the
-SDC procedures installed with the sign-off command (``sdc.tcl``), which
-reference each port budget to the register nearest the clock's mean
-arrival, so they are read only where that command is installed. The chip
-times the block through its Liberty views, which need no SDC of the
-block.
+The manifest is written by ``make handoff``. It names the sign-off run
+of each file's level, and the commit of the checkout that wrote the
+handoff, marked ``-dirty`` where files were changed and not committed.
+Where a sign-off run recorded the checksum of a file that it read, the
+file handed off must match it, or the handoff fails. The manifest also
+lists the verdict line of every report.
 
-2. Pins
+2.2 SRAM timing models
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both macro types come with the kit's Liberty at three corners only. The
+corners that exist for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` are listed below. The kit has no
+-40 C view, so every fast-corner figure pairs the cells at -40 C with
+the macros at -55 C.
+
+==========  ===================  ===================================
+Corner      SRAM Liberty         Cells used with it
+==========  ===================  ===================================
+Slow        ``slow_1p08V_125C``  ``sg13g2_stdcell_slow_1p08V_125C``
+Typical     ``typ_1p20V_25C``    ``sg13g2_stdcell_typ_1p20V_25C``
+Fast        ``fast_1p32V_m55C``  ``sg13g2_stdcell_fast_1p32V_m40C``
+==========  ===================  ===================================
+
+The figures that rest on these models are listed below. The scan and
+MBIST simulations use the kit's functional Verilog models instead and do
+not depend on them.
+
+=======================================  ==========================================  =================
+Figure                                   Through                                     Run
+=======================================  ==========================================  =================
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-3``
+Partition and top Liberty views          The partition's arcs, which include the     ``top-route-3``
+                                         macros'
+Flat timing of both levels               As the partition                            ``make check-power``
+Partition power (29.74 of 50.07 mW in    Macro internal power tables at the typical  ``part-signoff-3``
+the macros)                              corner
+Top power, static drop, current density  The partitions' power                       ``top-signoff-1b``
+=======================================  ==========================================  =================
+
+3. Pins
 -------
 
-The pins are placed on three sides, as listed below.
+The pins lie on three edges. The stream ports, ``clk`` and ``rst_n``
+are at the centre of the north edge in the event builder's order, the
+test pins on the west edge at the north end, beside the TAP, and the
+supply taps on the south edge on TopMetal2, five per rail. ``make
+check-pins`` compares the final database with that order and these
+edge rules, and passes on the database of ``top-route-3``.
 
-=====  ======================================================  =====================================
-Side   Pins                                                    Placement
-=====  ======================================================  =====================================
-North  ``in_data[31:0]``, ``in_valid``, ``in_ready``,          Centre of the edge, in the event
-       ``out_data[31:0]``, ``out_valid``, ``clk``, ``rst_n``   builder's pin order
-West   ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,         North end of the edge, beside the TAP
-       ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-South  ``VDD``, ``VSS``                                        Five taps per rail on TopMetal2
-East   None
-=====  ======================================================  =====================================
+The tables below are written by ``make doc-pins``, which runs the same
+check and reads every port shape from the final database.
 
-The north pin order is written from the event builder's interface
-specification and is delivered as the pin order view.
+.. include:: vtx_top_pins.inc
 
-3. Supply
+4. Supply
 ---------
 
-The block has one rail pair, ``VDD`` and ``VSS``, at 1.20 V. The macros'
-array supply is joined to ``VDD`` inside the block. The chip's core ring
-must connect to all ten taps on the south edge. The block's static drop
-limit of 2% at 1.25 times the peak power is counted from these taps, so
+4.1 Taps
+~~~~~~~~
+
+The block has one rail pair, ``VDD`` and ``VSS``, at 1.20 V. The
+macros' array supply is joined to ``VDD`` inside the block. The chip's
+core ring must connect to all ten taps, and its connection to each tap
+must be at least as wide as the tap (30 um). The block's static drop
+limit of 2% at 1.25 times the peak power is counted from the taps, so
 the drop in the chip's ring and pads comes on top of it.
 
-Each tap must carry a fifth of its rail's current. At 1.25 times the
-peak power the 20 macros alone draw 136 mA per rail, which is 27 mA per
-tap. The chip's connection to each tap must be at least as wide as the
-tap.
+The supply current is given below. The power was measured at the
+typical corner over the workload window of the bench's ``workload``
+test (10,859 to 53,413 ns).
 
-4. Clocks and resets
+==============================================  ==========  =====================
+Item                                            Value       Run
+==============================================  ==========  =====================
+Power at the workload, whole block              207.78 mW   ``top-signoff-1b``
+Of which in the four partitions                 200.27 mW   ``top-signoff-1b``
+Power at 1.25 times                             259.72 mW   ``top-signoff-1b``
+Current per rail at 1.25 times                  216 mA      ``top-signoff-1b``
+Current per tap at 1.25 times, estimate         43 mA       A fifth of the rail
+Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
+==============================================  ==========  =====================
+
+The per-tap figure is an estimate, since the taps need not share the
+rail's current equally. Even a tap that carried all of it would stay
+within its capacity.
+
+4.2 Drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply reports are given below, all at 1.25 times the power of each
+level's workload run. The drop at 1.25 times is the measured drop
+scaled by 1.25, since static drop is proportional to current.
+
+==========================================  ====================  ==========  ================================
+Check                                       Result                Limit       Run
+==========================================  ====================  ==========  ================================
+Static drop, ``VDD``, partition and top     0.129% + 0.628%       2% in all   ``make check-ir``
+                                            = 0.757%
+Static drop, ``VSS``, partition and top     0.104% + 0.681%       2% in all   ``make check-ir``
+                                            = 0.784%
+Current density, top, worst wire or via     31.2% (Metal1 cell    60% of the  ``make check-em``
+                                            pin)                  LEF limit
+Current density, top, TopMetal2             14.4%                 60% of the  ``make check-em``
+                                                                  LEF limit
+Current density, partition, worst           46.6% (Metal1 cell    60% of the  ``make check-em``
+                                            pin)                  LEF limit
+Clock trunks, largest average current       12% of the limit      60% of the  ``make check-trunk``
+                                                                  LEF limit
+==========================================  ====================  ==========  ================================
+
+The drop rows read ``top-signoff-1b`` and ``part-signoff-3``, and the
+current density rows their solvers' currents. The percentages of
+current density are shares of the derated limit. ``top-signoff-1b``
+extracted the typical corner alone, so its clock trunk figure uses the
+typical parasitics rather than the slow ones. The trunk check fails,
+because the last stub of each trunk lacks the double-width rule. Each
+report names its run, workload window and power, and lists the worst
+20 wires and vias.
+
+The drop map of the top at the workload is shown below, from the
+voltages of ``top-signoff-1b`` (``make drop-map``). ``VDD`` is above
+``VSS``, and the colour runs from 4.08 mV (blue) to 6.54 mV (red). The
+top's analysis sees each partition as one node, drawn as a square at
+its centre, and the partition's own drop of 0.103% (``VDD``,
+``part-signoff-3``) comes on top of it.
+
+.. image:: ../runs/pictures/vtx_top_drop.png
+   :alt: Static drop of the top's VDD and VSS at the workload
+
+5. Clocks and resets
 --------------------
 
-The clock and reset pins must be driven as listed below.
+5.1 Clocks
+~~~~~~~~~~
+
+The clock pins must be driven as listed below.
 
 ==========  ============================================================================
 Pin         Requirement
 ==========  ============================================================================
 ``clk``     8.333 ns (120 MHz) in functional and BIST use, 40 ns (25 MHz) in scan shift
 ``tck``     100 ns (10 MHz), asynchronous to ``clk``
-``rst_n``   Active low, may be asserted and released asynchronously. It must stay low
-            for at least three ``clk`` cycles with ``clk`` running, because the core
-            reset is asserted through a two-flop synchronizer.
+==========  ============================================================================
+
+The Liberty views state the insertion delay of each clock from its pin
+to the block's registers as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The chip's tree takes the latter as the pin's
+insertion delay and balances the block's ``clk`` pin against the chip's
+own registers with it. The values are given below.
+
+=====  ==============  ==============  ==============  ==================
+Clock  Slow (ns)       Typical (ns)    Fast (ns)       Run
+=====  ==============  ==============  ==============  ==================
+clk    0.903 to 4.140  0.588 to 2.617  0.404 to 1.736  ``top-route-3``
+tck    0.458 to 0.498  0.296 to 0.324  0.203 to 0.221  ``top-route-3``
+=====  ==============  ==============  ==============  ==================
+
+The register arrivals behind the ``clk`` figures are given below,
+measured from the ``clk`` pin with extracted parasitics. The partitions'
+registers are counted at their clock pin's arrival plus the insertion
+delay of the partition's view.
+
+=======================  ====================  ====================  =======================
+Registers                Slow (ns)             Fast (ns)             Run
+=======================  ====================  ====================  =======================
+Top, mean                3.915                 1.642                 ``make vtx_top-balance``
+Top, earliest to latest  3.660 to 4.312        1.533 to 1.799        ``make vtx_top-balance``
+Partitions               3.515 to 3.522        1.694 to 1.702        ``make vtx_top-balance``
+=======================  ====================  ====================  =======================
+
+At the slow corner the top's registers take the clock 0.400 ns after
+the partitions', against a limit of 150 ps, which is an open item of
+the top's sign-off.
+
+5.2 Resets
+~~~~~~~~~~
+
+The resets must be driven as listed below.
+
+==========  ============================================================================
+Pin         Requirement
+==========  ============================================================================
+``rst_n``   Active low, asserted and released asynchronously. It must stay low for
+            at least three ``clk`` cycles with ``clk`` running, because the core reset
+            is asserted through a two-flop synchronizer.
 ``trst_n``  Active low, asynchronous. It must be asserted at power-up, and held low
             when the chip does not use the TAP.
 ==========  ============================================================================
 
-The Liberty views state the insertion delay of ``clk`` inside the block,
-and the chip's clock tree balances the block's ``clk`` pin against the
-chip's own registers with that delay. The block's port budgets are given
-below, measured from ``clk`` or ``tck`` at the block's pins.
+``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls. On the
+release, both synchronizers release two ``clk`` edges after ``rst_n``
+rises, the partitions then clear their histogram banks, and ``in_ready``
+rises at most 300 cycles after ``rst_n`` (Penkridge-VTX interface,
+section 7.1). The time tables keep their contents through ``rst_n``.
+``trst_n`` puts the TAP in Test-Logic-Reset, clears the MBIST request
+and status, and leaves traffic alone. With ``test_mode`` high, the
+``rst_n`` pin drives every reset directly.
 
-=============================  ======  ======================================
-Ports                          Clock   Budget outside the block
-=============================  ======  ======================================
-``in_data``, ``in_valid``      clk     Input delay 3.3 ns
-``in_ready``                   clk     Output delay 4.2 ns
-``out_data``, ``out_valid``    clk     Output delay 3.75 ns
-``tms``, ``tdi``, ``tdo``      tck     40% of the period (40 ns)
-``scan_in``, ``scan_out``      clk     40% of the period (16 ns in scan shift)
-=============================  ======  ======================================
-
-5. Modes
---------
-
-The block has three modes, set by the static pins below. The SDC view
-of each mode holds these values as case analysis.
-
-=========  ===========  =============  ========  ==========================================
-Mode       ``scan_en``  ``test_mode``  ``clk``   Use
-=========  ===========  =============  ========  ==========================================
-``func``   0            0              8.333 ns  Traffic
-``bist``   0            0              8.333 ns  MBIST started from the TAP
-``shift``  1            1              40 ns     Scan shift
-=========  ===========  =============  ========  ==========================================
-
-With ``test_mode`` high, the ``rst_n`` pin drives the block's resets
-directly, so the tester holds ``rst_n`` high while the chains shift.
-
-6. Scan
--------
-
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
-which hold every ``clk`` flip-flop. Their lengths are equal within 2%,
-and the lengths are recorded with the scan insertion run. Shift runs at
-25 MHz with ``scan_en`` and ``test_mode`` high. The TAP is not on the
-chains, so its set-up holds while they shift. With ``scan_en`` low,
-each ``scan_out`` pin is held low by an AND gate at the chain's end.
-
-7. Memory BIST
+6. Constraints
 --------------
 
+6.1 Modes
+~~~~~~~~~
+
+The block has three modes, set by the static pins below. Each SDC in
+the handoff holds these values as case analysis.
+
+=========  ===========  =============  ========  ========  ==========================================
+Mode       ``scan_en``  ``test_mode``  ``clk``   ``tck``   Use
+=========  ===========  =============  ========  ========  ==========================================
+``func``   0            0              8.333 ns  100 ns    Traffic
+``bist``   0            0              8.333 ns  100 ns    MBIST started from the TAP
+``shift``  1            1              40 ns     100 ns    Scan shift
+=========  ===========  =============  ========  ========  ==========================================
+
+The ``bist`` mode differs from ``func`` only in its name, because MBIST
+is entered and left while ``clk`` runs and every top path is live in
+both.
+
+6.2 Port budgets
+~~~~~~~~~~~~~~~~
+
+The block's port budgets are given below, measured outside the block
+from the clock at its pin.
+
+=============================  ======  =============  ======================================
+Ports                          Clock   Mode           Budget outside the block
+=============================  ======  =============  ======================================
+``in_data``, ``in_valid``      clk     func, bist     Input delay 3.3 ns
+``in_ready``                   clk     func, bist     Output delay 4.2 ns
+``out_data``, ``out_valid``    clk     func, bist     Output delay 3.75 ns
+``tms``, ``tdi``, ``tdo``      tck     all            40% of the period (40 ns)
+``scan_in``, ``scan_out``      clk     shift          40% of the period (16 ns)
+=============================  ======  =============  ======================================
+
+Every mode applies an uncertainty of 0.25 ns for setup and 0.05 ns for
+hold, 5% on-chip variation, a ``sg13g2_buf_2`` driving every input and
+0.020 pF on every output. The crossings between ``clk`` and ``tck`` are
+bounded to one ``clk`` period with no hold check. ``rst_n`` is bounded
+from its pin to 4.0 ns in ``func`` and ``bist`` and to one period in
+``shift``, and ``trst_n`` to 10.0 ns. The chip must constrain ``clk``
+and ``tck`` as asynchronous clock groups.
+
+6.3 SDC files
+~~~~~~~~~~~~~
+
+The SDC of each mode is written out resolved by ``make handoff``, in a
+session that loads the final netlist and the parasitics of all three
+corners. The block's own SDCs reference every port budget to the clock
+pin of the register nearest the clock's mean arrival, found by
+procedures of the sign-off tool. The handoff files name that register's
+pin with ``-reference_pin``, so they read in any STA tool without those
+procedures, and hold with the block's netlist and SPEF. The chip times
+the block through its Liberty views, which need no SDC of the block.
+
+7. Scan
+-------
+
+7.1 Set-up
+~~~~~~~~~~
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
+which hold every ``clk`` flip-flop outside the TAP. The shift set-up is
+given below.
+
+=============  ======================================================
+Pin            State in shift
+=============  ======================================================
+``clk``        40 ns (25 MHz), as the shift clock
+``scan_en``    1
+``test_mode``  1
+``rst_n``      Held high, since it drives every reset in test mode
+``trst_n``     Low in the shift check. The TAP is off the chains, so it
+               keeps any state set up before the shift.
+``scan_in``    Driven within 16 ns of the ``clk`` edge
+``scan_out``   Sampled 16 ns before the next ``clk`` edge
+=============  ======================================================
+
+With ``scan_en`` low, each ``scan_out`` pin is held low by an AND gate
+at the chain's end. Every clock gate takes ``scan_en`` on its test
+input, so the gated registers shift too.
+
+7.2 Chains
+~~~~~~~~~~
+
+Chain k runs from ``scan_in[k]`` through top segment k, then through
+chain k mod 2 of partition ``u_part`` k/2 (rounded down), and from the
+partition's ``scan_out`` to ``scan_out[k]`` with no register between.
+The lengths are given below, counted by shifting a walking one through
+each chain of the final netlists (``make check-sim`` on the netlists of
+``top-signoff-1b`` and ``part-signoff-3``), which also checked that
+every pattern bit came out unchanged.
+
+=====  =====  ===========  =========================  =========
+Chain  Flops  Top segment  Partition chain            Its flops
+=====  =====  ===========  =========================  =========
+0      1,088  292          ``u_part0`` chain 0        796
+1      1,088  292          ``u_part0`` chain 1        796
+2      1,087  291          ``u_part1`` chain 0        796
+3      1,090  294          ``u_part1`` chain 1        796
+4      1,087  291          ``u_part2`` chain 0        796
+5      1,088  292          ``u_part2`` chain 1        796
+6      1,087  291          ``u_part3`` chain 0        796
+7      1,088  292          ``u_part3`` chain 1        796
+=====  =====  ===========  =========================  =========
+
+The chains hold 8,703 flops in all, and the longest is 0.28% longer
+than the shortest, against the specification's 2%. A full load takes
+1,090 shifts, 43.6 us at 25 MHz.
+
+7.3 Hazard to the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that drive the SRAM inputs are on the chains, and the
+memory enables are not held off in test mode, so the macros see random
+reads and writes while the chains shift. The time tables must be
+reloaded after any scan test, as after MBIST.
+
+8. Memory BIST
+--------------
+
+8.1 TAP registers
+~~~~~~~~~~~~~~~~~
+
 MBIST tests all 20 macros with March C- and is run entirely from the
-TAP with ``clk`` running at 8.333 ns. The sequence is given below. The
-instruction register is four bits, and the fields of ``MBIST_STATUS``
-are given in the Penkridge-VTX interface (section 8.1).
+TAP with ``clk`` running at 8.333 ns. The TAP follows IEEE 1149.1 with a
+four-bit instruction register, which captures 0101 and holds ``IDCODE``
+after Test-Logic-Reset. ``tms`` and ``tdi`` are sampled on the rising
+edge of ``tck``, ``tdo`` changes on the falling edge, and every register
+shifts least significant bit first. The instructions are listed below.
 
-====  =============================================================  ============================================
-Step  TAP action                                                     Effect
-====  =============================================================  ============================================
-1     Assert ``trst_n``, or hold ``tms`` high for five ``tck``        TAP in Test-Logic-Reset, request 0
-      cycles
-2     Load instruction 0100 (``MBIST_CTRL``), shift 1, Update-DR      Request rises, previous result cleared
-3     Load instruction 0101 (``MBIST_STATUS``), capture and shift     Repeat until done is 1 and running is 0
-      22 bits
-4     Check the 20 fail bits                                         All 0 is a pass
-5     Load instruction 0100, shift 0, Update-DR                      Request falls
-6     Reload the time tables on the input stream                     Block ready for traffic
-====  =============================================================  ============================================
+=====  ================  ====  ============================================
+Code   Instruction       Bits  Data register
+=====  ================  ====  ============================================
+0001   ``IDCODE``        32    0x1565_4001
+0100   ``MBIST_CTRL``    1     Bit 0 is the MBIST request
+0101   ``MBIST_STATUS``  22    Bit 0 done, bit 1 running, bits 21:2 fail
+other  ``BYPASS``        1     Captures 0
+=====  ================  ====  ============================================
 
-MBIST starts at a window boundary, so ``in_ready`` stays low from the end
-of the open window until the run and its bank clear have ended. A
-complete run takes at most 10,600 ``clk`` cycles from entry (88.3 us, or
-884 ``tck`` cycles), as the Penkridge-VTX interface (section 8.2)
-states. The time tables hold zeros after a run, and the registers keep
-their values. With eight lanes the reload is 4 x 8 x 512 = 16,384 table
-words, and at one word every two cycles it takes at least 32,768 cycles
+Fail bit 5p + m (status bit 5p + m + 2) belongs to partition p, with
+m = 0 for the time table and m = 1 to 4 for histogram banks 0 to 3.
+
+8.2 TAP sequences
+~~~~~~~~~~~~~~~~~
+
+The sequences below start and end in Run-Test/Idle. The ``tms`` values
+are listed in ``tck`` order, and n is the register length.
+
+============  ================================================================
+Scan          ``tms``
+============  ================================================================
+Reset         1 1 1 1 1, then 0 into Run-Test/Idle
+IR scan       1 1 0 0, then 0 0 0 1 while the four code bits shift, then 1 0
+DR scan       1 0 0, then n - 1 zeros and a 1 while n bits shift, then 1 0
+============  ================================================================
+
+8.3 Procedure
+~~~~~~~~~~~~~
+
+The MBIST procedure is given below.
+
+====  ===============================================================  ============================================
+Step  TAP action                                                       Effect
+====  ===============================================================  ============================================
+1     Assert ``trst_n``, or the reset sequence                         TAP in Test-Logic-Reset, request 0
+2     IR scan 0100 (``MBIST_CTRL``), DR scan of 1 bit with the value   Request rises at Update-DR, previous result
+      1                                                                cleared
+3     IR scan 0101 (``MBIST_STATUS``), then DR scans of 22 bits        Repeat until done is 1 and running is 0
+4     Compare the status word with 0x000001                            Equal is a pass
+5     IR scan 0100, DR scan of 1 bit with the value 0                  Request falls
+6     Reload the time tables on the input stream                       Block ready for traffic
+====  ===============================================================  ============================================
+
+MBIST starts at a window boundary, so ``in_ready`` stays low from the
+end of the open window until the run and its bank clear have ended. The
+time tables hold zeros after a run, and the registers keep their
+values. With eight lanes the reload is 4 x 8 x 512 = 16,384 table words,
+and at one word every two cycles it takes at least 32,768 cycles
 (273 us).
 
-8. Ties and constraints
------------------------
+8.4 Results
+~~~~~~~~~~~
+
+The results of the procedure on the final netlists are given below
+(``make check-sim`` on the netlists of ``top-signoff-1b`` and
+``part-signoff-3``). Polls were 47 ``tck`` cycles apart, so a run ends
+up to 564 ``clk`` cycles before the poll that shows done.
+
+========================================  =============================  =============================
+Case                                      Status word                    ``clk`` cycles from Update-DR
+========================================  =============================  =============================
+All 20 macros good                        0x000001                       6,084 (50.7 us), 11 polls
+Partition 2, bank 1, one bit wrong on     0x004001 (fail bit 12)         6,084 (50.7 us), 11 polls
+port A (``make check-mbist-faults``)
+========================================  =============================  =============================
+
+A failing macro sets only its own fail bit, and done still rises, so
+the status word tells which macro failed. The Penkridge-VTX interface
+(section 8.2) bounds a complete run at 10,600 ``clk`` cycles from
+entry (88.3 us, or 884 ``tck`` cycles).
+
+9. Ties
+-------
 
 Besides the clock, reset and supply rules above, the chip must provide
 the following:
 
 - ``scan_en`` and ``test_mode`` held low in functional and BIST use
 - ``clk`` and ``tck`` constrained as asynchronous clock groups
-- no routing over the block, which uses every layer up to TopMetal2 over
-  its whole area
+- no routing over the block on any layer
 
 ``tdo`` is driven at all times, low outside Shift-IR and Shift-DR, and
 has no tristate enable, so a chip-level TAP chain must select it. The

@@ -144,7 +144,7 @@ at the flow scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: cases, bench, coverage, mutants, both levels through placement, target checks, early sign-off |
+| `make test` | The CI checks: cases, bench, coverage, mutants, both levels through placement, target checks and their failing demonstrations (the pin check's included), early sign-off |
 | `make cases` | Writes the bench's stimulus and expected primitives from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make vtx_part-place`, `make vtx_top-place` | Each level through placement |
@@ -156,8 +156,11 @@ at the flow scripts.
 | `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each, then the project's own checks (hours) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
+| `make check-pins`, `make doc-pins` | The top's pin order, pin edges and supply taps on its final database; the same, writing the pin table of the integration notes |
+| `make check-pins-faults` | The pin check failing on a DEF of the top's ports with two north pins swapped, and passing once they are swapped back (needs no routed database, runs in `make test`) |
+| `make drop-map` | The picture of the top's static drop, from the voltages of its sign-off run |
 | `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan and scan targets, and the clock balance, on the final databases |
-| `make handoff` | The views, netlists, parasitics, constraints and supply reports of both levels in `build/handoff/` |
+| `make handoff` | The views, netlists, parasitics, resolved constraints, pin table, supply reports and manifest of both levels in `build/handoff/`, from the sign-off runs' databases, which it never rebuilds |
 
 `build/` holds every generated file; make it a link to a folder outside
 the checkout if the checkout is small.
