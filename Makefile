@@ -245,6 +245,27 @@ handoff-reports:
 	$(call handoff_copy,$(CHECKS_OUT)/drop/vtx_top_drop.png,vtx_top_supply/drop_map.png,vtx_top) || status=1 ; \
 	exit $$status
 
+# A view whose checksum differs from the one its run recorded must fail
+# the manifest, and the same view under a run that recorded it must pass
+HANDOFF_FAULTS = build/handoff_faults
+HANDOFF_CASE   = tests/cases/checks/handoff_view.txt
+
+.PHONY: handoff-manifest-faults
+
+handoff-manifest-faults:
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/handoff $(HANDOFF_FAULTS)/run_same
+	cp $(HANDOFF_CASE) $(HANDOFF_FAULTS)/handoff/vtx_top.gds
+	printf 'vtx_top.gds\t%s\tvtx_top\n' $(HANDOFF_CASE) > $(HANDOFF_FAULTS)/sources
+	! python3 flow/common/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/handoff --sources $(HANDOFF_FAULTS)/sources \
+	  --run vtx_top=tests/cases/checks/handoff_run --out $(HANDOFF_FAULTS)/handoff/MANIFEST > $(HANDOFF_FAULTS)/differs.log
+	grep -q '^  vtx_top.gds: $(HANDOFF_CASE) differs from the file that tests/cases/checks/handoff_run judged$$' \
+	  $(HANDOFF_FAULTS)/differs.log
+	sed "s/\"[0-9a-f]\{64\}\"/\"$$(sha256sum $(HANDOFF_CASE) | cut -c1-64)\"/" tests/cases/checks/handoff_run/report.json \
+	  > $(HANDOFF_FAULTS)/run_same/report.json
+	python3 flow/common/handoff_manifest.py --handoff $(HANDOFF_FAULTS)/handoff --sources $(HANDOFF_FAULTS)/sources \
+	  --run vtx_top=$(HANDOFF_FAULTS)/run_same --out $(HANDOFF_FAULTS)/handoff/MANIFEST > $(HANDOFF_FAULTS)/same.log
+	@echo "FAULTS SEEN handoff_manifest: a view unlike the judged one fails, the judged one passes"
+
 # ---------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------
@@ -253,6 +274,7 @@ test:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory antenna-faults
 	$(MAKE) --no-print-directory check-pins-faults
+	$(MAKE) --no-print-directory handoff-manifest-faults
 	$(SIGNOFF) run signoff/vtx_top.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/vtx_top.ci > build/ci_function.log 2>&1 & function=$$! ; \
 	$(MAKE) --no-print-directory VTX_PART_VIEW_SOURCE=placed vtx_part-gate vtx_part-check vtx_top-check faults-demo early ; flow=$$? ; \

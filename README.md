@@ -158,6 +158,7 @@ at the flow scripts.
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
 | `make check-pins`, `make doc-pins` | The top's pin order, pin edges and supply taps on its final database; the same, writing the pin table of the integration notes |
 | `make check-pins-faults` | The pin check failing on a DEF of the top's ports with two north pins swapped, and passing once they are swapped back (needs no routed database, runs in `make test`) |
+| `make handoff-manifest-faults` | The handoff manifest failing on a view whose checksum differs from the one its run recorded, and passing on one that matches (runs in `make test`) |
 | `make drop-map` | The picture of the top's static drop, from the voltages of its sign-off run |
 | `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan and scan targets, and the clock balance, on the final databases |
 | `make handoff` | The views, netlists, parasitics, resolved constraints, pin table, supply reports and manifest of both levels in `build/handoff/`, from the sign-off runs' databases, which it never rebuilds |
