@@ -53,10 +53,10 @@ no layer over the block.
 The obstruction in the abstract ends at x = 3,749.24 um, 1 um short of
 the east edge, because the block's own shapes stop there. The chip must
 treat the whole outline as a keep-out on every layer, including that
-strip. The chip reaches the block
-only at its pins, which all touch the die edge. The signal pins are on
-Metal2 at the north edge and on Metal3 at the west edge, and the supply
-taps are on TopMetal2 at the south edge. The east edge has no pin.
+strip. The chip reaches the block only at its pins, which all touch
+the die edge. The signal pins are on Metal2 at the north edge and on
+Metal3 at the west edge, and the supply taps are on TopMetal2 at the
+south edge. The east edge has no pin.
 
 2. Views
 --------
@@ -109,8 +109,8 @@ lists the verdict line of every report.
 Both macro types come with the kit's Liberty at three corners only. The
 corners that exist for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` are listed below. The kit has no
--40 C view, so every fast-corner figure pairs the cells at -40 C with
-the macros at -55 C.
+-40 C view of its SRAMs, so every fast-corner figure pairs the cells at
+-40 C with the macros at -55 C.
 
 ==========  ===================  ===================================
 Corner      SRAM Liberty         Cells used with it
@@ -128,8 +128,8 @@ not depend on them.
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
 Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-3``
-Partition and top Liberty views          The partition's arcs, which include the     ``top-route-3``
-                                         macros'
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-5``,
+                                         macros'                                     ``top-route-3``
 Flat timing of both levels               As the partition                            ``make check-power``
 Partition power (29.74 of 50.07 mW in    Macro internal power tables at the typical  ``part-signoff-3``
 the macros)                              corner
@@ -169,7 +169,7 @@ typical corner over the workload window of the bench's ``workload``
 test (10,859 to 53,413 ns).
 
 ==============================================  ==========  =====================
-Item                                            Value       Run
+Item                                            Value       Run or rule
 ==============================================  ==========  =====================
 Power at the workload, whole block              207.78 mW   ``top-signoff-1b``
 Of which in the four partitions                 200.27 mW   ``top-signoff-1b``
