@@ -604,7 +604,9 @@ register. They are found by query from the ports, placed within 200 um of
 the partition's north edge, and clocked by a tree of their own behind one
 buffer below the ``clk`` pin. The tree builder balances that tree against
 the rest of the partition's tree, and delay cells ahead of its buffer
-correct any remaining difference of the means. The top's tree delivers
+bring it later where it comes out early. Where it comes out late, paths
+from the partition's other registers to its boundary registers lose
+that time, and the partition's own timing closing absorbs it. The top's tree delivers
 ``clk`` to each partition's clock pin early by the boundary registers'
 insertion delay, which the partition's views state for each corner
 beside the Liberty view. The view's own largest insertion delay belongs
@@ -620,7 +622,8 @@ corner because the stock tree gave them no common branch.
 Figure                                            Target          Corner
 ================================================  ==============  ==========
 Spread of the partition's boundary registers      60 ps           each
-Their mean against the other partition registers  40 ps           slow, fast
+Their mean against the other partition registers  not later       slow, fast
+                                                  than 200 ps
 Top registers' mean against the boundary mean     150 ps          each
 Boundary insertion delay after the clock pin      2.3 ns at most  slow
 ================================================  ==============  ==========

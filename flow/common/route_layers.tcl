@@ -7,7 +7,12 @@
 # than half its tracks, because below the macros' Metal5 straps it is
 # the only horizontal layer through the mouths where the partition's
 # bank bands open into the side channel, and at 0.50 those overflowed.
-set adjustments {Metal2 0.65 Metal3 0.40}
+# The level may give its own Metal3 figure in VTX_METAL3_ADJUSTMENT.
+set metal3 0.40
+if {[info exists ::env(VTX_METAL3_ADJUSTMENT)]} {
+  set metal3 $::env(VTX_METAL3_ADJUSTMENT)
+}
+set adjustments [list Metal2 0.65 Metal3 $metal3]
 
 set tech   [ord::get_db_tech]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]

@@ -119,6 +119,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 # Global route
 # ---------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(VTX_ROOT)/flow/common/route_layers.tcl
+
+# With the SRAM enable gates of the scan-shift fix, the incremental
+# route after repair_design overflowed by one Metal3 track in one gcell
+# at bank 0's pin row (x 662 um, y 670 um) at 0.40.
+export VTX_METAL3_ADJUSTMENT = 0.35
 export LAYER_PARASITICS_FILE = $(VTX_ROOT)/flow/vtx_part/layer_rc.tcl
 
 # ---------------------------------------------------------------------

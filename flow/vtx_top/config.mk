@@ -175,11 +175,11 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(VTX_TOP_FLOW)/pre_global_route.tcl
 
-# Repair on global-route parasitics did not converge here. repair_design
-# took nine minutes for 169 buffers, and setup repair moved the worst
-# slack from -1.03 to -2.01 ns in its first 20 steps. Timing is judged
-# on the extracted database instead, and the tree's repair stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, setup and hold are repaired on global-route parasitics. With
+# the tree balanced to the partitions' boundary registers this converged
+# in one pass on the trial top: 70 slew items in 96 s, then 72 setup
+# endpoints to +0.012 ns with 41 buffers.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ---------------------------------------------------------------------
 # Detailed route and finish
