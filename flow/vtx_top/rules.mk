@@ -6,6 +6,7 @@ VTX_TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VTX_TOP_ROOT    := $(abspath $(VTX_TOP_FLOW)/../..)
 VTX_TOP_WORK    := $(VTX_TOP_ROOT)/build/vtx_top
 VTX_TOP_RESULTS := $(VTX_TOP_WORK)/results/ihp-sg13g2/vtx_top/base
+VTX_TOP_FINAL   := $(VTX_TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
 VTX_TOP_VIEWS   := $(VTX_TOP_WORK)/views
 VTX_TOP_THREADS ?= 6
 
@@ -14,10 +15,12 @@ VTX_TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(VTX_TOP_THREADS) \
   VTX_PART_VIEW_DIR=$(VTX_PART_VIEW_DIR) VTX_PART_GDS=$(VTX_PART_GDS)
 
+VTX_TOP_ECO_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(VTX_TOP_ORFS))
+
 VTX_TOP_OPENROAD = openroad -no_init -threads $(VTX_TOP_THREADS) -exit
 
 .PHONY: vtx_top-views vtx_top-synth vtx_top-floorplan vtx_top-place
-.PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-balance vtx_top-routed-timing
+.PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-eco vtx_top-balance vtx_top-routed-timing
 .PHONY: vtx_top-picture vtx_top-handoff-views vtx_top-check-final
 .PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image vtx_top-timing
 
@@ -94,10 +97,22 @@ vtx_top-grt: vtx_top-views
 vtx_top-route: vtx_top-views
 	$(VTX_TOP_ORFS) route
 
-# Fill, final report with extraction, and the GDS with the partition's
-# merged in
+# The routed top, then the ECO stage on its routed database, and the
+# final report with extraction and the GDS with the partitions merged
+# in, from the ECO's database in the flow variant eco
 vtx_top-final: vtx_top-views
-	$(VTX_TOP_ORFS) finish
+	$(VTX_TOP_ORFS) route
+	$(MAKE) --no-print-directory $(VTX_TOP_FINAL)/6_final.gds
+
+$(VTX_TOP_FINAL)/6_1_fill.odb: $(VTX_TOP_RESULTS)/5_route.odb $(VTX_TOP_FLOW)/eco.tcl
+	mkdir -p $(VTX_TOP_FINAL)
+	cp $(VTX_TOP_RESULTS)/5_route.odb $(VTX_TOP_RESULTS)/5_route.sdc $(VTX_TOP_FINAL)/
+	$(VTX_TOP_ECO_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(VTX_TOP_FINAL)/6_final.gds: $(VTX_TOP_FINAL)/6_1_fill.odb
+	$(VTX_TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+vtx_top-eco: $(VTX_TOP_FINAL)/6_final.gds
 
 # ---------------------------------------------------------------------
 # Hand-off views of the top
@@ -106,17 +121,17 @@ vtx_top-final: vtx_top-views
 # its own.
 VTX_TOP_HANDOFF_VIEWS = $(addprefix $(VTX_TOP_VIEWS)/,vtx_top.lef vtx_top_slow.lib vtx_top_typ.lib vtx_top_fast.lib)
 
-$(VTX_TOP_VIEWS)/vtx_top_%.lib: $(VTX_TOP_RESULTS)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
+$(VTX_TOP_VIEWS)/vtx_top_%.lib: $(VTX_TOP_FINAL)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
                                 $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
 	mkdir -p $(VTX_TOP_VIEWS)
-	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
+	$(VTX_TOP_ECO_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
 	  VIEW_CORNER=$* VIEW_DIR=$(VTX_TOP_VIEWS)
 
 $(VTX_TOP_VIEWS)/vtx_top.lef: $(VTX_TOP_VIEWS)/vtx_top_slow.lib
 
-$(VTX_TOP_RESULTS)/6_final.odb: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
-	$(VTX_TOP_ORFS) finish
+$(VTX_TOP_FINAL)/6_final.odb: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
+	$(MAKE) --no-print-directory vtx_top-final
 
 vtx_top-handoff-views: $(VTX_TOP_HANDOFF_VIEWS)
 
@@ -134,8 +149,8 @@ ifeq ($(VTX_TIMING_STAGE),grt)
 VTX_TIMING_ODB  = $(VTX_TOP_RESULTS)/5_1_grt.odb
 VTX_TIMING_SPEF =
 else
-VTX_TIMING_ODB  = $(VTX_TOP_RESULTS)/6_final.odb
-VTX_TIMING_SPEF = $(VTX_TOP_RESULTS)/6_final.spef
+VTX_TIMING_ODB  = $(VTX_TOP_FINAL)/6_final.odb
+VTX_TIMING_SPEF = $(VTX_TOP_FINAL)/6_final.spef
 endif
 
 VTX_ROUTED_TIMING = $(foreach mode,func bist shift,$(foreach corner,slow fast,$(VTX_TOP_WORK)/routed_$(mode)_$(corner).rpt))
@@ -163,8 +178,8 @@ ifeq ($(VTX_BALANCE_STAGE),cts)
 VTX_BALANCE_ODB  = $(VTX_TOP_RESULTS)/4_cts.odb
 VTX_BALANCE_SPEF =
 else
-VTX_BALANCE_ODB  = $(VTX_TOP_RESULTS)/6_final.odb
-VTX_BALANCE_SPEF = $(VTX_TOP_RESULTS)/6_final.spef
+VTX_BALANCE_ODB  = $(VTX_TOP_FINAL)/6_final.odb
+VTX_BALANCE_SPEF = $(VTX_TOP_FINAL)/6_final.spef
 endif
 
 vtx_top-balance: $(VTX_TOP_WORK)/balance_slow.rpt $(VTX_TOP_WORK)/balance_fast.rpt
@@ -206,10 +221,10 @@ vtx_top-check: $(VTX_TOP_PLACED)
 
 # The same on the final database, where the chains and pins must still
 # stand and utilization has grown by the tree and the repairs
-vtx_top-check-final: $(VTX_TOP_RESULTS)/6_final.odb
+vtx_top-check-final: $(VTX_TOP_FINAL)/6_final.odb
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_final \
-	  CHECK_ODB=$(VTX_TOP_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_TOP_FLOW)/targets_final.cfg
+	  CHECK_ODB=$(VTX_TOP_FINAL)/6_final.odb CHECK_TARGETS=$(VTX_TOP_FLOW)/targets_final.cfg
 
 # ---------------------------------------------------------------------
 # Grid-only IR estimate
@@ -240,9 +255,9 @@ vtx_top-image: $(VTX_TOP_PLACED)
 	  IMAGE_ODB=$(VTX_TOP_PLACED) IMAGE_PNG=$(VTX_TOP_WORK)/vtx_top_placed.png
 
 # Picture of the routed top for the README, from its merged GDS
-vtx_top-picture: $(VTX_TOP_RESULTS)/6_final.gds
+vtx_top-picture: $(VTX_TOP_FINAL)/6_final.gds
 	klayout -zz -r $(VTX_TOP_ROOT)/flow/common/gds_image.py \
-	  -rd gds=$(VTX_TOP_RESULTS)/6_final.gds \
+	  -rd gds=$(VTX_TOP_FINAL)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(VTX_TOP_WORK)/vtx_top_routed.png
 
@@ -254,7 +269,7 @@ vtx_top-picture: $(VTX_TOP_RESULTS)/6_final.gds
 # check-pins-faults reads a DEF of the top's ports with two north pins
 # swapped, which must fail, and the same DEF swapped back, which must
 # pass. It needs no routed database.
-PINS_LAYOUT ?= $(VTX_TOP_RESULTS)/6_final.odb
+PINS_LAYOUT ?= $(VTX_TOP_FINAL)/6_final.odb
 PINS_ORDER  ?= $(VTX_TOP_FLOW)/north_pins.txt
 PINS_OUT    ?= $(VTX_TOP_ROOT)/build/checks_pins
 PINS_CASE    = $(VTX_TOP_ROOT)/tests/cases/flow/vtx_top_pins_swapped.def
