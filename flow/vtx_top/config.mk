@@ -105,6 +105,11 @@ export VTX_RAIL_MIN_WIDTH = 70
 # ---------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
+# The FIFO's entries stand in tiles of their own, held while the rest is
+# placed around them and freed after global placement.
+export PRE_GLOBAL_PLACE_TCL  = $(VTX_TOP_FLOW)/fifo_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/fifo_release.tcl
+
 # A site of padding on each side of every cell, in global and detailed
 # placement, gave the router room around pins in the strip's middle:
 # detailed routing then reached 80 violations in four passes, against
