@@ -72,9 +72,11 @@ set stream_east [tcl::mathfunc::max {*}$stream_x]
 # side by side in two tile rows, so that each bit's write and read nets
 # run along two rows of the strip. With four tile rows of smaller tiles
 # the same nets ran along four rows, and global routing had not cleared
-# its overflow after 50 minutes. The registers fill 65% of the rows they
-# stand in, which leaves room beside them for the read-mux gates and
-# ties, and three rows are kept free between the tile rows. The lowest
+# its overflow after 50 minutes. Each register's read-mux gate stands
+# beside it in its slot. Left free, global placement pushed those gates
+# out of the dense tiles to the ends of the FIFO, up to 200 um from
+# their registers, and their nets then overflowed global routing there.
+# Three rows are kept free between the tile rows. The lowest
 # rows of the strip are left to the spine's second stage, the merge's
 # peak registers and the partition clock trunks, which serve the
 # partition pins below.
@@ -122,11 +124,25 @@ proc place_fixed {inst row x} {
   $inst setPlacementStatus FIRM
 }
 
-# Each cell is centred in its slot, on a whole site
-proc slot_x {inst slot_west slot_width site_width} {
-  set master [$inst getMaster]
-  set offset [expr {($slot_width - [$master getWidth]) / 2 / $site_width * $site_width}]
-  return [expr {$slot_west + $offset}]
+# Each cell stands two sites inside its slot, clear of the detailed
+# placer's padding
+proc slot_x {slot_west site_width} {
+  return [expr {$slot_west + 2 * $site_width}]
+}
+
+# The register's only load is its gate of the read mux, an AND-OR gate
+# that some pairs of entries share. It is taken only once.
+proc read_gate {register} {
+  set loads {}
+  foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getPlacementStatus] eq "FIRM"} {
+    return NULL
+  }
+  return [lindex $loads 0]
 }
 
 # ---------------------------------------------------------------------
@@ -134,7 +150,8 @@ proc slot_x {inst slot_west slot_width site_width} {
 # ---------------------------------------------------------------------
 # Entries fill each half from the gap outwards, a column of tiles at a
 # time from the lower tile row up.
-set index 0
+set index      0
+set read_gates 0
 foreach entry $entries {
   set half     [expr {$index / $half_count}]
   set position [expr {$index % $half_count}]
@@ -151,15 +168,20 @@ foreach entry $entries {
   foreach bit $bits slot [lrange $register_slots 0 [llength $bits]-1] {
     lassign $slot row column_slot
     set inst [dict get $registers $entry $bit]
-    set slot_west [expr {$tile_west + $column_slot * $slot_width}]
-    place_fixed $inst [lindex $rows [expr {$first_row + $row}]] \
-      [slot_x $inst $slot_west $slot_width $site_width]
+    set row  [lindex $rows [expr {$first_row + $row}]]
+    set x    [slot_x [expr {$tile_west + $column_slot * $slot_width}] $site_width]
+    place_fixed $inst $row $x
+
+    set gate [read_gate $inst]
+    if {$gate ne "NULL"} {
+      place_fixed $gate $row [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+      incr read_gates
+    }
   }
 
   set gate [dict get $gates $entry]
-  set slot_west [expr {$tile_west + $middle_slot * $slot_width}]
   place_fixed $gate [lindex $rows [expr {$first_row + $middle_row}]] \
-    [slot_x $gate $slot_west $slot_width $site_width]
+    [slot_x [expr {$tile_west + $middle_slot * $slot_width}] $site_width]
   incr index
 }
 
@@ -168,3 +190,4 @@ set fifo_east [expr {($gap_east + $half_columns * $tile_width) / double($dbu)}]
 utl::info FLW 964 [format "FIFO: %d entries of %d registers in tiles of %.2f x %.2f um, %d high, from x = %.1f to %.1f um with a gap from %.1f to %.1f um" \
   [llength $entries] $width [expr {$tile_width / double($dbu)}] [expr {$tile_rows * $row_height / double($dbu)}] \
   $tile_stack $fifo_west $fifo_east [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}]]
+utl::info FLW 966 "$read_gates read-mux gates placed beside their registers"
