@@ -72,7 +72,7 @@ set stream_east [tcl::mathfunc::max {*}$stream_x]
 # side by side in two tile rows, so that each bit's write and read nets
 # run along two rows of the strip. With four tile rows of smaller tiles
 # the same nets ran along four rows, and global routing had not cleared
-# its overflow after 50 minutes. Each register's read-mux gate stands
+# its overflow after 49 minutes. Each register's read-mux gate stands
 # beside it in its slot. Left free, global placement pushed those gates
 # out of the dense tiles to the ends of the FIFO, up to 200 um from
 # their registers, and their nets then overflowed global routing there.
