@@ -4,8 +4,9 @@
 
 # Left to the placer, the FIFO lies bit by bit along the strip, so that
 # every entry's clock gate drives registers over millimetres. Each
-# entry's registers are put here in a tile of their own around their
-# clock gate, and held FIRM while the rest is placed around them.
+# entry's registers and their read-mux gates are put here in a tile of
+# their own around the clock gate, and held FIRM while the rest is
+# placed around them.
 # fifo_release.tcl frees them after global placement. The tiles lie in
 # two halves on either side of the stream pins, where the decoder's
 # input register writes every entry and the spine's first stage takes
@@ -76,10 +77,10 @@ set stream_east [tcl::mathfunc::max {*}$stream_x]
 # beside it in its slot. Left free, global placement pushed those gates
 # out of the dense tiles to the ends of the FIFO, up to 200 um from
 # their registers, and their nets then overflowed global routing there.
-# Three rows are kept free between the tile rows. The lowest
-# rows of the strip are left to the spine's second stage, the merge's
-# peak registers and the partition clock trunks, which serve the
-# partition pins below.
+# Three rows are kept free between the tile rows. The lowest rows of
+# the strip are left to the spine's second stage, the merge's peak
+# registers and the partition clock trunks, which serve the partition
+# pins below.
 set slot_sites   54
 set tile_slots   3
 set tile_rows    11
