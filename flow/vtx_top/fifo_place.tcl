@@ -36,11 +36,11 @@ foreach inst [$block getInsts] {
 set entries [lsort -integer [dict keys $gates]]
 set width   [dict size [dict get $registers [lindex $entries 0]]]
 if {[llength $entries] == 0 || [lsort -integer [dict keys $registers]] ne $entries} {
-  utl::error FLW 961 "FIFO entries with a clock gate and entries with registers differ"
+  utl::error FLW 981 "FIFO entries with a clock gate and entries with registers differ"
 }
 foreach entry $entries {
   if {[dict size [dict get $registers $entry]] != $width} {
-    utl::error FLW 962 "FIFO entry $entry has [dict size [dict get $registers $entry]] registers, expected $width"
+    utl::error FLW 982 "FIFO entry $entry has [dict size [dict get $registers $entry]] registers, expected $width"
   }
 }
 
@@ -98,7 +98,7 @@ set half_count   [expr {([llength $entries] + 1) / 2}]
 set half_columns [expr {($half_count + $tile_stack - 1) / $tile_stack}]
 
 if {$width > $tile_slots * $tile_rows - 1} {
-  utl::error FLW 963 "$width registers do not fit a tile of [expr {$tile_slots * $tile_rows}] slots"
+  utl::error FLW 983 "$width registers do not fit a tile of [expr {$tile_slots * $tile_rows}] slots"
 }
 
 # Slots of the registers, bit by bit in the same place in every tile
@@ -188,7 +188,7 @@ foreach entry $entries {
 
 set fifo_west [expr {($gap_west - $half_columns * $tile_width) / double($dbu)}]
 set fifo_east [expr {($gap_east + $half_columns * $tile_width) / double($dbu)}]
-utl::info FLW 964 [format "FIFO: %d entries of %d registers in tiles of %.2f x %.2f um, %d high, from x = %.1f to %.1f um with a gap from %.1f to %.1f um" \
+utl::info FLW 984 [format "FIFO: %d entries of %d registers in tiles of %.2f x %.2f um, %d high, from x = %.1f to %.1f um with a gap from %.1f to %.1f um" \
   [llength $entries] $width [expr {$tile_width / double($dbu)}] [expr {$tile_rows * $row_height / double($dbu)}] \
   $tile_stack $fifo_west $fifo_east [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}]]
-utl::info FLW 966 "$read_gates read-mux gates placed beside their registers"
+utl::info FLW 986 "$read_gates read-mux gates placed beside their registers"

@@ -32,4 +32,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 965 "$released FIFO cells freed after global placement"
+utl::info FLW 985 "$released FIFO cells freed after global placement"
