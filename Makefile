@@ -91,7 +91,7 @@ ANTENNA_OUT     = $(CURDIR)/build/checks_antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_DECK    = $(ANTENNA_OUT)/strict.drc
 ANTENNA_GDS_vtx_part = $(CURDIR)/build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.gds
-ANTENNA_GDS_vtx_top  = $(CURDIR)/build/vtx_top/results/ihp-sg13g2/vtx_top/eco/6_final.gds
+ANTENNA_GDS_vtx_top  = $(CURDIR)/build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.gds
 KIT_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
 .PHONY: check-antenna antenna-faults
@@ -138,7 +138,7 @@ antenna-faults: $(ANTENNA_DECK)
 DRC_PLACES_REPORTS ?= $(wildcard $(SIGNOFF_RUNS)/vtx_top.full/drc/*.lyrdb)
 SRAM_LEF_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DRC_PLACES = python3 signoff/checks/drc_places.py \
-  --top-def build/vtx_top/results/ihp-sg13g2/vtx_top/eco/6_final.def \
+  --top-def build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.def \
   --part-def build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.def \
   --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   --lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -209,7 +209,6 @@ handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_SOURCES) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	for level in vtx_part vtx_top ; do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/base ; \
-	  test $$level = vtx_top && results=build/vtx_top/results/ihp-sg13g2/vtx_top/eco ; \
 	  views=build/$$level/views ; \
 	  run=$$(test $$level = vtx_top && echo $(HANDOFF_RUN_vtx_top) || echo $(HANDOFF_RUN_vtx_part)) ; \
 	  $(call handoff_copy,$$results/6_final.gds,$$level.gds,$$level) || exit 1 ; \

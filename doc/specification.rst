@@ -420,6 +420,18 @@ The outline is therefore 3,750.24 x 1,262.52 um. The partitions stand at
 x = 23.52, 957.60, 1,891.68 and 2,825.76 um, with their south edges at
 41.58 um, and the plain channels between them are 34.08 um wide.
 
+The hit FIFO is placed entry by entry, because each entry has a clock
+gate of its own. Each entry's 32 registers and their read-mux gates
+stand in a tile of 3 slots by 11 rows (77.76 x 41.58 um) around the
+entry's clock gate, with every bit in the same slot of every tile. The
+48 tiles form two halves of 24, two tiles high, on either side of the
+stream pins, where the decoder's input register and the spine's first
+stage are placed. The three lowest rows of the strip stay free for the
+spine's second stage, the merge's peak registers and the partition
+clock trunks. The tiles are held during global placement and freed
+before legalization, so that repair and the clock tree treat their
+cells like any other.
+
 7.3 Utilization
 ~~~~~~~~~~~~~~~
 

@@ -14,8 +14,8 @@ part_views = "build/vtx_part/views"
 # ---------------------------------------------------------------------
 [files]
 synth = "build/vtx_top/results/ihp-sg13g2/vtx_top/base/1_2_yosys.v"
-odb   = "build/vtx_top/results/ihp-sg13g2/vtx_top/eco/6_final.odb"
-gds   = "build/vtx_top/results/ihp-sg13g2/vtx_top/eco/6_final.gds"
+odb   = "build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.odb"
+gds   = "build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.gds"
 
 # The bench's own models of the kit macros carry a fault hook for the
 # failing-macro runs and the datasheet's pin rules as checks.

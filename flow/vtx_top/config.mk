@@ -189,7 +189,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ---------------------------------------------------------------------
 # Detailed route and finish
 # ---------------------------------------------------------------------
-export PRE_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/partition_diodes.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(VTX_TOP_FLOW)/partition_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/eco.tcl
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -2,11 +2,16 @@
 # eco.tcl: repair of the routed top on extracted parasitics
 # =====================================================================
 
-# Reads the routed top of the base variant and writes the ECO variant's
-# 6_1_fill.odb, from which the flow's own final report and GDS steps
-# run. Where nothing is left to repair the database passes unchanged.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# Runs in the router's own session after detailed routing and antenna
+# repair. A fresh session that read the routed database back could not
+# route the repairs: the router read its own pin patches as diagonal
+# wires (DRT-1010), and with those nets ripped up it started from
+# 184,000 violations and did not close. Here the repairs are routed as
+# the antenna diodes are.
+set block [ord::get_db_block]
+
+# Routed database before the ECO
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 set ::clock_tree_built 1
 source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
@@ -19,10 +24,10 @@ define_process_corner -ext_model_index 0 X
 
 # sta::max_fanout_violation_count crashes here, so fanout items are
 # counted from the report instead
-proc eco_items {label} {
+proc eco_items {label spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef  $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  read_spef  $spef
   with_output_to_variable fanout_report {report_check_types -max_fanout -violators}
   set items [dict create \
     setup   [sta::worst_slack -max] \
@@ -35,82 +40,55 @@ proc eco_items {label} {
   return $items
 }
 
-set before [eco_items "before the ECO"]
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-  && [dict get $before slew] == 0 && [dict get $before cap] == 0 && [dict get $before fanout] == 0}]
-
-if {!$clean} {
-  set block [ord::get_db_block]
-
-  # Each net's pins with their places, to find the nets that change
-  proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set list {}
-      foreach iterm [$net getITerms] {
-        lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-      }
-      dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-  }
-
-  # -------------------------------------------------------------------
-  # Repair
-  # -------------------------------------------------------------------
-  remove_fillers
-  set pins_before [net_pins $block]
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -start_incremental
-
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin 0.02
-  detailed_placement
-
-  # Wires of the nets whose pins changed or moved are routed again, and
-  # so are those of every net on a top port or a partition pin, because
-  # the router reads its own patches at those pins back as diagonal
-  # wires (DRT-1010) and stops.
-  set edge_nets {}
-  foreach net [$block getNets] {
-    set at_edge [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-        set at_edge 1
-      }
-    }
-    if {$at_edge && ![$net isSpecial]} {
-      dict set edge_nets [$net getName] 1
-    }
-  }
-  set changed 0
-  dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
-        || [dict exists $edge_nets $name]} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  utl::info FLW 972 "$changed nets routed again, [dict size $edge_nets] of them at a port or partition pin"
-
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  set after [eco_items "after the ECO"]
+set before [eco_items "before the ECO" $::env(RESULTS_DIR)/5_2_route_pre_eco.spef]
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
+    && [dict get $before cap] == 0 && [dict get $before fanout] == 0} {
+  utl::info FLW 972 "nothing to repair after routing"
+  return
 }
 
-orfs_write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Each net's pins with their places, to find the nets that change
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+
+# Wires of the nets whose pins changed or moved are routed again
+set changed 0
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 973 "$changed nets changed by the ECO"
+
+global_route -end_incremental
+detailed_route {*}$::all_args
+global_connect
+
+eco_items "after the ECO" $::env(RESULTS_DIR)/5_2_route_eco.spef

@@ -6,7 +6,7 @@ VTX_TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VTX_TOP_ROOT    := $(abspath $(VTX_TOP_FLOW)/../..)
 VTX_TOP_WORK    := $(VTX_TOP_ROOT)/build/vtx_top
 VTX_TOP_RESULTS := $(VTX_TOP_WORK)/results/ihp-sg13g2/vtx_top/base
-VTX_TOP_FINAL   := $(VTX_TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
+VTX_TOP_FINAL   := $(VTX_TOP_RESULTS)
 VTX_TOP_VIEWS   := $(VTX_TOP_WORK)/views
 VTX_TOP_THREADS ?= 6
 
@@ -15,12 +15,10 @@ VTX_TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(VTX_TOP_THREADS) \
   VTX_PART_VIEW_DIR=$(VTX_PART_VIEW_DIR) VTX_PART_GDS=$(VTX_PART_GDS)
 
-VTX_TOP_ECO_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(VTX_TOP_ORFS))
-
 VTX_TOP_OPENROAD = openroad -no_init -threads $(VTX_TOP_THREADS) -exit
 
 .PHONY: vtx_top-views vtx_top-synth vtx_top-floorplan vtx_top-place
-.PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-eco vtx_top-balance vtx_top-routed-timing
+.PHONY: vtx_top-cts vtx_top-grt vtx_top-route vtx_top-final vtx_top-balance vtx_top-routed-timing
 .PHONY: vtx_top-picture vtx_top-handoff-views vtx_top-check-final
 .PHONY: vtx_top-ir vtx_top-check vtx_top-early vtx_top-image vtx_top-timing
 
@@ -97,22 +95,10 @@ vtx_top-grt: vtx_top-views
 vtx_top-route: vtx_top-views
 	$(VTX_TOP_ORFS) route
 
-# The routed top, then the ECO stage on its routed database, and the
-# final report with extraction and the GDS with the partitions merged
-# in, from the ECO's database in the flow variant eco
+# Fill, final report with extraction, and the GDS with the partition's
+# merged in. The ECO on the routed database runs inside the route stage.
 vtx_top-final: vtx_top-views
-	$(VTX_TOP_ORFS) route
-	$(MAKE) --no-print-directory $(VTX_TOP_FINAL)/6_final.gds
-
-$(VTX_TOP_FINAL)/6_1_fill.odb: $(VTX_TOP_RESULTS)/5_route.odb $(VTX_TOP_FLOW)/eco.tcl
-	mkdir -p $(VTX_TOP_FINAL)
-	cp $(VTX_TOP_RESULTS)/5_route.odb $(VTX_TOP_RESULTS)/5_route.sdc $(VTX_TOP_FINAL)/
-	$(VTX_TOP_ECO_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(VTX_TOP_FINAL)/6_final.gds: $(VTX_TOP_FINAL)/6_1_fill.odb
-	$(VTX_TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-vtx_top-eco: $(VTX_TOP_FINAL)/6_final.gds
+	$(VTX_TOP_ORFS) finish
 
 # ---------------------------------------------------------------------
 # Hand-off views of the top
@@ -124,14 +110,14 @@ VTX_TOP_HANDOFF_VIEWS = $(addprefix $(VTX_TOP_VIEWS)/,vtx_top.lef vtx_top_slow.l
 $(VTX_TOP_VIEWS)/vtx_top_%.lib: $(VTX_TOP_FINAL)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
                                 $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
 	mkdir -p $(VTX_TOP_VIEWS)
-	$(VTX_TOP_ECO_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
+	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
 	  VIEW_CORNER=$* VIEW_DIR=$(VTX_TOP_VIEWS)
 
 $(VTX_TOP_VIEWS)/vtx_top.lef: $(VTX_TOP_VIEWS)/vtx_top_slow.lib
 
 $(VTX_TOP_FINAL)/6_final.odb: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
-	$(MAKE) --no-print-directory vtx_top-final
+	$(VTX_TOP_ORFS) finish
 
 vtx_top-handoff-views: $(VTX_TOP_HANDOFF_VIEWS)
 
