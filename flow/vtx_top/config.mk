@@ -105,10 +105,17 @@ export VTX_RAIL_MIN_WIDTH = 70
 # ---------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
-# The FIFO's entries stand in tiles of their own, held while the rest is
-# placed around them and freed after global placement.
-export PRE_GLOBAL_PLACE_TCL  = $(VTX_TOP_FLOW)/fifo_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/fifo_release.tcl
+# With VTX_FIFO_TILES = 1 the FIFO's entries stand in tiles of their
+# own, held while the rest is placed around them and freed after global
+# placement. It fixed the entries' clock slew on the tree, but the
+# routed top detoured clock nets around the tiles (one leaf net to the
+# merge's clock gate carried 0.94 pF) and missed hold by 2.6 ns, so it
+# is off by default.
+VTX_FIFO_TILES ?= 0
+ifeq ($(VTX_FIFO_TILES),1)
+  export PRE_GLOBAL_PLACE_TCL  = $(VTX_TOP_FLOW)/fifo_place.tcl
+  export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/fifo_release.tcl
+endif
 
 # A site of padding on each side of every cell, in global and detailed
 # placement, gave the router room around pins in the strip's middle:

@@ -66,29 +66,39 @@ proc net_pins {block} {
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
-set pins_before [net_pins $block]
-global_route -start_incremental
+# A repair that stops with an error leaves the database half changed,
+# so the routed database of before the ECO then goes on unchanged.
+proc eco_repair {block} {
+  set pins_before [net_pins $block]
+  global_route -start_incremental
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
-detailed_placement
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.02
+  detailed_placement
 
-# Wires of the nets whose pins changed or moved are routed again
-set changed 0
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # Wires of the nets whose pins changed or moved are routed again
+  set changed 0
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
     }
-    incr changed
   }
-}
-utl::info FLW 973 "$changed nets changed by the ECO"
+  utl::info FLW 973 "$changed nets changed by the ECO"
 
-global_route -end_incremental
-detailed_route {*}$::all_args
-global_connect
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  global_connect
+}
+
+if {[catch {eco_repair $block} message]} {
+  utl::warn FLW 974 "ECO stopped ($message), so the routed database goes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  exit 0
+}
 
 eco_items "after the ECO" $::env(RESULTS_DIR)/5_2_route_eco.spef
