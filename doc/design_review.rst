@@ -15,14 +15,16 @@ The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
 means that it has not run yet, and failed that it ran and failed. B3
-failed on the routed top: flat timing gives a boundary skew of 1.565 ns
-at the slow corner, since the top's tree is balanced to the partition
-view's largest insertion delay rather than to the partition's edge
-registers (``runs/vtx_top/signoff_1.rst``). The IR estimate of B2 rests on planned
-currents, and B4 is judged on the routed partition, where hold is met at
-every corner. E7 was found after the RTL freeze. Its check failed on the
-final netlists built before the fix, where all 27 enable pins of the
-partition's five macros are asserted during shift.
+still fails on the routed top. The top's tree is now balanced to the
+partitions' boundary registers, which sit on a tree of their own within
+24 ps of each other, but it was balanced on placement parasitics and
+routes 0.4 ns slower at the slow corner, so flat timing gives a boundary
+skew of 0.696 ns there (``runs/vtx_top/route_4.rst``). The IR estimate of
+B2 rests on planned currents, and B4 is judged on the routed partition,
+where hold is met at every corner. E7 was found after the RTL freeze. Its
+check failed on the final netlists built before the fix, where all 27
+enable pins of the partition's five macros are asserted during shift,
+and passes on the rebuilt ones, where none is.
 
 1. Ordinary operation
 ---------------------
@@ -88,7 +90,7 @@ E5   An asynchronous ``rst_n`` edge 0.3 ns after a   moderate   Every register f
 E6   A ``VERTEX_BASE`` above 480 wraps the vertex    minor      The 4-bit ``CHIP_INDEX`` replaces it, so      ``bins``              passed
      numbers and breaks the tie rule.                           vertex numbers never wrap (Penkridge-VTX
                                                                 interface, section 3).
-E7   In scan shift the time table's input            moderate   Each wrapper passes every memory and BIST     scan shift check      failed
+E7   In scan shift the time table's input            moderate   Each wrapper passes every memory and BIST     scan shift check      passed
      registers shift with the chains at 25 MHz, so              enable through one gate that holds it low
      the macro sees ``A_MEN`` and ``A_WEN`` high                while ``scan_en`` is high (6).
      with a shifting address and writes the table.

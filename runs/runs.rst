@@ -39,7 +39,20 @@ top-route-3     dd54de8  GDS              -2.12     -53.90    \-         0      
 top-signoff-1   dd54de8  sign-off FAIL    -2.830    -102.2    -0.025     0         4,096  257,857     ``vtx_top/signoff_1``
 top-signoff-1b  dd54de8  lvs, levels, ir  \-        \-        \-         \-        \-     \-          ``vtx_top/signoff_1``
 top-drc-2       dd54de8  drc PASS         \-        \-        \-         \-        0      \-          ``vtx_top/drc_2``
+part-route-6    32159bc  GDS, views       +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
+part-signoff-4  32159bc  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
+top-route-4     32159bc  GDS              -1.52     -50.65    -0.201     0         0      262,014     ``vtx_top/route_4``
+top-route-5     658d562  route, ECO       -3.678    \-        -2.622     0         0      \-          ``vtx_top/route_4``
+top-signoff-2   32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+The runs ``part-route-6``, ``part-signoff-4``, ``top-route-4`` and
+``top-route-5`` ran on working trees of the commits named, the top's on
+the partition of ``part-route-6``; ``part-signoff-4`` and
+``top-signoff-2`` judged them with the configuration of commit 9f06181,
+which changes none of their inputs. The slack of ``top-route-5`` is the
+extracted figure of its ECO session (flow SDC, one extraction corner),
+where the run was stopped.
 
 The runs at commit dd54de8 rebuilt both levels from a clean checkout of
 that commit on a new machine (``make vtx_part-views``, then

@@ -10,37 +10,33 @@ broadcast spine, the merge and a test access port. Four hardened
 partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
-The block is **not signed off**. Both levels are routed to GDS from a
-clean checkout with `make`, and the RTL is frozen at commit 0c24076 with
-the outlines below. The partition `vtx_part` is signed off: its full
-`signoff run` gives SIGNOFF PASS (runs `part-signoff-2` and
-`part-signoff-3`, `runs/vtx_part/signoff_1.rst`). The top `vtx_top` has
-had its first full `signoff run` (run `top-signoff-1`,
-`runs/vtx_top/signoff_1.rst`), which gives SIGNOFF FAIL: 21 checks pass
-and 9 fail (structure, electrical, slack, clocks, equiv, rtl and drc, and
-lvs and levels, which a second run, `top-signoff-1b`, passes once the
-partition's own run is named). Every miss stands in `signoff/pending`
-with its figure, and the record sorts them by class.
+The block is **not signed off**. The partition `vtx_part` is: its full
+`signoff run` gives SIGNOFF PASS with 29 checks (run `part-signoff-4`,
+`runs/vtx_part/edge_tree.rst`). The top `vtx_top` gives SIGNOFF FAIL
+with 26 checks passed (run `top-signoff-2`, `runs/vtx_top/route_4.rst`):
+setup on the FIFO's clock-gate enables, hold at the merge and on a few
+scan paths, and the clock slew of the FIFO's leaf nets remain, and the
+record check sees the top's power and slack change from the recorded
+row. Every miss stands in `signoff/pending` with its figure.
 
-Unless the run column names another, the figures below come from the
-database that `make` rebuilt from a clean checkout of commit dd54de8
-(`part-route-5`, `top-route-3`). The sign-off runs (`part-signoff-3`,
-`top-signoff-1`, `top-signoff-1b`) and the project's own checks ran on
-that database (`runs/runs.rst`). Since then the top's scan stitch has
-changed, so that each top segment follows its partition chain, and the
-scan checks have changed with it. The new order has been checked on the
-placed top only (`make vtx_top-check`, and `make check-scan-top` on the
-placed netlist, 1,087 to 1,090 flops), and the routed top has not been
-rebuilt with it.
+The figures below come from the partition of run `part-route-6` (commit
+32159bc) and the top of run `top-route-4` (the top's flow of commit
+32159bc on that partition), judged by `part-signoff-4` and
+`top-signoff-2` with the configuration of commit 9f06181, and from the
+project's own checks on the same databases (`runs/runs.rst`). Run
+`top-route-6`, the same top with the ECO in the router's session
+(commit 9f06181), is recorded in `runs/vtx_top/route_4.rst`.
 
 ![Routed top level: the logic strip along the north edge, four partitions below under the top's TopMetal2 straps](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
-The RTL is frozen at commit 0c24076, the last commit that changed `rtl/`
-or the file list. A later change to it needs a reason from a report, a
-review finding or a failing test. The outlines, fixed with it, are those
-of the Penkridge-VTX specification (sections 1 and 7):
+The RTL was frozen at commit 0c24076. Two changes followed with their
+reasons: the SRAM enables are held off while `scan_en` is high (design
+review finding E7), and the decoder's state keeps its own code, so that
+synthesis no longer kept an unnamed copy beside a one-hot recoding. The
+outlines, fixed at the freeze, are those of the Penkridge-VTX
+specification (sections 1 and 7):
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -51,33 +47,39 @@ of the Penkridge-VTX specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-1` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-1` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 14 of 14 (RTL), 20 of 20 (gate level) | `top-signoff-1` | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-1` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `top-signoff-1` | met |
-| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part-signoff-3` | met |
-| Partition setup and hold, extracted | at least 0 ns | +0.463 ns (slow), +0.069 ns (fast) | `part-signoff-3` | met |
-| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-3` | met |
-| Partition static drop at the workload | 0.56% | 0.103% | `part-signoff-3` | met |
-| Partition utilization, final | at most 70% | 64.0% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, 9 failed | `top-signoff-1` | open |
-| Top detailed route | 0 violations | 0, after 1 h 47 min on six threads | `top-route-3` | met |
-| Top setup, extracted, slow corner | at least 0 ns | -2.830 ns, 121 endpoints (FIFO clock-gate enables) | `top-signoff-1` | open |
-| Top hold, extracted | at least 0 ns | -0.513 ns (slow), -0.197 ns (typ), -0.025 ns (fast) | `top-signoff-1` | open |
-| Top slew, fanout, clock slew | within the limits | 30 pins over slew, 1 over fanout, 869 clock pins over 150 ps at typ | `top-signoff-1` | open |
-| Top DRC and LVS | none | DRC: 4,096 off-grid Metal1 pin markers, all inside the kit SRAMs; LVS clean once the partition's run is named | `top-signoff-1`, `top-signoff-1b` | open (`tool:` row for DRC) |
-| Top utilization, final | at most 70% | 58.8% | `make vtx_top-check-final` | met |
-| Scan chains at the top, final database | 8, equal within 2% | 1,087 to 1,090 flops, 0.28% | `make vtx_top-check-final` | met |
-| Scan shift through every chain, final netlists | pass | pass: 8 chains at the top, 2 in the partition | `make check-sim` | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-2` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-2` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 14 of 14 (RTL), 20 of 20 (gate level) | `top-signoff-2` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-2` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-2` | met |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part-signoff-4` | met |
+| Partition setup and hold, extracted | at least 0 ns | +0.466 ns (slow), +0.033 ns | `part-signoff-4` | met |
+| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-4` | met |
+| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-4` | met |
+| Partition boundary registers, spread | 60 ps | 24 ps (slow), 17 ps (fast) | `part-route-6` views | met |
+| Partition utilization, final | at most 70% | 64.2% | `make vtx_part-check-final` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed | `top-signoff-2` | open |
+| Top detailed route | 0 violations | 0, after 42 min on six threads | `top-route-4` | met |
+| Top setup, extracted, slow corner | at least 0 ns | -1.52 ns, 82 endpoints (FIFO clock-gate enables) | `top-signoff-2` | open |
+| Top hold, extracted | at least 0 ns | -0.201 ns (slow), -0.033 ns (typ), -0.038 ns (fast) | `top-signoff-2` | open |
+| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-2` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-2` | met |
+| Top clock slew at typ | at most 150 ps | 344 ps, 1,003 of 2,412 clock pins (FIFO leaves) | `top-signoff-2` | open |
+| Top DRC and LVS | none | none (DRC in 668 s, the partitions as signed-off blocks) | `top-signoff-2` | met |
+| Top structure, equivalence, RTL comparison | pass | pass, scan ports rewired only at `scan_out` | `top-signoff-2` | met |
+| Top static drop at the workload | 1.04% | 0.551%, with the partitions' 4 x 50.57 mW (209.64 mW in all) | `top-signoff-2` | met |
+| Top utilization, final | at most 70% | 59.7% | `make vtx_top-check-final` | met |
+| Scan chains at the top, final database | 8, equal within 2% | 1,086 to 1,089 flops, 0.28% | `make vtx_top-check-final` | met |
+| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,086 to 1,089 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 fail: setup -2.830 ns, hold -0.828 ns (slow), boundary skew -1.565 ns | `make check-power` | open |
-| Top clock balance against partition registers | within 150 ps | +0.400 ns (slow), +0.060 ns (fast) | `make vtx_top-balance` | open |
-| Static drop of both levels at 1.25 times the workload | 2% | 0.78% (VSS); at the workload the top drops 0.545% with the partitions' 4 x 50.07 mW, the partition 0.103% | `make check-power` | met |
-| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 29% of that (top), 47% (partition), in Metal1 cell pins | `make check-power` | met |
-| Clock trunks, rule and average current | double width and spacing | 4 end stubs without the rule; 1% to 13% of the limit | `make check-power` | open |
-| Antennas with a diode counted only once joined | none | none at either level | `make check-antenna` | met |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 fail: boundary skew 0.696 ns (slow), 0.297 ns (typ), -0.179 ns (fast); setup -1.520 ns | `make check-power` | open |
+| Top clock balance against the boundary registers | within 150 ps | +0.408 ns (slow), +0.017 ns (fast) | `make vtx_top-balance` | open |
+| Static drop of both levels at 1.25 times the workload | 2% | 0.80% | `make check-power` | met |
+| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 46% of that (top), 51% (partition) | `make check-power` | met |
+| Clock trunks, rule and average current | double width and spacing | met on all 10 trunk nets | `make check-power` | met |
+| Antennas with a diode counted only once joined | none | 10 items on two gates inside one SRAM, at each level | `make check-antenna` | open |
+| Pin order, edges and supply taps | as specified | 69 north pins in order, 23 west, 5 taps a rail | `make check-pins` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
 
 ## Closed and open
@@ -87,53 +89,40 @@ Closed at this commit:
 - specification, interface specification, design review table and
   integration notes in `doc/`;
 - the reference model (`model/`) and the self-checking bench (`tb/`);
-- the RTL of both levels at full size, frozen, with `LANES` = 8;
+- the RTL of both levels at full size, with `LANES` = 8;
 - constraints by level and mode (`constraints/`), and the flow of both
   levels to GDS (`flow/`), with scan, the partition's views one corner a
   session, and the top's abstract and timing views;
-- the partition, signed off with every check passing;
-- the top routed with no router violation, its GDS with the partitions
-  merged, and its first full sign-off run;
+- the partition, signed off with every check passing, its boundary
+  registers on a tree of their own;
+- the top routed with no router violation in 42 min, with DRC, LVS,
+  structure, equivalence, RTL comparison, electrical limits and the
+  `rst_n` recovery passing at sign-off;
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
-  shown failing on a bad input: scan shift, MBIST and four-state reset
-  on the final netlists, flat timing, drop, current density, clock
-  trunks, clock balance, floorplan and scan targets, and the stricter
-  antenna check;
+  shown failing on a bad input;
 - CI: function checks and mutants, the partition flow through placement
   with its gate, the top through placement, the target checks and their
   failing demonstrations, and the early sign-off of both levels.
 
-Open, by class (`runs/vtx_top/signoff_1.rst`, `signoff/pending`):
+Open, by class (`runs/vtx_top/route_4.rst`, `signoff/pending`):
 
-- timing at the top: the FIFO entries' clock-gate enables, each driven
-  by one small gate over about 0.16 pF of routed wire, miss setup by up
-  to 2.83 ns and the slew limit, since the routed top has had no repair
-  yet; the clock gates take `clk` 2.5 ns before the registers that
-  launch their enables;
-- clock balance (finding B3): the top's tree is balanced to the
-  partition view's largest insertion delay (2.451 ns at slow), while the
-  partitions' edge registers take the clock about 1.6 ns after their
-  pin, so the top's registers are late: hold misses from the partitions
-  into the merge, boundary skew of 1.565 ns in flat timing, and the
-  reset budget;
-- the FIFO entries' clock leaf nets (415 ps of slew at typ), since the
-  FIFO is laid out bit by bit and each entry's tree spans 1.3 mm;
-- the `tck` tree's root drives 16 loads against 8;
-- the last stub of each clock trunk lacks the double-width rule;
-- three decoder registers that lose their names in synthesis, so the
-  RTL comparison cannot pair them;
-- DRC of the top: the sign-off deck reads the kit SRAMs inside the
-  partitions' GDS and marks 4,096 off-grid Metal1 pin shapes in them,
-  where the partition's own run takes the same macros as black boxes;
-  the row is a `tool:` one, and `make check-drc-places` stands in (every
-  marker lies inside a kit SRAM);
-- during scan shift the SRAM input registers shift too, so the macros see
-  random operations; the memory enables are not held off in test mode;
+- setup at the top: the FIFO's clock-gate enables miss by up to
+  1.52 ns after routing, where global routing had estimated them met;
+  the ECO in the router's session repairs them on the routed wires
+  (`top-route-6`);
+- clock balance: the top's tree was balanced on placement parasitics
+  and routes 0.4 ns slower at slow, so hold misses at the merge and the
+  flat check's boundary skew stay open; the balance should be set on
+  global-route parasitics;
+- clock slew at typ on the FIFO's leaf nets, since the FIFO is placed
+  bit by bit; the FIFO in tiles met the slew on the tree but routed with
+  detours (`runs/vtx_top/fifo_place.rst`, `runs/vtx_top/route_4.rst`);
+- the stricter antenna check marks two gates inside one SRAM of the
+  partition since its enables pass through gates;
 - the peak-scan logic of the partition places in the east channel rather
   than in the bank bands (`runs/vtx_part/place_1.rst`);
-- four surviving mutants, each shown to change nothing visible at the
-  ports (reset values overwritten before use, a clock-gate enable whose
-  extra loads are never used, BIST address pins while BIST is off).
+- three surviving mutants, each shown to change nothing visible at the
+  ports (`runs/function/mutants_2.rst`).
 
 ## Using the repository
 
