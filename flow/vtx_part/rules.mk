@@ -105,8 +105,9 @@ vtx_part-image: vtx_part-place
 	  IMAGE_ODB=$(VTX_PART_RESULTS)/3_place.odb \
 	  IMAGE_PNG=$(VTX_PART_BUILD)/vtx_part_placed.png
 
-# Picture of the routed layout for the README
-vtx_part-picture: vtx_part-final
+# Picture of the routed layout for the README, from the GDS as it
+# stands, since running the flow's finish again would rewrite it
+vtx_part-picture: $(VTX_PART_RESULTS)/6_final.gds
 	klayout -zz -r $(VTX_PART_ROOT)/flow/common/gds_image.py \
 	  -rd gds=$(VTX_PART_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
