@@ -112,3 +112,55 @@ left under them. What remains:
 The FIFO's clock-gate enables lose their margin after routing, since
 global routing estimated their long nets short. The ECO of
 ``top-route-6`` repairs them on the routed wires.
+
+ECO in the router's session
+---------------------------
+
+A first ECO ran as a stage of its own, in a fresh session that read the
+routed database back. Its route could not close: the router read its
+own patches at ports and partition pins as diagonal wires and stopped
+(DRT-1010), and with those nets ripped up it started from 184,152
+violations and stood at 178,908 after three rounds, on the database of
+``top-route-3`` and again on that of ``top-route-4``. The ECO therefore
+runs inside the route stage, after antenna repair, where its repairs
+route as the antenna diodes do, and it saves the routed database before
+it as ``5_2_route_pre_eco.odb``.
+
+``top-route-6`` repeated the detailed route of ``top-route-4`` exactly
+(1,635 s, no violation after antenna repair), and its ECO then read the
+routed wires through the extractor with the flow's SDC:
+
+.. code-block:: text
+
+   [INFO FLW-0971] before the ECO: setup -0.942 ns, hold -0.059 ns, 6 slew, 0 capacitance, 5 fanout items
+   [INFO RSZ-0038] Inserted 12 buffers in 13 nets.
+       final |       0 |      42 |        0 |      0 |    16 |    +0.0% |    0.034 | ...
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   [INFO FLW-0973] 314 nets changed by the ECO
+
+The router's repair of those 314 nets went from 2,692 violations to 41
+in eight rounds, and then spent about 20 minutes on each further round
+on a single worker. The run was stopped in its tenth round at 41
+violations, so no routed database with the ECO exists, and the figures
+of this record and of the README are those of ``top-route-4`` and
+``top-signoff-2``. The next run should give the ECO's route more rounds
+or fewer changed nets, and set the top's clock balance on global-route
+parasitics first, which removes most of the hold repair.
+
+The table sets the first routed top against this pass.
+
+======================================  ===============  ===============
+Figure                                  top-route-3      top-route-4
+======================================  ===============  ===============
+Setup, sign-off, slow                   -2.830 ns        -1.52 ns
+Hold, sign-off, slow / typ / fast       -0.513 / -0.197  -0.201 / -0.033
+                                        / -0.025 ns      / -0.038 ns
+Recovery of ``rst_n``                   -0.756 ns        met
+Slew and fanout items                   30 and 1         0 and 0
+Clock pins over 150 ps at typ           869              1,003
+Top registers after the ``clk`` pin     4.3 ns           3.61 ns (mean)
+Clock balance, slow / fast              +0.400 / +0.060  +0.408 / +0.017
+Flat boundary skew, slow                -1.565 ns        0.696 ns
+Detailed route                          1 h 47 min       42 min
+Sign-off checks passed                  21               26
+======================================  ===============  ===============
