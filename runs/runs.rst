@@ -44,6 +44,8 @@ part-signoff-4  32159bc  sign-off PASS    +0.466    0         +0.033     0      
 top-route-4     32159bc  GDS              -1.52     -50.65    -0.201     0         0      262,014     ``vtx_top/route_4``
 top-route-5     658d562  route, ECO       -3.678    \-        -2.622     0         0      \-          ``vtx_top/route_4``
 top-signoff-2   32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
+top-signoff-3   32159bc  sign-off OPEN    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
+top-route-6     9f06181  stopped (ECO)    +0.034    \-        +0.022     0         41     \-          ``vtx_top/route_4``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-6``, ``part-signoff-4``, ``top-route-4`` and
@@ -52,7 +54,10 @@ the partition of ``part-route-6``; ``part-signoff-4`` and
 ``top-signoff-2`` judged them with the configuration of commit 9f06181,
 which changes none of their inputs. The slack of ``top-route-5`` is the
 extracted figure of its ECO session (flow SDC, one extraction corner),
-where the run was stopped.
+where the run was stopped. The slack and hold of ``top-route-6`` are
+its ECO's figures on the routed wires before the ECO's own route, which
+was stopped at 41 violations; ``top-signoff-3`` repeated
+``top-signoff-2`` with ``--record``.
 
 The runs at commit dd54de8 rebuilt both levels from a clean checkout of
 that commit on a new machine (``make vtx_part-views``, then

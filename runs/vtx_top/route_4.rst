@@ -92,7 +92,9 @@ off by default, and the entries' clock slew stays open.
 Sign-off of top-route-4
 -----------------------
 
-``top-signoff-2`` gives SIGNOFF FAIL with 26 checks passed. Structure,
+``top-signoff-2`` gives SIGNOFF FAIL with 26 checks passed, and
+``top-signoff-3``, the same run with the stale pending rows removed and
+``--record``, gives SIGNOFF OPEN with 28 passed. Structure,
 equivalence, the RTL comparison, DRC (668 s, the partitions as signed
 off blocks), LVS, antennas, power and drop pass. The pending rows for
 slew, fanout, recovery and the decoder's register names had nothing
@@ -162,5 +164,5 @@ Top registers after the ``clk`` pin     4.3 ns           3.61 ns (mean)
 Clock balance, slow / fast              +0.400 / +0.060  +0.408 / +0.017
 Flat boundary skew, slow                -1.565 ns        0.696 ns
 Detailed route                          1 h 47 min       42 min
-Sign-off checks passed                  21               26
+Sign-off checks passed                  21               28
 ======================================  ===============  ===============
