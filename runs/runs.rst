@@ -45,7 +45,7 @@ top-route-4     32159bc  GDS              -1.52     -50.65    -0.201     0      
 top-route-5     658d562  route, ECO       -3.678    \-        -2.622     0         0      \-          ``vtx_top/route_4``
 top-signoff-2   32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
 top-signoff-3   32159bc  sign-off OPEN    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
-top-route-6     9f06181  stopped (ECO)    +0.034    \-        +0.022     0         41     \-          ``vtx_top/route_4``
+top-route-6     9f06181  stopped (ECO)    +0.034    \-        +0.022     0         21     \-          ``vtx_top/route_4``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-6``, ``part-signoff-4``, ``top-route-4`` and
@@ -56,7 +56,7 @@ which changes none of their inputs. The slack of ``top-route-5`` is the
 extracted figure of its ECO session (flow SDC, one extraction corner),
 where the run was stopped. The slack and hold of ``top-route-6`` are
 its ECO's figures on the routed wires before the ECO's own route, which
-was stopped at 41 violations; ``top-signoff-3`` repeated
+was stopped at 21 violations; ``top-signoff-3`` repeated
 ``top-signoff-2`` with ``--record``.
 
 The runs at commit dd54de8 rebuilt both levels from a clean checkout of

@@ -141,9 +141,10 @@ routed wires through the extractor with the flow's SDC:
    [INFO FLW-0973] 314 nets changed by the ECO
 
 The router's repair of those 314 nets went from 2,692 violations to 41
-in eight rounds, and then spent about 20 minutes on each further round
-on a single worker. The run was stopped in its tenth round at 41
-violations, so no routed database with the ECO exists, and the figures
+in eight rounds and to 21 after ten, spending about 20 minutes on each
+round after the eighth on a single worker. The run was stopped in its
+eleventh round at 21 violations, so no routed database with the ECO
+exists, and the figures
 of this record and of the README are those of ``top-route-4`` and
 ``top-signoff-2``. The next run should give the ECO's route more rounds
 or fewer changed nets, and set the top's clock balance on global-route

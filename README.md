@@ -27,7 +27,7 @@ project's own checks on the same databases (`runs/runs.rst`). Run
 `top-signoff-3` repeated `top-signoff-2` with `--record`, so that
 `runs/signoff.csv` holds the top's new figures. Run `top-route-6`, the
 same top with the ECO in the router's session (commit 9f06181), was
-stopped with 41 router violations left in the ECO's route
+stopped with 21 router violations left in the ECO's route
 (`runs/vtx_top/route_4.rst`), so no routed top with the ECO exists yet.
 
 ![Routed top level: the logic strip along the north edge, four partitions below under the top's TopMetal2 straps](runs/pictures/vtx_top_routed.png)
