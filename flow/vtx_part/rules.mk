@@ -56,7 +56,7 @@ VTX_PART_VIEWS      = $(VTX_PART_BUILD)/views
 VTX_PART_VIEW_FILES = $(VTX_PART_VIEWS)/vtx_part.lef $(VTX_PART_VIEWS)/vtx_part_slow.lib \
                       $(VTX_PART_VIEWS)/vtx_part_typ.lib $(VTX_PART_VIEWS)/vtx_part_fast.lib
 
-$(VTX_PART_VIEWS)/vtx_part_%.lib: $(VTX_PART_RESULTS)/6_final.odb $(VTX_PART_FLOW)/views.tcl \
+$(VTX_PART_VIEWS)/vtx_part_%.lib: $(VTX_PART_RESULTS)/6_final.odb $(VTX_PART_FLOW)/views.tcl $(VTX_PART_ROOT)/flow/common/corner_rc.tcl \
                                   $(VTX_PART_ROOT)/constraints/vtx_part/views.sdc
 	mkdir -p $(VTX_PART_VIEWS)
 	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_FLOW)/views.tcl \

@@ -83,6 +83,10 @@ else
   export CORE_AREA = $(EDGE_BAND) 0 $(word 5,$(TOP_SIZE)) $(word 3,$(TOP_SIZE))
 endif
 
+# Estimated parasitics fitted to the routed top's extraction, at each
+# corner's capacitance as sign-off extracts it
+export LAYER_PARASITICS_FILE = $(VTX_TOP_FLOW)/layer_rc.tcl
+
 export MAKE_TRACKS         = $(VTX_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL       = $(VTX_ROOT)/flow/common/fastroute.tcl
 export POST_FLOORPLAN_TCL  = $(VTX_TOP_FLOW)/scan_replace.tcl
@@ -154,18 +158,29 @@ export TIE_SHARE_CELLS  = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 # ---------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold
 # at most 8 sinks. Each FIFO entry's 32 flops spread over more than a
-# millimetre of the strip, by bit. Buffered every 100 um, the 48 entry
-# trees took 2,030 buffers, and legalizing them moved 2,500 cells by
-# more than 20 um. At 200 um the tree has 1,180 buffers.
+# millimetre of the strip, by bit. With sg13g2_buf_4 every 200 um the
+# tree had 1,335 buffers, 19,600 um2, and spread the top's registers
+# over 0.94 ns at the slow corner (10% to 90% over 0.35 ns); with
+# sg13g2_buf_8 every 300 um it has about 950 buffers, 21,300 um2, and
+# spreads them over 0.57 ns (0.23 ns), from placement estimates fitted
+# to the extraction (runs/vtx_top/clock_plan.rst).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 300
+export CTS_BUF_LIST     = sg13g2_buf_8
 
-# Left to choose, the tree builder took sg13g2_buf_16 for every buffer,
-# 1,121 cells and 51,000 um2 in the strip, which pushed the strip's
-# middle from 60% to 77% of its rows. Offered buf_2 to buf_8 it took
-# buf_8 throughout (29,000 um2). With buf_4 alone the tree is 18,000 um2
-# and setup still closes in the tree's hook.
-export CTS_BUF_LIST = sg13g2_buf_4
+# The tree builder hangs registers far from their leaf buffer. Each
+# register whose clock slew at the slow corner passes the limit gets a
+# small buffer beside it (0.17 ns slow kept every clock pin under 140 ps
+# at typical). The top's registers are then evened out by delay cells
+# to a common target, a high quantile of their arrivals, within the
+# tolerances in ns ahead of tree nodes and single registers
+# (clock_trim.tcl).
+export VTX_CLOCK_SLEW_LIMIT     = 0.17
+export VTX_CLOCK_SLEW_BUFFER    = sg13g2_buf_4
+export VTX_TRIM_QUANTILE        = 0.995
+export VTX_TRIM_TOLERANCE       = 0.03
+export VTX_TRIM_SINK_TOLERANCE  = 0.06
+export VTX_CLOCK_ROOT_BUFFER    = sg13g2_buf_8
 
 # The partitions' clock pins leave the net while the tree is built and
 # get a buffered trunk of their own after it, with a delay chain ahead of

@@ -8,6 +8,19 @@ set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 
+# ---------------------------------------------------------------------
+# Clock pin slew and the spread of the top's registers
+# ---------------------------------------------------------------------
+# Before the trunks exist, so that the walk from the port meets only the
+# top's own tree. Arrivals without derates, as the views state theirs.
+source $::env(VTX_TOP_FLOW)/clock_trim.tcl
+unset_timing_derate
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slew_buffers [clock_slew_fix $::env(VTX_CLOCK_SLEW_LIMIT) $::env(VTX_CLOCK_SLEW_BUFFER) 3]
+set trim_cells   [clock_trim $::env(VTX_TRIM_QUANTILE) $::env(VTX_TRIM_TOLERANCE) $::env(VTX_TRIM_SINK_TOLERANCE) 5]
+utl::info FLW 986 "clock tree: $slew_buffers slew buffers, $trim_cells delay cells to even it out"
+
 # The roots of the top's own tree, the only loads of the port net now
 set top_roots [lmap iterm [$root_net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 
@@ -119,6 +132,14 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set chain_x  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set chain_y  [expr {[$port_box yMin] / double($dbu) - 10.0}]
 set trunk_root [list clkbuf_trunk_root/A]
+
+# The delay cells are weak, and one that drove the top's two roots
+# directly came out with 0.66 ns of slew at the slow corner. They go
+# ahead of a buffer that drives the roots.
+set top_buffer [insert_buffer -buffer_cell $::env(VTX_CLOCK_ROOT_BUFFER) -load_pins [get_pins $top_roots] \
+  -location [list $chain_x $chain_y] -buffer_name clkbuf_top_root -net_name clknet_top_root]
+[[[sta::sta_to_db_inst $top_buffer] findITerm X] getNet] setSigType CLOCK
+set top_roots [list [get_full_name $top_buffer]/A]
 set top_cells   0
 set trunk_cells 0
 

@@ -11,7 +11,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db   $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The nominal extraction with the corner's capacitance, as sign-off
+# reads it
+source [file join $::env(VTX_ROOT) flow common corner_rc.tcl]
+read_spef [corner_spef $::env(RESULTS_DIR)/6_final.spef $corner $out/vtx_top_$corner.spef]
 read_sdc  [file join $::env(VTX_TOP_SDC_DIR) views.sdc]
 set_propagated_clock [all_clocks]
 
