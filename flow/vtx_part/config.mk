@@ -129,5 +129,10 @@ export LAYER_PARASITICS_FILE = $(VTX_ROOT)/flow/vtx_part/layer_rc.tcl
 # ---------------------------------------------------------------------
 # Detailed route and finish
 # ---------------------------------------------------------------------
+# Diodes beside the SRAM inputs that carry an antenna ratio of over 20
+# inside the macro
+export PRE_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/macro_diodes.tcl
+export VTX_MACRO_DIODE_CAR  = 20
+
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

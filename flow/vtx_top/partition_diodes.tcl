@@ -8,27 +8,16 @@
 # The partition's abstract gives its pins no antenna areas, so a net
 # across its edge can break the rule in the GDS while check_antennas
 # passes. Each partition input, and each gate that a partition output
-# drives, gets a diode beside it. They go in after the last timing
-# repair, which would otherwise put buffers between a diode and its pin,
-# and which stops on nets that are kept from it (ODB-0372).
+# drives, gets a diode beside it. Timing repair stops on nets that are
+# kept from it (ODB-0372), so they go in after it.
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
 set lowest [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
-
-set ::diode_count 0
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::diode partition_diode_$::diode_count]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ::diode_count
-}
 
 # Same layers and capacities as in the global route stage
 source $::env(FASTROUTE_TCL)
 source $::env(VTX_TOP_FLOW)/pre_global_route.tcl
-global_route -start_incremental
+source $::env(VTX_ROOT)/flow/common/diodes.tcl
+diodes_begin partition_diode
 
 set edge_nets {}
 foreach inst [$block getInsts] {
@@ -56,10 +45,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 961 "$::diode_count diodes on [llength $edge_nets] partition nets"
-
-global_connect
-detailed_placement
-check_placement -verbose
-
-global_route -end_incremental
+set count [diodes_end]
+utl::info FLW 961 "$count diodes on [llength $edge_nets] partition nets"

@@ -109,23 +109,29 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------
 # Every partition register runs the partition's insertion delay behind
 # its clk pin, so the top's registers must be clocked that much later
-# than the pins. Delay cells go in front of the top's tree where its
-# registers are early, and in front of the trunk where they are late.
-# Arrivals are compared without derates, as the views state them. The
-# delay is set by the mean of the slow and the fast error, because the
-# routed partition's tree, with its wire delay, scales by 2.0 between
-# the corners and the top's cells by 2.2 to 2.4. Steered by the slow
-# corner alone, the top came out 0.18 ns early at the fast corner.
+# than the pins. Arrivals are compared without derates, as the views
+# state them. The partition's tree scales by 2.2 between the slow and
+# the fast corner and the top's cells by 2.3 to 2.7, so no delay meets
+# both corners: each step adds the delay cell, ahead of the top's tree
+# or of the trunk, that most lowers the larger of the two errors, and
+# measures it where it stands.
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
 set ::insertion_slow [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_slow.lib]
 set ::insertion_fast [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_fast.lib]
 
+# The placement estimate does not see the trunk's double-width rule: the
+# routed trunk of top-route-4 reached the pins 5% sooner than estimated
+# at the slow and at the fast corner.
 proc balance_error {property insertion} {
   set arrivals [dict values [partition_arrivals $property]]
-  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * $::env(VTX_TRUNK_ESTIMATE_SCALE)}]
   return [expr {[lindex [top_register_arrivals $property] 0] - $pin_mean - $insertion}]
+}
+
+proc balance_errors {} {
+  return [list [balance_error arrival_max_rise $::insertion_slow] [balance_error arrival_min_rise $::insertion_fast]]
 }
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -143,38 +149,50 @@ set top_roots [list [get_full_name $top_buffer]/A]
 set top_cells   0
 set trunk_cells 0
 
-proc mean_error {} {
-  set slow [balance_error arrival_max_rise $::insertion_slow]
-  set fast [balance_error arrival_min_rise $::insertion_fast]
-  return [expr {($slow + $fast) / 2.0}]
+# Delay at slow and fast in ns, first guesses until measured in place
+set balance_delays {
+  sg13g2_buf_2         {0.16 0.064}
+  sg13g2_dlygate4sd1_1 {0.23 0.092}
+  sg13g2_dlygate4sd3_1 {0.85 0.40}
 }
 
-set error [mean_error]
-for {set step 0} {abs($error) > 0.04} {incr step} {
-  if {$step == 20} {
-    utl::error FLW 958 [format "clock delay still %.3f ns off after 20 cells" $error]
+for {set step 0} {$step < 20} {incr step} {
+  lassign [balance_errors] error_slow error_fast
+  set worst [expr {max(abs($error_slow), abs($error_fast))}]
+  set best {}
+  set best_worst $worst
+  dict for {master delay} $balance_delays {
+    lassign $delay slow fast
+    foreach side {top trunk} sign {1 -1} {
+      set left [expr {max(abs($error_slow + $sign * $slow), abs($error_fast + $sign * $fast))}]
+      if {$left < $best_worst - 0.01} {
+        set best [list $master $side]
+        set best_worst $left
+      }
+    }
   }
-  if {abs($error) > 0.32} {
-    set master sg13g2_dlygate4sd3_1
-  } elseif {abs($error) > 0.13} {
-    set master sg13g2_dlygate4sd1_1
-  } else {
-    set master sg13g2_buf_2
+  if {$best eq ""} {
+    break
   }
-  if {$error < 0} {
-    insert_buffer -buffer_cell $master -load_pins [get_pins $top_roots] \
-      -location [list $chain_x $chain_y] -buffer_name clkdly_top -net_name clknet_dly_top
+  lassign $best master side
+  if {$side eq "top"} {
+    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $top_roots] \
+      -location [list $chain_x $chain_y] -buffer_name clkdly_top -net_name clknet_dly_top]
     incr top_cells
   } else {
     set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $trunk_root] \
       -location [list $middle $::trunk_y] -buffer_name clkdly_trunk -net_name clknet_dly_trunk]
-    set net [[[$block findInst [get_full_name $cell]] findITerm X] getNet]
+    set net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
     lappend ::trunk_nets $net
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_cells
   }
+  [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
   estimate_parasitics -placement
-  set error [mean_error]
+  set name [get_full_name $cell]
+  dict set balance_delays $master [list \
+    [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
+    [expr {[get_property [get_pins $name/X] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]]
 }
 
 detailed_placement
