@@ -168,6 +168,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST     = sg13g2_buf_8
 
+# Clock wires are cut at 500 um. Longer ones routed with detours in the
+# FIFO band: six FIFO branch nets of top-route-7 carried 0.6 to 0.8 pF,
+# four times their estimate, and clocked their registers up to 1.4 ns
+# late, which missed hold by 1.0 ns.
+export VTX_CLOCK_MAX_WIRE       = 500
+
 # The tree builder hangs registers far from their leaf buffer. Each
 # register whose clock slew at the slow corner passes the limit gets a
 # small buffer beside it (0.17 ns slow kept every clock pin under 140 ps
@@ -194,7 +200,9 @@ export POST_CTS_TCL           = $(VTX_TOP_FLOW)/post_cts.tcl
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16
 export VTX_TRUNK_STEP         = 470
 
-export HOLD_SLACK_MARGIN = 0.05
+# Margins for the repair at global route, against what routing moves
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN  = 0.1
 
 # ---------------------------------------------------------------------
 # Routing
@@ -213,7 +221,16 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed route and finish
 # ---------------------------------------------------------------------
 export PRE_DETAIL_ROUTE_TCL  = $(VTX_TOP_FLOW)/partition_diodes.tcl
-export POST_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/eco.tcl
+
+# With VTX_TOP_ECO = 1 the routed top is repaired on its extracted
+# wires in the router's own session. Its route did not converge in the
+# time of a run: 314 changed nets stood at 21 violations after ten
+# rounds (top-route-6), and 449 started from 6,659 (top-route-7). It is
+# off, and repair at global route keeps margins instead.
+VTX_TOP_ECO ?= 0
+ifeq ($(VTX_TOP_ECO),1)
+  export POST_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/eco.tcl
+endif
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

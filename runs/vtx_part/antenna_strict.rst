@@ -126,26 +126,33 @@ polygon and in every ratio, read back with the klayout ``rdb`` module.
 5. Fix
 ------
 
-The flow can remove the markers. The most direct change is an
-``sg13g2_antennanp`` beside each SRAM input pin, joined on Metal1 and
-Metal2 at the pin, as ``flow/vtx_top/partition_diodes.tcl`` already
-does at the partition edge. The cell's diffusion of 2.0154 um2 is over
-the 0.16 um2 that the strict deck asks for. Other ways are a margin on
-the router's antenna repair (``repair_antennas -ratio_margin``) large
-enough to cover the 72.5 that the macro pins carry unseen, or placing
-the buffer ``place4225`` near the pin so that the Metal3 run is short.
-None of these was run in the flow.
+The router's antenna repair cannot see the fault. Run again on the
+routed partition with ``repair_antennas -ratio_margin 40``, it found no
+violation, because the IHP technology LEF gives a gate with a driver's
+diffusion of over 0.16 um2 a cumulative limit of 3,200 and more on
+every layer, wherever that diffusion joins. The deck then marked the
+same 10 items.
 
-The edited deck could also stop repeating a marker above the step where
-the diode joins, by testing such steps against Ant.e, which would leave
-4 items here instead of 10. The deck was not changed.
+``flow/vtx_part/macro_diodes.tcl`` therefore places a
+``sg13g2_antennanp`` beside every SRAM input whose own ratio in the LEF
+(``ANTENNAMAXAREACAR``) is over 20, before detailed routing: 433 pins
+of the partition. The partition rebuilt on commit a22bd1f routed with no
+violation, and its boundary registers moved by 3 ps at slow. The strict
+deck on its GDS no longer marks any SRAM pin, but marks one standard
+cell's gate in the north band at (848.4, 935.7) um, whose net reaches
+its driver on Metal4 after a Metal3 run:
+
+.. code-block:: text
+
+   Ant.b_Metal4 polygon: (848.425,935.72;...) ratio 201.25 of 200 (Metal3 189.39)
+   CHECK FAIL antenna_strict vtx_part: 8 items in 4 rules
+
+That net is ordinary routing, and the router's repair passes it for the
+same reason as above. No general repair for it was found in the flow.
 
 6. Not checked
 --------------
 
-The flow was not rerun with any of the fixes above, and the partition
-and top were not judged again. The deck was not run again on the whole
-partition. The items of the last run were read instead, and the GDS
-they came from is the same file byte for byte as the one traced here.
-The top's items were compared with the partition's but the top's
-database was not traced. The sign-off antenna check was not run.
+The deck was run on the rebuilt partition only. The top's items and the
+sign-off antenna check on the rebuilt partition come from the closing
+run.
