@@ -187,7 +187,8 @@ export VTX_TRIM_QUANTILE        = 0.995
 export VTX_TRIM_TOLERANCE       = 0.03
 export VTX_TRIM_SINK_TOLERANCE  = 0.06
 export VTX_CLOCK_ROOT_BUFFER    = sg13g2_buf_8
-export VTX_TRUNK_ESTIMATE_SCALE = 0.95
+export VTX_TRUNK_ESTIMATE_SCALE = 0.87
+export VTX_TOP_ESTIMATE_SCALE   = 0.97
 
 # The partitions' clock pins leave the net while the tree is built and
 # get a buffered trunk of their own after it, with a delay chain ahead of

@@ -123,13 +123,16 @@ set_propagated_clock [all_clocks]
 set ::insertion_slow [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_slow.lib]
 set ::insertion_fast [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_fast.lib]
 
-# The placement estimate does not see the trunk's double-width rule: the
-# routed trunk of top-route-4 reached the pins 5% sooner than estimated
-# at the slow and at the fast corner.
+# Estimates from placement against the routed top of top-route-7, read
+# with its extraction at each corner's capacitance: the trunk, whose
+# double-width rule the estimate does not see, reached the pins 13%
+# sooner (0.857 against 0.988 ns at slow, 0.355 against 0.411 at fast),
+# and the top's registers 3% sooner. Both are scaled by those figures.
 proc balance_error {property insertion} {
   set arrivals [dict values [partition_arrivals $property]]
   set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * $::env(VTX_TRUNK_ESTIMATE_SCALE)}]
-  return [expr {[lindex [top_register_arrivals $property] 0] - $pin_mean - $insertion}]
+  set top_mean [expr {[lindex [top_register_arrivals $property] 0] * $::env(VTX_TOP_ESTIMATE_SCALE)}]
+  return [expr {$top_mean - $pin_mean - $insertion}]
 }
 
 proc balance_errors {} {
