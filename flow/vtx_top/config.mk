@@ -201,9 +201,12 @@ export POST_CTS_TCL           = $(VTX_TOP_FLOW)/post_cts.tcl
 export VTX_TRUNK_BUFFER       = sg13g2_buf_16
 export VTX_TRUNK_STEP         = 470
 
-# Margins for the repair at global route, against what routing moves
-export SETUP_SLACK_MARGIN = 0.15
-export HOLD_SLACK_MARGIN  = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+
+# Setup margin of the repair in the tree's hook, against what routing
+# moves. The same margin at global route made repair reroute so much of
+# the FIFO band that global routing stopped on congestion (GRT-0232).
+export VTX_CTS_SETUP_MARGIN = 0.15
 
 # ---------------------------------------------------------------------
 # Routing

@@ -288,7 +288,7 @@ report_clock_skew -hold
 # ---------------------------------------------------------------------
 # Setup and hold repair
 # ---------------------------------------------------------------------
-repair_timing_helper
+repair_timing_helper -setup_margin $::env(VTX_CTS_SETUP_MARGIN)
 
 detailed_placement
 check_placement -verbose
