@@ -17,8 +17,23 @@ source $::env(VTX_TOP_FLOW)/clock_trim.tcl
 unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(VTX_CLOCK_MAX_WIRE)
-estimate_parasitics -placement
+# The tree builder's double-spacing rules on its root nets made the
+# incremental routes of repair at global route stop on congestion in the
+# FIFO band (GRT-0232). They come off; the trunks get their own rule.
+set cleared 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 987 "non-default rules taken off $cleared clock nets"
+
+if {$::env(VTX_CLOCK_MAX_WIRE) > 0} {
+  repair_clock_nets -max_wire_length $::env(VTX_CLOCK_MAX_WIRE)
+  estimate_parasitics -placement
+}
 set slew_buffers [clock_slew_fix $::env(VTX_CLOCK_SLEW_LIMIT) $::env(VTX_CLOCK_SLEW_BUFFER) 3]
 set trim_cells   [clock_trim $::env(VTX_TRIM_QUANTILE) $::env(VTX_TRIM_TOLERANCE) $::env(VTX_TRIM_SINK_TOLERANCE) 5]
 utl::info FLW 986 "clock tree: $slew_buffers slew buffers, $trim_cells delay cells to even it out"
