@@ -53,12 +53,12 @@ faults-demo: vtx_part-place vtx_top-place
 # Sign-off of both levels
 # ---------------------------------------------------------------------
 # Each level is built to GDS from the checkout, the partition first,
-# since the top reads its views. The command then runs in full at both
-# levels side by side, and the project's own checks run on their
-# results. Every step runs even when an earlier one fails, and the
-# target fails if any did.
+# since the top reads its views. The command then runs in full at the
+# partition and at the top, whose run reads the partition's, and the
+# project's own checks run on their results. Every step runs even when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_RUNS = build/signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 signoff-part: vtx_part-views
 	$(SIGNOFF) run signoff/vtx_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/vtx_part.full
@@ -76,7 +76,9 @@ signoff-checks:
 signoff:
 	@status=0 ; \
 	$(MAKE) --no-print-directory vtx_top-final || { echo "FAILED vtx_top-final" ; status=1 ; } ; \
-	$(MAKE) --no-print-directory -j 2 signoff-part signoff-top || { echo "FAILED signoff-part or signoff-top" ; status=1 ; } ; \
+	for target in signoff-part signoff-top ; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
+	done ; \
 	$(MAKE) --no-print-directory signoff-checks || { echo "FAILED signoff-checks" ; status=1 ; } ; \
 	exit $$status
 
