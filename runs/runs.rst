@@ -46,7 +46,31 @@ top-route-5     658d562  route, ECO       -3.678    \-        -2.622     0      
 top-signoff-2   32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
 top-signoff-3   32159bc  sign-off OPEN    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
 top-route-6     9f06181  stopped (ECO)    +0.034    \-        +0.022     0         21     \-          ``vtx_top/route_4``
+part-signoff-5  d001aca  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_top/clock_plan``
+top-route-7     d001aca  stopped (ECO)    -0.230    \-        -1.000     0         0      \-          ``vtx_top/clock_plan``
+part-route-7    a22bd1f  GDS, views       \-        \-        \-         0         0      \-          ``vtx_part/antenna_strict``
+top-grt-3       a4dd932  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
+top-grt-4       8e21ccf  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
+part-route-8    2592454  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
+part-signoff-6  d3a9d92  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
+top-route-8     d3a9d92  GDS              -0.010    -0.010    +0.036     0         0      282,582     ``vtx_top/closing``
+top-signoff-4   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+The closing runs built both levels from a clean checkout with
+``make signoff``. ``part-route-8`` is the partition of the checkout of
+commit 2592454, whose partition flow and RTL commit d3a9d92 leaves
+unchanged, and ``top-route-8`` the top of commit d3a9d92 built on it in
+the same checkout after two earlier tops stopped in global routing
+(``top-grt-4``, and ``top-grt-3`` in a working tree). ``part-signoff-6``
+ran in that checkout at commit d3a9d92, and ``top-signoff-4`` at commit
+10639fa (pending rows only) with ``--record``; the same checkout's first
+top run had started beside the partition's and found no partition
+report. ``part-signoff-5`` judged the database of ``part-route-6`` with
+its views rewritten at each corner's capacitance. ``top-route-7`` was
+stopped in its ECO's route; its slack and hold are the ECO's figures on
+the routed wires before the ECO. ``part-route-7`` was the working-tree
+trial of the diodes at the SRAM pins.
 
 The runs ``part-route-6``, ``part-signoff-4``, ``top-route-4`` and
 ``top-route-5`` ran on working trees of the commits named, the top's on
