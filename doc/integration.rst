@@ -10,14 +10,15 @@ contains the four partitions and all 20 SRAM macros and is integrated
 unchanged. Its behaviour at the ports is given in the Penkridge-VTX
 interface, and its floorplan, supply and timing budgets in the
 Penkridge-VTX specification. The partition ``vtx_part`` is signed off
-(run ``part-signoff-3``). The top is not. Its first full sign-off run
-(``top-signoff-1``) gives SIGNOFF FAIL, so the figures below describe
-the databases as they stand and can change before release. Runs are
-named as in the Penkridge-VTX runs.
+(run ``part-signoff-6``). The top is not. Its full sign-off run
+(``top-signoff-5``) gives SIGNOFF OPEN, with one setup endpoint at
+-0.010 ns at the slow corner, so the figures below describe the
+databases as they stand and can change before release. Runs are named
+as in the Penkridge-VTX runs.
 
 Every figure names the run that made it. The databases are those of
-``part-route-5`` and ``top-route-3``, judged by ``part-signoff-3`` and
-``top-signoff-1b``. A make target in the run column ran on those
+``part-route-8`` and ``top-route-8``, judged by ``part-signoff-6`` and
+``top-signoff-5``. A make target in the run column ran on those
 databases or on those runs' outputs. Figures marked as estimates are
 derived from measured ones by the stated rule and were not measured
 themselves.
@@ -34,10 +35,10 @@ outline is given below (Penkridge-VTX specification, section 7.2).
 ==========  ==============================================  ===============
 Item        Value                                           Run
 ==========  ==============================================  ===============
-Die         3,750.24 x 1,262.52 um                          ``top-route-3``
+Die         3,750.24 x 1,262.52 um                          ``top-route-8``
 Origin      (0, 0), the south-west corner of the die
-Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-3``
-Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-3``
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-8``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-8``
             23.52, 957.60, 1,891.68 and 2,825.76 um
 ==========  ==============================================  ===============
 
@@ -127,13 +128,13 @@ not depend on them.
 =======================================  ==========================================  =================
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
-Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-3``
-Partition and top Liberty views          The partition's arcs, which include the     ``part-route-5``,
-                                         macros'                                     ``top-route-3``
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-6``
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-8``,
+                                         macros'                                     ``top-route-8``
 Flat timing of both levels               As the partition                            ``make check-power``
-Partition power (29.74 of 50.07 mW in    Macro internal power tables at the typical  ``part-signoff-3``
+Partition power (29.74 of 50.60 mW in    Macro internal power tables at the typical  ``part-signoff-6``
 the macros)                              corner
-Top power, static drop, current density  The partitions' power                       ``top-signoff-1b``
+Top power, static drop, current density  The partitions' power                       ``top-signoff-5``
 =======================================  ==========================================  =================
 
 3. Pins
@@ -144,7 +145,7 @@ are at the centre of the north edge in the event builder's order, the
 test pins on the west edge at the north end, beside the TAP, and the
 supply taps on the south edge on TopMetal2, five per rail. ``make
 check-pins`` compares the final database with that order and these
-edge rules, and passes on the database of ``top-route-3``.
+edge rules, and passes on the database of ``top-route-8``.
 
 The tables below are written by ``make doc-pins``, which runs the same
 check and reads every port shape from the final database.
@@ -171,11 +172,11 @@ test (10,859 to 53,413 ns).
 ==============================================  ==========  =====================
 Item                                            Value       Run or rule
 ==============================================  ==========  =====================
-Power at the workload, whole block              207.78 mW   ``top-signoff-1b``
-Of which in the four partitions                 200.27 mW   ``top-signoff-1b``
-Power at 1.25 times                             259.72 mW   ``top-signoff-1b``
-Current per rail at 1.25 times                  216 mA      ``top-signoff-1b``
-Current per tap at 1.25 times, estimate         43 mA       A fifth of the rail
+Power at the workload, whole block              210.79 mW   ``top-signoff-5``
+Of which in the four partitions                 202.38 mW   ``top-signoff-5``
+Power at 1.25 times                             263.48 mW   ``top-signoff-5``
+Current per rail at 1.25 times                  220 mA      ``top-signoff-5``
+Current per tap at 1.25 times, estimate         44 mA       A fifth of the rail
 Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
 ==============================================  ==========  =====================
 
@@ -193,35 +194,33 @@ scaled by 1.25, since static drop is proportional to current.
 ==========================================  ====================  ==========  ================================
 Check                                       Result                Limit       Run
 ==========================================  ====================  ==========  ================================
-Static drop, ``VDD``, partition and top     0.129% + 0.628%       2% in all   ``make check-ir``
-                                            = 0.757%
-Static drop, ``VSS``, partition and top     0.104% + 0.681%       2% in all   ``make check-ir``
-                                            = 0.784%
-Current density, top, worst wire or via     31.2% (Metal1 cell    60% of the  ``make check-em``
+Static drop, ``VDD``, partition and top     0.113% + 0.635%       2% in all   ``make check-ir``
+                                            = 0.748%
+Static drop, ``VSS``, partition and top     0.109% + 0.693%       2% in all   ``make check-ir``
+                                            = 0.802%
+Current density, top, worst wire or via     48% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Current density, top, TopMetal2             14.4%                 60% of the  ``make check-em``
+Current density, top, TopMetal2             14.6%                 60% of the  ``make check-em``
                                                                   LEF limit
-Current density, partition, worst           46.6% (Metal1 cell    60% of the  ``make check-em``
+Current density, partition, worst           52% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Clock trunks, largest average current       12% of the limit      60% of the  ``make check-trunk``
+Clock trunks, largest average current       13% of the limit      60% of the  ``make check-trunk``
                                                                   LEF limit
 ==========================================  ====================  ==========  ================================
 
-The drop rows read ``top-signoff-1b`` and ``part-signoff-3``, and the
+The drop rows read ``top-signoff-5`` and ``part-signoff-6``, and the
 current density rows their solvers' currents. The percentages of
-current density are shares of the derated limit. ``top-signoff-1b``
-extracted the typical corner alone, so its clock trunk figure uses the
-typical parasitics rather than the slow ones. The trunk check fails,
-because the last stub of each trunk lacks the double-width rule. Each
-report names its run, workload window and power, and lists the worst
-20 wires and vias.
+current density are shares of the derated limit. Every trunk net
+carries the double-width, double-spacing rule to the partition pin.
+Each report names its run, workload window and power, and lists the
+worst 20 wires and vias.
 
 The drop map of the top at the workload is shown below, from the
-voltages of ``top-signoff-1b`` (``make drop-map``). ``VDD`` is above
-``VSS``, and the colour runs from 4.08 mV (blue) to 6.54 mV (red). The
+voltages of ``top-signoff-5`` (``make drop-map``). ``VDD`` is above
+``VSS``, and the colour runs from 4.23 mV (blue) to 6.65 mV (red). The
 top's analysis sees each partition as one node, drawn as a square at
-its centre, and the partition's own drop of 0.103% (``VDD``,
-``part-signoff-3``) comes on top of it.
+its centre, and the partition's own drop of 0.090% (``VDD``,
+``part-signoff-6``) comes on top of it.
 
 .. image:: ../runs/pictures/vtx_top_drop.png
    :alt: Static drop of the top's VDD and VSS at the workload
@@ -250,8 +249,8 @@ own registers with it. The values are given below.
 =====  ==============  ==============  ==============  ==================
 Clock  Slow (ns)       Typical (ns)    Fast (ns)       Run
 =====  ==============  ==============  ==============  ==================
-clk    0.903 to 4.140  0.588 to 2.617  0.404 to 1.736  ``top-route-3``
-tck    0.458 to 0.498  0.296 to 0.324  0.203 to 0.221  ``top-route-3``
+clk    0.639 to 3.149  0.409 to 0.418  0.282 to 0.290  ``top-route-8``
+tck    0.430 to 0.517  0.271 to 0.328  0.183 to 0.220  ``top-route-8``
 =====  ==============  ==============  ==============  ==================
 
 The register arrivals behind the ``clk`` figures are given below,
@@ -262,14 +261,19 @@ delay of the partition's view.
 =======================  ====================  ====================  =======================
 Registers                Slow (ns)             Fast (ns)             Run
 =======================  ====================  ====================  =======================
-Top, mean                3.915                 1.642                 ``make vtx_top-balance``
-Top, earliest to latest  3.660 to 4.312        1.533 to 1.799        ``make vtx_top-balance``
-Partitions               3.515 to 3.522        1.694 to 1.702        ``make vtx_top-balance``
+Top, mean                3.127                 1.331                 ``make vtx_top-balance``
+Top, earliest to latest  2.736 to 3.272        1.169 to 1.395        ``make vtx_top-balance``
+Partitions               3.019 to 3.029        1.387 to 1.396        ``make vtx_top-balance``
 =======================  ====================  ====================  =======================
 
-At the slow corner the top's registers take the clock 0.400 ns after
-the partitions', against a limit of 150 ps, which is an open item of
-the top's sign-off.
+The top's registers take the clock at most 0.108 ns after the
+partitions' boundary registers at the slow corner and 0.065 ns before
+them at the fast corner, within the limit of 150 ps. The typical and
+fast views state a ``max_clock_tree_path`` of 0.418 and 0.290 ns, the
+trunk to the partitions' clock pins, where the session that wrote them
+reported the top's registers at up to 1.99 ns (typical). The chip's
+tree must take the registers' arrival from the table above, not from
+those two views.
 
 5.2 Resets
 ~~~~~~~~~~
@@ -387,23 +391,23 @@ chain k mod 2 of partition ``u_part`` k/2 (rounded down), and from the
 partition's ``scan_out`` to ``scan_out[k]`` with no register between.
 The lengths are given below, counted by shifting a walking one through
 each chain of the final netlists (``make check-sim`` on the netlists of
-``top-signoff-1b`` and ``part-signoff-3``), which also checked that
+``top-signoff-5`` and ``part-signoff-6``), which also checked that
 every pattern bit came out unchanged.
 
 =====  =====  ===========  =========================  =========
 Chain  Flops  Top segment  Partition chain            Its flops
 =====  =====  ===========  =========================  =========
-0      1,088  292          ``u_part0`` chain 0        796
-1      1,088  292          ``u_part0`` chain 1        796
-2      1,087  291          ``u_part1`` chain 0        796
-3      1,090  294          ``u_part1`` chain 1        796
+0      1,087  291          ``u_part0`` chain 0        796
+1      1,087  291          ``u_part0`` chain 1        796
+2      1,086  290          ``u_part1`` chain 0        796
+3      1,087  291          ``u_part1`` chain 1        796
 4      1,087  291          ``u_part2`` chain 0        796
 5      1,088  292          ``u_part2`` chain 1        796
 6      1,087  291          ``u_part3`` chain 0        796
-7      1,088  292          ``u_part3`` chain 1        796
+7      1,087  291          ``u_part3`` chain 1        796
 =====  =====  ===========  =========================  =========
 
-The chains hold 8,703 flops in all, and the longest is 0.28% longer
+The chains hold 8,696 flops in all, and the longest is 0.18% longer
 than the shortest, against the specification's 2%. A full load takes
 1,090 shifts, 43.6 us at 25 MHz.
 
@@ -482,8 +486,8 @@ and at one word every two cycles it takes at least 32,768 cycles
 ~~~~~~~~~~~
 
 The results of the procedure on the final netlists are given below
-(``make check-sim`` on the netlists of ``top-signoff-1b`` and
-``part-signoff-3``). Polls were 47 ``tck`` cycles apart, so a run ends
+(``make check-sim`` and ``make check-mbist-faults`` on the netlists of
+``top-signoff-5`` and ``part-signoff-6``). Polls were 47 ``tck`` cycles apart, so a run ends
 up to 564 ``clk`` cycles before the poll that shows done.
 
 ========================================  =============================  =============================

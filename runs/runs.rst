@@ -55,6 +55,10 @@ part-route-8    2592454  GDS, views       +0.422    0         +0.039     0      
 part-signoff-6  d3a9d92  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
 top-route-8     d3a9d92  GDS              -0.010    -0.010    +0.036     0         0      282,582     ``vtx_top/closing``
 top-signoff-4   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+top-signoff-5   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+part-release-1  10639fa  release PASS     +0.422    0         +0.039     \-        0      247,814     ``vtx_top/closing``
+top-release-1   10639fa  release FAIL     -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+top-route-9     c7ff78c  GDS              -0.010    -0.010    \-         0         0      \-          ``vtx_top/closing``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The closing runs built both levels from a clean checkout with
@@ -66,7 +70,9 @@ the same checkout after two earlier tops stopped in global routing
 ran in that checkout at commit d3a9d92, and ``top-signoff-4`` at commit
 10639fa (pending rows only) with ``--record``; the same checkout's first
 top run had started beside the partition's and found no partition
-report. ``part-signoff-5`` judged the database of ``part-route-6`` with
+report. ``top-signoff-5`` repeated ``top-signoff-4`` without
+``--record`` after the top's GDS had been merged again, and the
+``-release`` runs are ``signoff run --release`` on the same databases. ``part-signoff-5`` judged the database of ``part-route-6`` with
 its views rewritten at each corner's capacitance. ``top-route-7`` was
 stopped in its ECO's route; its slack and hold are the ECO's figures on
 the routed wires before the ECO. ``part-route-7`` was the working-tree

@@ -11,24 +11,23 @@ partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
 The block is **not signed off**. The partition `vtx_part` is: its full
-`signoff run` gives SIGNOFF PASS with 29 checks (run `part-signoff-4`,
-`runs/vtx_part/edge_tree.rst`). The top `vtx_top` gives SIGNOFF OPEN
-with 28 checks passed (run `top-signoff-3`, `runs/vtx_top/route_4.rst`):
-everything that still fails is on the pending list, namely setup on the
-FIFO's clock-gate enables, hold at the merge and on a few scan paths,
-and the clock slew of the FIFO's leaf nets. Every miss stands in
-`signoff/pending` with its figure.
+`signoff run` gives SIGNOFF PASS with 30 checks (run `part-signoff-6`).
+The top `vtx_top` gives SIGNOFF OPEN with 30 checks passed (run
+`top-signoff-5`): the only open check is slack, with one setup endpoint
+in the merge at -0.010 ns at the slow corner. Of the project's own
+checks, flat timing (boundary skew 0.30 ns against 0.150 ns) and the
+strict antenna deck (one gate at 201 of 200) fail. Every miss stands in
+`signoff/pending` with its figure (`runs/vtx_top/closing.rst`).
 
-The figures below come from the partition of run `part-route-6` (commit
-32159bc) and the top of run `top-route-4` (the top's flow of commit
-32159bc on that partition), judged by `part-signoff-4` and
-`top-signoff-2` with the configuration of commit 9f06181, and from the
-project's own checks on the same databases (`runs/runs.rst`). Run
-`top-signoff-3` repeated `top-signoff-2` with `--record`, so that
-`runs/signoff.csv` holds the top's new figures. Run `top-route-6`, the
-same top with the ECO in the router's session (commit 9f06181), was
-stopped with 21 router violations left in the ECO's route
-(`runs/vtx_top/route_4.rst`), so no routed top with the ECO exists yet.
+The figures below come from the closing build, `make signoff` from a
+clean checkout: the partition of run `part-route-8` (commit 2592454) and
+the top of run `top-route-8` (commit d3a9d92, whose partition flow is
+that of 2592454), judged by `part-signoff-6` (commit d3a9d92) and
+`top-signoff-4` and `top-signoff-5` (commit 10639fa, which changes only
+the pending list and the order of the runs), and the project's own
+checks on the same databases (`runs/runs.rst`). `top-signoff-5`
+repeated `top-signoff-4` on the top's GDS as the hand-off carries it,
+merged again after the first run.
 
 ![Routed top level: the logic strip along the north edge, four partitions below under the top's TopMetal2 straps](runs/pictures/vtx_top_routed.png)
 
@@ -50,38 +49,38 @@ specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-2` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-2` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 14 of 14 (RTL), 20 of 20 (gate level) | `top-signoff-2` | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-2` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-2` | met |
-| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part-signoff-4` | met |
-| Partition setup and hold, extracted | at least 0 ns | +0.466 ns (slow), +0.033 ns | `part-signoff-4` | met |
-| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-4` | met |
-| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-4` | met |
-| Partition boundary registers, spread | 60 ps | 24 ps (slow), 17 ps (fast) | `part-route-6` views | met |
-| Partition utilization, final | at most 70% | 64.2% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, slack and clocks open | `top-signoff-3` | open |
-| Top detailed route | 0 violations | 0, after 42 min on six threads | `top-route-4` | met |
-| Top setup, extracted, slow corner | at least 0 ns | -1.52 ns, 82 endpoints (FIFO clock-gate enables) | `top-signoff-2` | open |
-| Top hold, extracted | at least 0 ns | -0.201 ns (slow), -0.033 ns (typ), -0.038 ns (fast) | `top-signoff-2` | open |
-| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-2` | met |
-| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-2` | met |
-| Top clock slew at typ | at most 150 ps | 344 ps, 1,003 of 2,412 clock pins (FIFO leaves) | `top-signoff-2` | open |
-| Top DRC and LVS | none | none (DRC in 668 s, the partitions as signed-off blocks) | `top-signoff-2` | met |
-| Top structure, equivalence, RTL comparison | pass | pass, scan ports rewired only at `scan_out` | `top-signoff-2` | met |
-| Top static drop at the workload | 1.04% | 0.551%, with the partitions' 4 x 50.57 mW (209.64 mW in all) | `top-signoff-2` | met |
-| Top utilization, final | at most 70% | 59.7% | `make vtx_top-check-final` | met |
-| Scan chains at the top, final database | 8, equal within 2% | 1,086 to 1,089 flops, 0.28% | `make vtx_top-check-final` | met |
-| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,086 to 1,089 flops, 108 SRAM enables held low | `make check-sim` | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-5` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-5` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 13 of 13 bench items, 20 of 20 gate-level items | `top-signoff-5` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-5` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-5` | met |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `part-signoff-6` | met |
+| Partition setup and hold, extracted | at least 0 ns | +0.422 ns (slow), +0.039 ns (fast) | `part-signoff-6` | met |
+| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-6` | met |
+| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-6` | met |
+| Partition boundary registers, spread | 60 ps | 24 ps (slow), 17 ps (fast) | `part-route-8` views | met |
+| Partition utilization, final | at most 70% | 64.8% | `make vtx_part-check-final` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, slack open | `top-signoff-5` | open |
+| Top detailed route | 0 violations | 0, after 8 min on eight threads | `top-route-8` | met |
+| Top setup, extracted, slow corner | at least 0 ns | -0.010 ns, 1 endpoint (merge) | `top-signoff-5` | open |
+| Top hold, extracted | at least 0 ns | +0.116 ns (slow), +0.069 ns (typ), +0.036 ns (fast) | `top-signoff-5` | met |
+| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-5` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-5` | met |
+| Top clock slew at typ | at most 150 ps | 114.9 ps, no clock pin over | `top-signoff-5` | met |
+| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-5` | met |
+| Top structure, equivalence, RTL comparison | pass | pass, scan ports rewired only at `scan_out` | `top-signoff-5` | met |
+| Top static drop at the workload | 1.04% | 0.554%, with the partitions' 4 x 50.60 mW (210.79 mW in all) | `top-signoff-5` | met |
+| Top utilization, final | at most 70% | 64.4% | `make vtx_top-check-final` | met |
+| Scan chains at the top, final database | 8, equal within 2% | 1,086 to 1,088 flops, 0.18% | `make vtx_top-check-final` | met |
+| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,086 to 1,088 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 fail: boundary skew 0.696 ns (slow), 0.297 ns (typ), -0.179 ns (fast); setup -1.520 ns | `make check-power` | open |
-| Top clock balance against the boundary registers | within 150 ps | +0.408 ns (slow), +0.017 ns (fast) | `make vtx_top-balance` | open |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 fail on boundary skew: -0.268 ns (slow), -0.301 ns (typ), -0.299 ns (fast); hold met, setup -0.010 ns | `make check-power` | open |
+| Top clock balance against the boundary registers | within 150 ps | 0.108 ns (slow), 0.065 ns (fast) | `make vtx_top-balance` | met |
 | Static drop of both levels at 1.25 times the workload | 2% | 0.80% | `make check-power` | met |
-| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 46% of that (top), 51% (partition) | `make check-power` | met |
+| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 48% of that (top), 52% (partition) | `make check-power` | met |
 | Clock trunks, rule and average current | double width and spacing | met on all 10 trunk nets | `make check-power` | met |
-| Antennas with a diode counted only once joined | none | 10 items on two gates inside one SRAM, at each level | `make check-antenna` | open |
+| Antennas with a diode counted only once joined | none | 8 items on one gate of the partition, ratio 201 of 200, at each level | `make check-antenna` | open |
 | Pin order, edges and supply taps | as specified | 69 north pins in order, 23 west, 5 taps a rail | `make check-pins` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
 
@@ -98,35 +97,58 @@ Closed at this commit:
   session, and the top's abstract and timing views;
 - the partition, signed off with every check passing, its boundary
   registers on a tree of their own;
-- the top routed with no router violation in 42 min, with DRC, LVS,
-  structure, equivalence, RTL comparison, electrical limits and the
-  `rst_n` recovery passing at sign-off;
+- the top routed with no router violation in 8 min, with hold, clock
+  slew, DRC, LVS, structure, equivalence, RTL comparison, electrical
+  limits and the `rst_n` recovery passing at sign-off;
+- the top's clock tree on parasitics fitted to the sign-off extraction,
+  evened out by delay cells and balanced to the partitions' boundary
+  registers within 150 ps at slow and at fast (`runs/vtx_top/clock_plan.rst`);
+- diodes at the SRAM inputs that carry antenna ratio inside the macro
+  (`runs/vtx_part/antenna_strict.rst`);
+- the closing build from a clean checkout (`runs/vtx_top/closing.rst`);
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
   shown failing on a bad input;
 - CI: function checks and mutants, the partition flow through placement
   with its gate, the top through placement, the target checks and their
   failing demonstrations, and the early sign-off of both levels.
 
-Open, by class (`runs/vtx_top/route_4.rst`, `signoff/pending`):
+Open, by class (`runs/vtx_top/closing.rst`, `signoff/pending`):
 
-- setup at the top: the FIFO's clock-gate enables miss by up to
-  1.52 ns after routing, where global routing had estimated them met;
-  the ECO in the router's session repaired them to +0.034 ns on the
-  routed wires, but its route did not close in the time the run had
-  (`top-route-6`);
-- clock balance: the top's tree was balanced on placement parasitics
-  and routes 0.4 ns slower at slow, so hold misses at the merge and the
-  flat check's boundary skew stay open; the balance should be set on
-  global-route parasitics;
-- clock slew at typ on the FIFO's leaf nets, since the FIFO is placed
-  bit by bit; the FIFO in tiles met the slew on the tree but routed with
-  detours (`runs/vtx_top/fifo_place.rst`, `runs/vtx_top/route_4.rst`);
-- the stricter antenna check marks two gates inside one SRAM of the
-  partition since its enables pass through gates;
-- the peak-scan logic of the partition places in the east channel rather
-  than in the bank bands (`runs/vtx_part/place_1.rst`);
+- setup at the top: one endpoint in the merge at -0.010 ns on the
+  routed top, which repair at global route had met by 0.072 ns; no ECO
+  runs after routing, since the in-session ECO's route did not converge
+  in the time of a run (`top-route-6`, `top-route-7`);
+- flat timing's boundary skew, 0.30 ns against 0.150 ns: the top's cells
+  scale between the slow and the fast corner by 2.3 to 2.7 and the
+  partition's tree by 2.16, so the balance leaves 0.07 ns at slow and
+  -0.10 ns at fast, and the routed top spreads its registers over 0.2 ns
+  with one outlier at 0.3 ns (`runs/vtx_top/clock_plan.rst`);
+- the stricter antenna check marks one standard-cell gate of the
+  partition at 201 of 200, whose net reaches its driver on Metal4; the
+  router's antenna repair counts the driver's diffusion on any layer;
+- the FIFO is placed bit by bit, so its entry trees span the strip; the
+  FIFO in tiles routed with detours (`runs/vtx_top/fifo_place.rst`);
 - three surviving mutants, each shown to change nothing visible at the
   ports (`runs/function/mutants_2.rst`).
+
+The peak-scan logic of the partition stays in the east channel, since
+the bands cannot hold it and its outputs would lengthen more than its
+inputs shorten (`runs/vtx_part/peak_scan.rst`).
+
+## Release 1.0
+
+Release 1.0 is not made: the block is not signed off. The release bars
+of `signoff run --release` give SIGNOFF PASS with 30 checks for
+`vtx_part` (run `part-release-1`) and SIGNOFF FAIL for `vtx_top` (run
+`top-release-1`, 30 passed, slack failed), since the release allows no
+pending row and the top's setup endpoint stands at -0.010 ns. The
+candidate is the closing build of `runs/vtx_top/closing.rst`, whose
+hand-off `make handoff` writes to `build/handoff/` with its manifest.
+
+A chip integrator needs first the top's LEF and Liberty views, the pin
+table and supply taps, and the clock insertion delays of
+`doc/integration.rst` (section 5.1), where the typical and fast views'
+own `max_clock_tree_path` must not be used.
 
 ## Using the repository
 
