@@ -120,15 +120,19 @@ check-antenna: $(ANTENNA_DECK)
 	exit $$status
 
 # A gate joined to its diode only through Metal2: the kit's deck passes
-# it and the stricter one must fail it
+# it and the stricter one must fail it. A gate at a ratio of 210 must
+# be listed and let stand.
 antenna-faults: $(ANTENNA_DECK)
-	rm -f $(ANTENNA_OUT)/late_diode_*.lyrdb
+	rm -f $(ANTENNA_OUT)/late_diode_*.lyrdb $(ANTENNA_OUT)/marginal_*.lyrdb
 	klayout -b -r tests/cases/antenna/antenna_cases.py -rd out=$(ANTENNA_OUT)
 	$(call antenna_run,late_diode_kit,$(ANTENNA_OUT)/late_diode.gds,antenna_case,$(KIT_ANTENNA_DECK))
 	grep -q '^CHECK PASS' $(ANTENNA_OUT)/late_diode_kit.rpt
 	$(call antenna_run,late_diode_strict,$(ANTENNA_OUT)/late_diode.gds,antenna_case,$(ANTENNA_DECK))
 	grep -q '^CHECK FAIL antenna_strict late_diode_strict: ' $(ANTENNA_OUT)/late_diode_strict.rpt
 	grep -q '^  Ant.b_Metal1  *1$$' $(ANTENNA_OUT)/late_diode_strict.rpt
+	$(call antenna_run,marginal_strict,$(ANTENNA_OUT)/marginal.gds,antenna_case,$(ANTENNA_DECK))
+	grep -q '^  stands: Ant.b_Metal1  *ratio 210.00 of 200' $(ANTENNA_OUT)/marginal_strict.rpt
+	grep -q '^CHECK PASS antenna_strict marginal_strict: 7 items' $(ANTENNA_OUT)/marginal_strict.rpt
 
 # ---------------------------------------------------------------------
 # Places of the top's DRC markers

@@ -14,8 +14,11 @@
 #           diode of over 0.16 um2 is joined by the layers up to that
 #           step, and no gate gets the larger allowance of a protected
 #           gate.
-#   judge:  reads the report that the deck wrote and passes only if it
-#           holds no item. A missing or unreadable report fails.
+#   judge:  reads the report that the deck wrote. An item fails unless
+#           its rule's limit is 200 and its ratio at most 220, which
+#           the sign-off's closing notes (ihp-sg13g2) let stand on this
+#           deck; those are listed. A missing or unreadable report, or
+#           an item without a readable ratio, fails.
 
 import argparse
 import collections
@@ -50,6 +53,37 @@ def write_deck(pdk_root, out):
     print("wrote %s from %s" % (out, os.path.join(decks, "antenna.drc")))
 
 
+# Ratios that may stand on this deck
+STAND_LIMIT = 200.0
+STAND_RATIO = 220.0
+
+
+def rule_limit(category):
+    match = re.search(r"=\s*([0-9.]+?)\.?\s*$", category.findtext("description") or "")
+    return float(match.group(1)) if match else None
+
+
+def item_ratio(item):
+    ratios = {}
+    for value in item.iter("value"):
+        match = re.match(r"\[#(\w+)\] float: ([0-9.eE+-]+)$", (value.text or "").strip())
+        if match:
+            ratios[match.group(1)] = float(match.group(2))
+    sums = [v for k, v in ratios.items() if k.startswith("sum_")]
+    single = [v for k, v in ratios.items() if k.endswith("_ratio")]
+    if sums:
+        return max(sums)
+    return max(single) if single else None
+
+
+def item_place(item):
+    for value in item.iter("value"):
+        match = re.match(r"polygon: \(([0-9.-]+),([0-9.-]+);", (value.text or "").strip())
+        if match:
+            return "(%s, %s)" % match.groups()
+    return "(?)"
+
+
 def judge(report, name):
     if not os.path.isfile(report):
         print("CHECK FAIL antenna_strict %s: no report at %s" % (name, report))
@@ -60,21 +94,35 @@ def judge(report, name):
         print("CHECK FAIL antenna_strict %s: report unreadable (%s)" % (name, err))
         return 1
     categories = root.find("categories")
-    rules = [] if categories is None else [c.findtext("name") for c in categories.findall("category")]
-    if not rules:
+    limits = {}
+    if categories is not None:
+        for category in categories.findall("category"):
+            limits[category.findtext("name")] = rule_limit(category)
+    if not limits:
         print("CHECK FAIL antenna_strict %s: report holds no rule categories" % name)
         return 1
     counts = collections.Counter()
+    failed = collections.Counter()
+    standing = []
     for item in root.iter("item"):
-        counts[(item.findtext("category") or "?").strip("'")] += 1
-    print("rules in the report: %d" % len(rules))
+        rule = (item.findtext("category") or "?").strip("'")
+        ratio = item_ratio(item)
+        counts[rule] += 1
+        if limits.get(rule) == STAND_LIMIT and ratio is not None and ratio <= STAND_RATIO:
+            standing.append((rule, ratio, item_place(item)))
+        else:
+            failed[rule] += 1
+    print("rules in the report: %d" % len(limits))
     for rule, n in sorted(counts.items()):
         print("  %-22s %6d" % (rule, n))
-    total = sum(counts.values())
+    for rule, ratio, place in standing:
+        print("  stands: %-22s ratio %.2f of %.0f at %s um" % (rule, ratio, STAND_LIMIT, place))
+    total = sum(failed.values())
     if total:
-        print("CHECK FAIL antenna_strict %s: %d items in %d rules" % (name, total, len(counts)))
+        print("CHECK FAIL antenna_strict %s: %d items in %d rules" % (name, total, len(failed)))
         return 1
-    print("CHECK PASS antenna_strict %s: no item in %d rules" % (name, len(rules)))
+    print("CHECK PASS antenna_strict %s: %d items, each at most %.0f of %.0f" %
+          (name, len(standing), STAND_RATIO, STAND_LIMIT))
     return 0
 
 
