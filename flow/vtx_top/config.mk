@@ -226,12 +226,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ---------------------------------------------------------------------
 export PRE_DETAIL_ROUTE_TCL  = $(VTX_TOP_FLOW)/partition_diodes.tcl
 
-# With VTX_TOP_ECO = 1 the routed top is repaired on its extracted
-# wires in the router's own session. Its route did not converge in the
-# time of a run: 314 changed nets stood at 21 violations after ten
-# rounds (top-route-6), and 449 started from 6,659 (top-route-7). It is
-# off, and repair at global route keeps margins instead.
-VTX_TOP_ECO ?= 0
+# The routed top is repaired on its extracted wires in the router's own
+# session, by resizing cells in place only. Its first form also
+# buffered and repaired hold, and its route did not converge: 314
+# changed nets stood at 21 violations after ten rounds (top-route-6),
+# and 449 started from 6,659 (top-route-7).
+VTX_TOP_ECO ?= 1
 ifeq ($(VTX_TOP_ECO),1)
   export POST_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/eco.tcl
 endif

@@ -16,38 +16,37 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 set ::clock_tree_built 1
 source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
 set_propagated_clock [all_clocks]
+source [file join $::env(VTX_ROOT) flow common corner_rc.tcl]
 
 # ---------------------------------------------------------------------
-# Items on the routed wires
+# Timing on the routed wires
 # ---------------------------------------------------------------------
+# The nominal extraction is read at each corner with that corner's
+# capacitance, as the sign-off extracts it.
 define_process_corner -ext_model_index 0 X
 
-# sta::max_fanout_violation_count crashes here, so fanout items are
-# counted from the report instead
-proc eco_items {label spef} {
+proc eco_timing {label stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef  $spef
-  with_output_to_variable fanout_report {report_check_types -max_fanout -violators}
-  set items [dict create \
-    setup   [sta::worst_slack -max] \
-    hold    [sta::worst_slack -min] \
-    slew    [sta::max_slew_violation_count] \
-    cap     [sta::max_capacitance_violation_count] \
-    fanout  [regexp -all {VIOLATED} $fanout_report]]
-  utl::info FLW 971 [format "%s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout items" \
-    $label {*}[dict values $items]]
-  return $items
+  write_spef $stem.spef
+  foreach name $::env(CORNERS) {
+    read_spef -corner $name [corner_spef $stem.spef $name ${stem}_$name.spef]
+  }
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  utl::info FLW 971 [format "%s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance items" \
+    $label $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [list $setup $hold]
 }
 
-set before [eco_items "before the ECO" $::env(RESULTS_DIR)/5_2_route_pre_eco.spef]
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
-    && [dict get $before cap] == 0 && [dict get $before fanout] == 0} {
+set setup_margin [expr {[info exists ::env(VTX_ECO_SETUP_MARGIN)] ? $::env(VTX_ECO_SETUP_MARGIN) : 0.03}]
+lassign [eco_timing "before the ECO" $::env(RESULTS_DIR)/5_2_route_pre_eco] setup hold
+if {$setup >= $setup_margin && $hold >= 0} {
   utl::info FLW 972 "nothing to repair after routing"
   return
 }
+report_checks -path_delay max -group_path_count 3 -format end
 
-# Each net's pins with their places, to find the nets that change
+# Each net's pins with their cells and places, to find the nets that change
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -56,7 +55,8 @@ proc net_pins {block} {
     }
     set list {}
     foreach iterm [$net getITerms] {
-      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -66,16 +66,38 @@ proc net_pins {block} {
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
-# A repair that stops with an error leaves the database half changed,
-# so the routed database of before the ECO then goes on unchanged.
-proc eco_repair {block} {
+# Only cells are resized and inputs swapped, so that the routed nets
+# around them stay. Every other cell is locked while the resized ones
+# are legalised, and unlocked afterwards. A repair that stops with an
+# error leaves the database half changed, so the routed database of
+# before the ECO then goes on unchanged.
+proc eco_repair {block setup_margin hold} {
   set pins_before [net_pins $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
 
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin 0.02
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Wires of the nets whose pins changed or moved are routed again
   set changed 0
@@ -92,13 +114,18 @@ proc eco_repair {block} {
 
   global_route -end_incremental
   detailed_route {*}$::all_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
   global_connect
 }
 
-if {[catch {eco_repair $block} message]} {
+if {[catch {eco_repair $block $setup_margin $hold} message]} {
   utl::warn FLW 974 "ECO stopped ($message), so the routed database goes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
   exit 0
 }
 
-eco_items "after the ECO" $::env(RESULTS_DIR)/5_2_route_eco.spef
+eco_timing "after the ECO" $::env(RESULTS_DIR)/5_2_route_eco
+report_checks -path_delay max -group_path_count 3 -format end
