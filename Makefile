@@ -204,7 +204,7 @@ endef
 
 handoff:
 	@status=0 ; \
-	for target in handoff-views handoff-reports ; do \
+	for target in vtx_top-handoff-views handoff-views handoff-reports ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	python3 flow/common/handoff_manifest.py --handoff $(HANDOFF) --sources $(HANDOFF_SOURCES) \
