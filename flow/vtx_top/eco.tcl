@@ -10,9 +10,6 @@
 # the antenna diodes are.
 set block [ord::get_db_block]
 
-# Routed database before the ECO
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-
 set ::clock_tree_built 1
 source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
 set_propagated_clock [all_clocks]
@@ -21,13 +18,16 @@ source [file join $::env(VTX_ROOT) flow common corner_rc.tcl]
 # ---------------------------------------------------------------------
 # Timing on the routed wires
 # ---------------------------------------------------------------------
-# The nominal extraction is read at each corner with that corner's
-# capacitance, as the sign-off extracts it.
-define_process_corner -ext_model_index 0 X
-
+# The extractor orders each wire it reads and drops the router's patch
+# shapes, which left 10,000 minimum-area markers over the whole top. It
+# therefore reads a saved copy in a session of its own, and this
+# session reads its parasitics at each corner's capacitance, as the
+# sign-off extracts them.
 proc eco_timing {label stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stem.spef
+  orfs_write_db $stem.odb
+  set ::env(VTX_ECO_ODB)  $stem.odb
+  set ::env(VTX_ECO_SPEF) $stem.spef
+  exec [info nameofexecutable] -no_init -exit [file join $::env(VTX_TOP_FLOW) eco_extract.tcl] >& $stem.extract.log
   foreach name $::env(CORNERS) {
     read_spef -corner $name [corner_spef $stem.spef $name ${stem}_$name.spef]
   }
