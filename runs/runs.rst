@@ -59,7 +59,29 @@ top-signoff-5   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-     
 part-release-1  10639fa  release PASS     +0.422    0         +0.039     \-        0      247,814     ``vtx_top/closing``
 top-release-1   10639fa  release FAIL     -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
 top-route-9     c7ff78c  GDS              -0.010    -0.010    \-         0         0      \-          ``vtx_top/closing``
+top-eco-1       fd4b838  GDS (ECO)        +0.054    0         +0.036     0         \-     \-          ``vtx_top/eco``
+part-route-9    2ece627  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
+part-signoff-7  2ece627  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
+top-route-10    2ece627  GDS (ECO)        +0.054    0         +0.036     0         9,986  \-          ``vtx_top/eco``
+top-signoff-6   2ece627  stopped (drc)    +0.054    0         +0.036     \-        9,986  \-          ``vtx_top/eco``
+top-cts-3       2ece627  stopped (CTS)    -6.65     \-        \-         \-        \-     \-          ``vtx_top/boundary_skew``
+top-route-11    2ece627  stopped (route)  \-        \-        \-         0         452    \-          ``vtx_top/boundary_skew``
+top-route-12    2ece627  GDS              -0.652    -11.31    +0.019     0         0      \-          ``vtx_top/boundary_skew``
+top-eco-2       7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      \-          ``vtx_top/eco``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+``top-eco-1`` and ``top-eco-2`` repeated the route stage of
+``top-route-8`` from its global-route database, in working trees of the
+commits named, with the ECO of ``vtx_top/eco``. ``part-route-9`` and
+``top-route-10`` are the first clean build of commit 2ece627; its top
+sign-off run (``top-signoff-6``) found the ECO's lost patch shapes
+(the DRC column counts the routing check's markers) and was stopped in
+its DRC step. ``top-cts-3``, ``top-route-11`` and ``top-route-12`` tried
+a tree of ``sg13g2_buf_16`` (``vtx_top/boundary_skew``); the slack of
+``top-cts-3`` is the tree database's worst path before repair, the DRC
+column of ``top-route-11`` its router violations when it was stopped,
+and the figures of ``top-route-12`` those of its routed database before
+its ECO, which was stopped.
 
 The closing runs built both levels from a clean checkout with
 ``make signoff``. ``part-route-8`` is the partition of the checkout of

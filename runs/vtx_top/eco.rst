@@ -97,5 +97,16 @@ accounts for the thousands of violations that the earlier forms of the
 ECO started their routes from.
 
 The ECO now saves a copy of the database and extracts it in a session
-of its own, and reads back only the parasitics. The release build was
-restarted on that commit.
+of its own, and reads back only the parasitics. ``top-eco-2`` repeated
+the route stage of ``top-route-8`` with it in a working tree of commit
+7f9446b: the same cell was resized, the ECO's figures were those of
+``top-eco-1``, the final DEF holds 20,600 patch shapes, and the
+sign-off's routing, antenna and slack checks passed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 15 s
+   PASS  routing      6 of 6 items passed, 89 s
+   figures: wire_length_um=1.4198e+06 period_ns=8.333 setup_slack_ns=0.054317 hold_slack_ns=0.036136
+
+The release build was then made from a clean checkout of that commit.
