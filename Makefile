@@ -53,17 +53,20 @@ faults-demo: vtx_part-place vtx_top-place
 # Sign-off of both levels
 # ---------------------------------------------------------------------
 # Each level is built to GDS from the checkout, the partition first,
-# since the top reads its views. The command then runs in full at the
-# partition and at the top, whose run reads the partition's, and the
-# project's own checks run on their results. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# since the top reads its views. The partition's sign-off runs while the
+# top is built, and the top's after it, since the top's run reads the
+# partition's. The project's own checks then run on their results.
+# Every step runs even when an earlier one fails, and the target fails
+# if any did. The steps ask for the final database files, never for the
+# flow's finish again, which would merge a GDS anew.
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PART_JOBS ?= 6
 
 signoff-part: vtx_part-views
 	$(SIGNOFF) run signoff/vtx_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/vtx_part.full
 
-signoff-top: vtx_top-final
+signoff-top: $(VTX_TOP_FINAL)/6_final.odb
 	$(SIGNOFF) run signoff/vtx_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/vtx_top.full
 
 signoff-checks:
@@ -75,10 +78,12 @@ signoff-checks:
 
 signoff:
 	@status=0 ; \
+	$(MAKE) --no-print-directory vtx_part-views || { echo "FAILED vtx_part-views" ; status=1 ; } ; \
+	$(MAKE) --no-print-directory signoff-part SIGNOFF_JOBS=$(SIGNOFF_PART_JOBS) > build/signoff_part.log 2>&1 & part=$$! ; \
 	$(MAKE) --no-print-directory vtx_top-final || { echo "FAILED vtx_top-final" ; status=1 ; } ; \
-	for target in signoff-part signoff-top ; do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
-	done ; \
+	wait $$part || { echo "FAILED signoff-part" ; status=1 ; } ; \
+	cat build/signoff_part.log ; \
+	$(MAKE) --no-print-directory signoff-top || { echo "FAILED signoff-top" ; status=1 ; } ; \
 	$(MAKE) --no-print-directory signoff-checks || { echo "FAILED signoff-checks" ; status=1 ; } ; \
 	exit $$status
 

@@ -65,7 +65,15 @@ $(VTX_PART_VIEWS)/vtx_part_%.lib: $(VTX_PART_RESULTS)/6_final.odb $(VTX_PART_FLO
 
 $(VTX_PART_VIEWS)/vtx_part.lef: $(VTX_PART_VIEWS)/vtx_part_slow.lib
 
-vtx_part-views: vtx_part-final
+# The flow's finish merges the GDS anew whenever it runs, and a merged
+# GDS differs from the last one in its time stamps. The views, the top
+# and the sign-off therefore ask for the database file, which finish
+# writes once, so that every later step reads the GDS that the
+# partition's sign-off judged.
+$(VTX_PART_RESULTS)/6_final.odb:
+	$(VTX_PART_ORFS) finish
+
+vtx_part-views: $(VTX_PART_RESULTS)/6_final.odb
 	$(VTX_PART_SELF) $(VTX_PART_VIEW_FILES)
 
 # ---------------------------------------------------------------------

@@ -39,9 +39,6 @@ ifeq ($(VTX_PART_VIEW_SOURCE),routed)
 VTX_PART_VIEW_DIR = $(VTX_TOP_ROOT)/build/vtx_part/views
 VTX_PART_GDS      = $(VTX_PART_RESULTS_DIR)/6_final.gds
 
-$(VTX_PART_RESULTS_DIR)/6_final.odb:
-	$(MAKE) --no-print-directory vtx_part-final
-
 $(VTX_PART_GDS): $(VTX_PART_RESULTS_DIR)/6_final.odb
 else
 VTX_PART_VIEW_DIR = $(VTX_TOP_VIEWS)
