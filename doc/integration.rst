@@ -10,16 +10,16 @@ contains the four partitions and all 20 SRAM macros and is integrated
 unchanged. Its behaviour at the ports is given in the Penkridge-VTX
 interface, and its floorplan, supply and timing budgets in the
 Penkridge-VTX specification. The partition ``vtx_part`` is signed off
-(run ``part-signoff-6``). The top is not. Its full sign-off run
-(``top-signoff-5``) gives SIGNOFF OPEN, with one setup endpoint at
--0.010 ns at the slow corner, so the figures below describe the
-databases as they stand and can change before release. Runs are named
-as in the Penkridge-VTX runs.
+(run ``part-signoff-9``), and so is the top by the sign-off command
+(``top-signoff-8``). The block as a whole is not, because the project's
+flat timing check misses its boundary skew budget inside the block
+(0.30 ns against 0.150 ns), although setup and hold pass there. Runs
+are named as in the Penkridge-VTX runs.
 
 Every figure names the run that made it. The databases are those of
-``part-route-8`` and ``top-route-8``, judged by ``part-signoff-6`` and
-``top-signoff-5``. A make target in the run column ran on those
-databases or on those runs' outputs. Figures marked as estimates are
+release 1.0, ``part-route-11`` and ``top-route-14``, judged by
+``part-signoff-9`` and ``top-signoff-8``. A make target in the run
+column ran on those databases or on those runs' outputs. Figures marked as estimates are
 derived from measured ones by the stated rule and were not measured
 themselves.
 
@@ -35,10 +35,10 @@ outline is given below (Penkridge-VTX specification, section 7.2).
 ==========  ==============================================  ===============
 Item        Value                                           Run
 ==========  ==============================================  ===============
-Die         3,750.24 x 1,262.52 um                          ``top-route-8``
+Die         3,750.24 x 1,262.52 um                          ``top-route-14``
 Origin      (0, 0), the south-west corner of the die
-Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-8``
-Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-8``
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-14``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-14``
             23.52, 957.60, 1,891.68 and 2,825.76 um
 ==========  ==============================================  ===============
 
@@ -128,13 +128,13 @@ not depend on them.
 =======================================  ==========================================  =================
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
-Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-6``
-Partition and top Liberty views          The partition's arcs, which include the     ``part-route-8``,
-                                         macros'                                     ``top-route-8``
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-9``
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-11``,
+                                         macros'                                     ``top-route-14``
 Flat timing of both levels               As the partition                            ``make check-power``
-Partition power (29.74 of 50.60 mW in    Macro internal power tables at the typical  ``part-signoff-6``
+Partition power (29.74 of 50.60 mW in    Macro internal power tables at the typical  ``part-signoff-9``
 the macros)                              corner
-Top power, static drop, current density  The partitions' power                       ``top-signoff-5``
+Top power, static drop, current density  The partitions' power                       ``top-signoff-8``
 =======================================  ==========================================  =================
 
 3. Pins
@@ -145,7 +145,7 @@ are at the centre of the north edge in the event builder's order, the
 test pins on the west edge at the north end, beside the TAP, and the
 supply taps on the south edge on TopMetal2, five per rail. ``make
 check-pins`` compares the final database with that order and these
-edge rules, and passes on the database of ``top-route-8``.
+edge rules, and passes on the database of ``top-route-14``.
 
 The tables below are written by ``make doc-pins``, which runs the same
 check and reads every port shape from the final database.
@@ -172,10 +172,10 @@ test (10,859 to 53,413 ns).
 ==============================================  ==========  =====================
 Item                                            Value       Run or rule
 ==============================================  ==========  =====================
-Power at the workload, whole block              210.79 mW   ``top-signoff-5``
-Of which in the four partitions                 202.38 mW   ``top-signoff-5``
-Power at 1.25 times                             263.48 mW   ``top-signoff-5``
-Current per rail at 1.25 times                  220 mA      ``top-signoff-5``
+Power at the workload, whole block              210.79 mW   ``top-signoff-8``
+Of which in the four partitions                 202.38 mW   ``top-signoff-8``
+Power at 1.25 times                             263.48 mW   ``top-signoff-8``
+Current per rail at 1.25 times                  220 mA      ``top-signoff-8``
 Current per tap at 1.25 times, estimate         44 mA       A fifth of the rail
 Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
 ==============================================  ==========  =====================
@@ -208,7 +208,7 @@ Clock trunks, largest average current       13% of the limit      60% of the  ``
                                                                   LEF limit
 ==========================================  ====================  ==========  ================================
 
-The drop rows read ``top-signoff-5`` and ``part-signoff-6``, and the
+The drop rows read ``top-signoff-8`` and ``part-signoff-9``, and the
 current density rows their solvers' currents. The percentages of
 current density are shares of the derated limit. Every trunk net
 carries the double-width, double-spacing rule to the partition pin.
@@ -216,11 +216,11 @@ Each report names its run, workload window and power, and lists the
 worst 20 wires and vias.
 
 The drop map of the top at the workload is shown below, from the
-voltages of ``top-signoff-5`` (``make drop-map``). ``VDD`` is above
+voltages of ``top-signoff-8`` (``make drop-map``). ``VDD`` is above
 ``VSS``, and the colour runs from 4.23 mV (blue) to 6.65 mV (red). The
 top's analysis sees each partition as one node, drawn as a square at
 its centre, and the partition's own drop of 0.090% (``VDD``,
-``part-signoff-6``) comes on top of it.
+``part-signoff-9``) comes on top of it.
 
 .. image:: ../runs/pictures/vtx_top_drop.png
    :alt: Static drop of the top's VDD and VSS at the workload
@@ -249,8 +249,8 @@ own registers with it. The values are given below.
 =====  ==============  ==============  ==============  ==================
 Clock  Slow (ns)       Typical (ns)    Fast (ns)       Run
 =====  ==============  ==============  ==============  ==================
-clk    0.639 to 3.149  0.409 to 0.418  0.282 to 0.290  ``top-route-8``
-tck    0.430 to 0.517  0.271 to 0.328  0.183 to 0.220  ``top-route-8``
+clk    0.639 to 3.149  0.409 to 0.418  0.282 to 0.290  ``top-route-14``
+tck    0.430 to 0.517  0.271 to 0.328  0.183 to 0.220  ``top-route-14``
 =====  ==============  ==============  ==============  ==================
 
 The register arrivals behind the ``clk`` figures are given below,
@@ -386,12 +386,12 @@ input, so the gated registers shift too.
 7.2 Chains
 ~~~~~~~~~~
 
-Chain k runs from ``scan_in[k]`` through top segment k, then through
-chain k mod 2 of partition ``u_part`` k/2 (rounded down), and from the
-partition's ``scan_out`` to ``scan_out[k]`` with no register between.
+Chain k runs from ``scan_in[k]`` straight into chain k mod 2 of
+partition ``u_part`` k/2 (rounded down), and from that partition's
+``scan_out`` through top segment k to ``scan_out[k]``.
 The lengths are given below, counted by shifting a walking one through
 each chain of the final netlists (``make check-sim`` on the netlists of
-``top-signoff-5`` and ``part-signoff-6``), which also checked that
+``top-signoff-8`` and ``part-signoff-9``), which also checked that
 every pattern bit came out unchanged.
 
 =====  =====  ===========  =========================  =========
@@ -414,9 +414,12 @@ than the shortest, against the specification's 2%. A full load takes
 7.3 Hazard to the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers that drive the SRAM inputs are on the chains, and the
-memory enables are not held off in test mode, so the macros see random
-reads and writes while the chains shift. The time tables must be
+The registers that drive the SRAM inputs are on the chains, but every
+macro enable is held off while ``scan_en`` is high, so shifting reads
+and writes no macro. The scan shift simulation on the final netlists
+checks every macro enable low through the shift (108 at the top, 27 in
+a partition alone). The capture cycles between shifts run with
+``scan_en`` low and can write the macros, so the time tables must be
 reloaded after any scan test, as after MBIST.
 
 8. Memory BIST
@@ -487,7 +490,7 @@ and at one word every two cycles it takes at least 32,768 cycles
 
 The results of the procedure on the final netlists are given below
 (``make check-sim`` and ``make check-mbist-faults`` on the netlists of
-``top-signoff-5`` and ``part-signoff-6``). Polls were 47 ``tck`` cycles apart, so a run ends
+``top-signoff-8`` and ``part-signoff-9``). Polls were 47 ``tck`` cycles apart, so a run ends
 up to 564 ``clk`` cycles before the poll that shows done.
 
 ========================================  =============================  =============================

@@ -68,7 +68,24 @@ top-cts-3       2ece627  stopped (CTS)    -6.65     \-        \-         \-     
 top-route-11    2ece627  stopped (route)  \-        \-        \-         0         452    \-          ``vtx_top/boundary_skew``
 top-route-12    2ece627  GDS              -0.652    -11.31    +0.019     0         0      \-          ``vtx_top/boundary_skew``
 top-eco-2       7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      \-          ``vtx_top/eco``
+part-route-10   7f9446b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
+part-signoff-8  7f9446b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
+top-route-13    7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
+top-signoff-7   7f9446b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-release-2  7f9446b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
+top-release-2   7f9446b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-route-11   f7c9a6b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
+part-signoff-9  f7c9a6b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
+top-route-14    f7c9a6b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
+top-signoff-8   f7c9a6b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-release-3  f7c9a6b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
+top-release-3   f7c9a6b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
 ==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+The runs at commits 7f9446b and f7c9a6b are the last two clean builds
+with ``make signoff`` and ``make handoff``, and those at f7c9a6b are
+release 1.0 (``release_1``). The hand-off of the build of 7f9446b failed
+its manifest, since later steps had merged the top's GDS again.
 
 ``top-eco-1`` and ``top-eco-2`` repeated the route stage of
 ``top-route-8`` from its global-route database, in working trees of the

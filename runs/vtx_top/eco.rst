@@ -109,4 +109,5 @@ sign-off's routing, antenna and slack checks passed:
    PASS  routing      6 of 6 items passed, 89 s
    figures: wire_length_um=1.4198e+06 period_ns=8.333 setup_slack_ns=0.054317 hold_slack_ns=0.036136
 
-The release build was then made from a clean checkout of that commit.
+The release build (``release_1``) followed at commit f7c9a6b, which also
+stops later steps from merging a GDS again.
