@@ -88,6 +88,16 @@ from   = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously, and the TAP leaves Test-Logic-Reset only on tms, so its release needs no synchronizer"
 
 # ---------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------
+# scan_en is free in shift, where it switches between the shift and the
+# capture cycles, so it takes the test pins' budget of 40% of the clock.
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_pct = [0, 40]
+
+# ---------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------
 [power]

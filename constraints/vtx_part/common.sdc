@@ -2,8 +2,9 @@
 # common.sdc: clock and port budgets of the partition
 # =====================================================================
 
-# Each mode file sets clk_period and test_value before sourcing this
-# file. A test_value of "free" leaves scan_en and test_mode untied.
+# Each mode file sets clk_period, test_value (test_mode) and scan_value
+# (scan_en) before sourcing this file. A value of "free" leaves the pin
+# untied.
 
 source /opt/signoff/sdc.tcl
 
@@ -25,10 +26,14 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------
 # Test pins
 # ---------------------------------------------------------------------
+# test_mode is static within a mode. scan_en is tied in func and bist,
+# and left free in shift, so that both the shift and the capture cycle
+# are timed with the enable switching at its input delay.
 if {$test_value ne "free"} {
-  # Scan enable and test mode are static within a mode, so they are
-  # tied here to time only the paths that the mode exercises
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+  set_case_analysis $test_value [get_ports test_mode]
+}
+if {$scan_value ne "free"} {
+  set_case_analysis $scan_value [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------

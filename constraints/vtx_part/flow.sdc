@@ -7,6 +7,7 @@
 # its results folder, so common.sdc is found through the environment.
 set clk_period 8.333
 set test_value free
+set scan_value free
 
 source [file join $::env(VTX_PART_SDC_DIR) common.sdc]
 

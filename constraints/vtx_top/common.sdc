@@ -24,10 +24,14 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------
 # Test mode
 # ---------------------------------------------------------------------
+# test_mode is static within a mode. scan_en is tied in func and bist,
+# and left free in shift, so that both the shift and the capture cycle
+# are timed with the enable switching at its input delay.
 if {$test_value ne "free"} {
-  # scan_en and test_mode are static within a mode, so they are tied
-  # here to time only the paths that the mode uses
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+  set_case_analysis $test_value [get_ports test_mode]
+}
+if {$scan_value ne "free"} {
+  set_case_analysis $scan_value [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------

@@ -8,6 +8,7 @@
 # environment.
 set clk_period 8.333
 set test_value free
+set scan_value free
 
 source [file join $::env(VTX_TOP_SDC_DIR) common.sdc]
 

@@ -250,6 +250,41 @@ foreach slab [split_even $by_x $chains] {
   lappend chain_units [concat [serpentine $down $strip 1] [serpentine $up $strip 0]]
 }
 
+# A caller's chain_firsts and chain_lasts name the flop that must open
+# or close each chain. It leaves the chain that its place gave it.
+proc take_unit {inst} {
+  upvar chain_units chain_units chains chains
+  set taken {}
+  for {set j 0} {$j < $chains} {incr j} {
+    set kept {}
+    foreach unit [lindex $chain_units $j] {
+      if {[lsearch -exact [lindex $unit 2] $inst] < 0} {
+        lappend kept $unit
+      } else {
+        set taken $unit
+      }
+    }
+    lset chain_units $j $kept
+  }
+  if {$taken eq ""} {
+    utl::error FLW 928 "[$inst getName] is not a scan flop of any chain"
+  }
+  return $taken
+}
+
+if {[info exists chain_firsts]} {
+  for {set k 0} {$k < $chains} {incr k} {
+    set unit [take_unit [lindex $chain_firsts $k]]
+    lset chain_units $k [concat [list $unit] [lindex $chain_units $k]]
+  }
+}
+if {[info exists chain_lasts]} {
+  for {set k 0} {$k < $chains} {incr k} {
+    set unit [take_unit [lindex $chain_lasts $k]]
+    lset chain_units $k [concat [lindex $chain_units $k] [list $unit]]
+  }
+}
+
 # ---------------------------------------------------------------------
 # Stitch
 # ---------------------------------------------------------------------

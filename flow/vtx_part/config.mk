@@ -110,6 +110,9 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(VTX_ROOT)/flow/vtx_part/pre_cts.tcl
 export POST_CTS_TCL           = $(VTX_ROOT)/flow/vtx_part/post_cts.tcl
+# Routed against estimated arrivals of the edge and the other registers
+export VTX_EDGE_ESTIMATE_SCALE  = 0.86
+export VTX_OTHER_ESTIMATE_SCALE = 1.0
 
 # Clock crossings of the macro stack route longer than estimated, which
 # moved hold after extraction by up to 0.13 ns against global route.
@@ -132,6 +135,7 @@ export LAYER_PARASITICS_FILE = $(VTX_ROOT)/flow/vtx_part/layer_rc.tcl
 # Diodes beside the SRAM inputs that carry an antenna ratio of over 20
 # inside the macro
 export PRE_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/macro_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/antenna_margin.tcl
 export VTX_MACRO_DIODE_CAR  = 20
 
 # Plain fill only, because the kit's decap cells break M1.b.

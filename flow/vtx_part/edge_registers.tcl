@@ -2,8 +2,10 @@
 # edge_registers.tcl: registers at the partition's ports
 # =====================================================================
 
-# Scan and test ports reach every flop and are left out
-set ::edge_skip_ports {clk scan_en test_mode scan_in* scan_out*}
+# Scan and test inputs reach every flop and are left out. The scan
+# outputs are kept: each chain's last flop meets the first flop of a
+# top segment across the edge, as the functional boundary registers do.
+set ::edge_skip_ports {clk scan_en test_mode scan_in*}
 
 proc edge_port_skipped {name} {
   foreach pattern $::edge_skip_ports {

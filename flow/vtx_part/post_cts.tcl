@@ -94,6 +94,46 @@ repair_clock_nets -max_wire_length 400
 global_connect
 
 # ---------------------------------------------------------------------
+# Edge tree off the main tree
+# ---------------------------------------------------------------------
+# The tree builder hangs the edge tree's root on the main tree, behind
+# two buffers that drive long wires and its own delay buffers. Long
+# wires scale by about 1.8 between the slow and the fast corner and the
+# top's clock cells by 2.3 to 2.5, so the top could not match that path
+# at both corners. The root is therefore fed from the clk port, and the
+# delay cells below make up the rest of the delay, so that the whole
+# path from the top's clock port to an edge register scales as the
+# top's own tree does.
+set port_net  [[$block findBTerm clk] getNet]
+set root_pin  [$::edge_root findITerm A]
+set old_net   [$root_pin getNet]
+$root_pin disconnect
+$root_pin connect $port_net
+
+# Buffers of the old branch that now drive nothing
+set removed 0
+while {$old_net ne "NULL" && [$old_net getSigType] eq "CLOCK" && [llength [$old_net getBTerms]] == 0} {
+  set driver NULL
+  set loads  0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL" || [[$driver getMaster] isSequential]} {
+    break
+  }
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  incr removed
+  set old_net $input_net
+}
+utl::info FLW 950 "edge tree root fed from [$port_net getName], $removed buffers of its old branch removed"
+
+# ---------------------------------------------------------------------
 # Edge register delay
 # ---------------------------------------------------------------------
 # Delay cells ahead of the edge tree's root bring the edge registers'
@@ -127,10 +167,21 @@ proc register_means {property edge_names} {
                [tcl::mathfunc::min {*}$edge] [tcl::mathfunc::max {*}$edge]]
 }
 
+# Placement estimates against the routed partition of part-route-12,
+# read with its extraction at each corner's capacitance: the edge
+# registers came 14% sooner than estimated (1.758 against 2.039 ns at
+# slow, 0.754 against 0.888 at fast), since the platform's wire
+# resistance is several times the extraction's on the edge tree's long
+# wires, while the other registers came within 2%. Both means are
+# scaled by those figures.
 proc edge_error {edge_names} {
+  set edge_scale  $::env(VTX_EDGE_ESTIMATE_SCALE)
+  set other_scale $::env(VTX_OTHER_ESTIMATE_SCALE)
   lassign [register_means arrival_max_rise $edge_names] slow_edge slow_other
   lassign [register_means arrival_min_rise $edge_names] fast_edge fast_other
-  return [expr {(($slow_edge - $slow_other) + ($fast_edge - $fast_other)) / 2.0}]
+  set slow_error [expr {$edge_scale * $slow_edge - $other_scale * $slow_other}]
+  set fast_error [expr {$edge_scale * $fast_edge - $other_scale * $fast_other}]
+  return [expr {($slow_error + $fast_error) / 2.0}]
 }
 
 set delay_cells 0

@@ -144,6 +144,7 @@ export SCAN_BUFFER           = sg13g2_buf_2
 export SCAN_EXCLUDE          = u_tap.*
 export SCAN_SYNC_FIRST       = *sync*stage1*
 export SCAN_TIE_LOW          = sg13g2_tielo L_LO
+export SCAN_SEGMENT_FIRST    = u_spine.bc_data*
 export SCAN_OUT_GATE         = sg13g2_and2_1 A B X
 
 # Storage registers have no reset, and each one's RESET_B got a tie cell
@@ -232,6 +233,9 @@ export PRE_DETAIL_ROUTE_TCL  = $(VTX_TOP_FLOW)/partition_diodes.tcl
 # changed nets stood at 21 violations after ten rounds (top-route-6),
 # and 449 started from 6,659 (top-route-7).
 VTX_TOP_ECO ?= 1
+# The ECO also trims the clock of any top edge register that routing
+# left this far ahead of the partitions' edge registers, in ns.
+export VTX_ECO_TRIM_LIMIT = 0.08
 ifeq ($(VTX_TOP_ECO),1)
   export POST_DETAIL_ROUTE_TCL = $(VTX_TOP_FLOW)/eco.tcl
 endif

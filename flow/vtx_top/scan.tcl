@@ -75,6 +75,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # ---------------------------------------------------------------------
+# First flop of each segment
+# ---------------------------------------------------------------------
+# The pair from a partition's last chain register into the segment's
+# first flop is a boundary path, held to the same clock skew as the
+# functional ones. Each segment therefore starts at the spine register
+# nearest to the partition's scan output, which sits on the tree
+# balanced to the partition's edge registers, rather than at whatever
+# flop the order by location puts first.
+set chain_firsts {}
+set spine_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SCAN_SEGMENT_FIRST) [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend spine_flops $inst
+  }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set part  [$block findInst [lindex $partition_names [expr {$chain / 2}]]]
+  set box   [[$part findITerm "scan_out\[[expr {$chain % 2}]\]"] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  set best 0
+  foreach inst $spine_flops {
+    if {[lsearch -exact $chain_firsts $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    utl::error FLW 926 "No flop matching $::env(SCAN_SEGMENT_FIRST) left to start chain $chain"
+  }
+  lappend chain_firsts $nearest
+  utl::info FLW 927 [format "Chain %d starts at %s, %.0f um from the partition's scan output" $chain \
+    [$nearest getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ---------------------------------------------------------------------
 # Top segments
 # ---------------------------------------------------------------------
 source [file join $common scan_stitch.tcl]
