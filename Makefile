@@ -297,3 +297,15 @@ test:
 
 ci:
 	bash .ci/run
+
+# ---------------------------------------------------------------------
+# Cell counts against the size estimate
+# ---------------------------------------------------------------------
+.PHONY: cell-count
+
+cell-count:
+	@set -o pipefail ; for level in vtx_part vtx_top ; do \
+	  results=build/$$level/results/ihp-sg13g2/$$level/base ; \
+	  COUNT_LEVEL=$$level COUNT_ODBS="synth $$results/1_synth.odb placed $$results/3_place.odb final $$results/6_final.odb" \
+	    openroad -no_init -exit flow/common/cell_count.tcl 2>&1 | grep -E '^(vtx_|CHECK)' || exit 1 ; \
+	done

@@ -312,8 +312,12 @@ Mode       ``clk``   ``tck``  ``scan_en``  ``test_mode``  Macro BIST enables
 =========  ========  =======  ===========  =============  ==================
 ``func``   8.333 ns  100 ns   0            0              0
 ``bist``   8.333 ns  100 ns   0            0              1
-``shift``  40 ns     100 ns   1            1              not set
+``shift``  40 ns     100 ns   switching    1              not set
 =========  ========  =======  ===========  =============  ==================
+
+In ``shift`` the tester raises ``scan_en`` for the shift cycles and
+lowers it for each capture cycle, so the mode times both kinds of cycle
+at 25 MHz, with ``scan_en`` arriving at its port budget of section 9.2.
 
 5.4 Clock gating
 ~~~~~~~~~~~~~~~~
@@ -597,6 +601,7 @@ Ports                        Clock   Mode           External     Left inside
 ``tms``, ``tdi``             tck     all            40 ns in     59.75 ns
 ``tdo``                      tck     all            40 ns out    9.75 ns
 ``scan_in``, ``scan_out``    clk     shift          16 ns        23.75 ns
+``scan_en``                  clk     shift          16 ns in     23.75 ns
 ===========================  ======  =============  ===========  ===============
 
 ``in_ready`` comes straight from a flip-flop.
@@ -609,43 +614,81 @@ and every spine and merge stage at the top is a register. Each boundary
 path is therefore a register-to-register path of wire and repeaters, and
 takes at most half a cycle (4.17 ns).
 
-The partition's boundary registers (those that capture ``bc_*``,
-``bist_run`` and ``rst_n``, and those that launch ``pk_*`` and
-``bist_*``, 143 in all) are the only partition registers that meet a top
-register. They are found by query from the ports, placed within 200 um of
-the partition's north edge, and clocked by a tree of their own behind one
-buffer below the ``clk`` pin. The tree builder balances that tree against
-the rest of the partition's tree, and delay cells ahead of its buffer
-bring it later where it comes out early. Where it comes out late, paths
-from the partition's other registers to its boundary registers lose
-that time, and the partition's own timing closing absorbs it. The top's tree delivers
-``clk`` to each partition's clock pin early by the boundary registers'
-insertion delay, which the partition's views state for each corner
-beside the Liberty view. The view's own largest insertion delay belongs
-to a register deep in the partition that meets no top register, so it is
-not used.
+The partition's edge registers are those that capture ``bc_*``,
+``bist_run`` and ``rst_n``, and those that launch ``pk_*``, ``bist_*``
+and ``scan_out``. They are found by query from the ports and placed
+within 200 um of the partition's north edge, and each partition scan
+chain ends at the ungated edge register nearest to its ``scan_out`` pin.
+They are clocked by a tree of their own behind one buffer below the
+``clk`` pin. That buffer is fed from the ``clk`` pin through a short
+chain of delay cells, not from the partition's main tree, and the chain
+brings the edge registers' mean arrival to that of the other partition
+registers, averaged over the slow and the fast corner. The views state
+the edge registers' mean arrival after the ``clk`` pin for each corner,
+and the top's tree delivers ``clk`` to each partition's pin early by that
+figure.
 
-The 150-ps balance between top and partition registers is shared out as
-below. The targets are well below the skew of the first routed
-partition, whose boundary registers spread over 0.7 ns at the slow
-corner because the stock tree gave them no common branch.
+The top's registers that meet a partition (the spine's second stage,
+the merge's first stage, the MBIST controls and status, the partition
+reset and the first flop of each top scan segment) are found by query
+from the partition pins. Each top scan segment starts at the spine
+register nearest to its partition's ``scan_out`` pin. The top's tree is
+balanced so that the mean of those registers meets the partitions' edge
+registers at both corners.
 
-================================================  ==============  ==========
-Figure                                            Target          Corner
-================================================  ==============  ==========
-Spread of the partition's boundary registers      60 ps           each
-Their mean against the other partition registers  not later       slow, fast
-                                                  than 200 ps
-Top registers' mean against the boundary mean     150 ps          each
-Boundary insertion delay after the clock pin      2.3 ns at most  slow
-================================================  ==============  ==========
+The two sides must scale alike between the corners, since one balance
+has to meet both. The clock cells on both sides scale by about the same
+factor between ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, as listed
+below, while a buffer that drives a long wire scales by only about 1.8.
+In release 1.0 the partition's edge tree hung on its main tree behind
+two such long-wire stages, so the partition side scaled by 2.17 against
+the top's 2.35, and a balance that met one corner missed the other by
+about 0.23 ns in all. The partition's edge path now holds no long-wire
+stage.
+
+=========================  ===============  ===============  =====
+Clock cell                 Slow (ns)        Fast (ns)        Ratio
+=========================  ===============  ===============  =====
+``sg13g2_buf_2``           0.143            0.057            2.51
+``sg13g2_dlygate4sd1_1``   0.215            0.087            2.47
+``sg13g2_dlygate4sd2_1``   0.292            0.124            2.35
+``sg13g2_dlygate4sd3_1``   0.850            0.400            2.13
+=========================  ===============  ===============  =====
+
+The flat timing check applies the 150-ps budget to every register pair
+across a partition edge, at every corner, as the difference of the two
+registers' clock arrivals (each the mean of its early and late arrival).
+The budget of a pair is the sum of three parts, shared out as below.
+Every clock cell's typical delay lies between its fast and slow delays,
+about a third of the way from fast to slow, so a pair that meets the
+budget at the slow and the fast corner meets it at the typical corner
+too.
+
+===================================================  ==========  ==================
+Part of a pair's skew                                Budget      Where it is judged
+===================================================  ==========  ==================
+Mean of the top's edge registers against the mean    50 ps       slow and fast
+of the partitions' edge registers
+Partition edge register against the partitions'      15 ps       each corner
+mean (a spread of 30 ps)
+Top edge register against the top's mean, after      85 ps       each corner
+the ECO's clock trim
+Total, every pair                                    150 ps      each corner
+===================================================  ==========  ==================
+
+The tree's estimate does not see every detour that routing takes, so a
+few leaf groups of the top's edge registers come out ahead of the
+others. The ECO on the routed top reads the extracted arrivals at the
+slow and the fast corner and puts a delay cell ahead of the clock pin of
+every top edge register that is more than 80 ps early at either corner,
+where one of the cells above lowers the larger of its two errors.
 
 Without this balance every boundary bit would see about -1.3 ns of hold
 slack before wire delay (0.44 ns clock-to-output less a 1.7-ns insertion
 delay and the 0.05-ns hold uncertainty), and would need hold buffers in
-bulk. The flow measures the first two figures when it builds the tree
+bulk. The flow measures the partition figures when it builds the tree
 and again when it writes the views, and the project's clock balance and
-flat timing checks judge the other two on the routed top at every corner.
+flat timing checks judge the pairs on the routed top at every corner.
 
 9.4 Memory paths
 ~~~~~~~~~~~~~~~~

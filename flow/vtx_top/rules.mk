@@ -239,9 +239,8 @@ vtx_top-image: $(VTX_TOP_PLACED)
 
 # Picture of the routed top for the README, from its merged GDS
 vtx_top-picture: $(VTX_TOP_FINAL)/6_final.gds
-	klayout -zz -r $(VTX_TOP_ROOT)/flow/common/gds_image.py \
+	klayout -zz -r $(VTX_TOP_ROOT)/flow/common/top_image.py \
 	  -rd gds=$(VTX_TOP_FINAL)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd png=$(VTX_TOP_WORK)/vtx_top_routed.png
 
 # ---------------------------------------------------------------------

@@ -18,11 +18,53 @@ MARGIN_PX = 12
 BAR_PX = 24
 DOT_PX = 2
 BLOCK_DOT_PX = 14
+TICK_PX = 8
+GAP_PX = 6
+FONT_SCALE = 3
 
 # Blue for the least drop through cyan, green and yellow to red for the worst
 STOPS = numpy.array([[0, 0, 160], [0, 170, 230], [40, 190, 60], [250, 210, 0], [220, 20, 20]], dtype=float)
 EMPTY = (255, 255, 255)
 OUTLINE = (150, 150, 150)
+INK = (40, 40, 40)
+TITLE = "drop in mV, below VDD and above VSS"
+
+# Five by seven glyphs for the scale's figures and title. The comma and
+# the p reach two rows below the line, into the gap under it.
+FONT = {
+    "0": (".###.", "#...#", "#..##", "#.#.#", "##..#", "#...#", ".###."),
+    "1": ("..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "2": (".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"),
+    "3": ("#####", "...#.", "..#..", "...#.", "....#", "#...#", ".###."),
+    "4": ("...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."),
+    "5": ("#####", "#....", "####.", "....#", "....#", "#...#", ".###."),
+    "6": ("..##.", ".#...", "#....", "####.", "#...#", "#...#", ".###."),
+    "7": ("#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."),
+    "8": (".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."),
+    "9": (".###.", "#...#", "#...#", ".####", "....#", "...#.", ".##.."),
+    ".": (".....", ".....", ".....", ".....", ".....", ".##..", ".##.."),
+    ",": (".....", ".....", ".....", ".....", ".....", ".##..", ".##..", "..#..", ".#..."),
+    "-": (".....", ".....", ".....", "#####", ".....", ".....", "....."),
+    " ": (".....", ".....", ".....", ".....", ".....", ".....", "....."),
+    "D": ("####.", "#...#", "#...#", "#...#", "#...#", "#...#", "####."),
+    "S": (".####", "#....", "#....", ".###.", "....#", "....#", "####."),
+    "V": ("#...#", "#...#", "#...#", ".#.#.", ".#.#.", "..#..", "..#.."),
+    "a": (".....", ".....", ".###.", "....#", ".####", "#...#", ".####"),
+    "b": ("#....", "#....", "#.##.", "##..#", "#...#", "#...#", "####."),
+    "d": ("....#", "....#", ".##.#", "#..##", "#...#", "#...#", ".####"),
+    "e": (".....", ".....", ".###.", "#...#", "#####", "#....", ".###."),
+    "i": ("..#..", ".....", ".##..", "..#..", "..#..", "..#..", ".###."),
+    "l": (".##..", "..#..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "m": (".....", ".....", "##.#.", "#.#.#", "#.#.#", "#...#", "#...#"),
+    "n": (".....", ".....", "#.##.", "##..#", "#...#", "#...#", "#...#"),
+    "o": (".....", ".....", ".###.", "#...#", "#...#", "#...#", ".###."),
+    "p": (".....", ".....", "####.", "#...#", "#...#", "#...#", "####.", "#....", "#...."),
+    "r": (".....", ".....", "#.##.", "##..#", "#....", "#....", "#...."),
+    "v": (".....", ".....", "#...#", "#...#", ".#.#.", ".#.#.", "..#.."),
+    "w": (".....", ".....", "#...#", "#...#", "#.#.#", "#.#.#", ".#.#."),
+}
+GLYPH_PX = 7 * FONT_SCALE
+ADVANCE_PX = 6 * FONT_SCALE
 
 arguments = argparse.ArgumentParser()
 arguments.add_argument("--run", required=True)
@@ -120,7 +162,7 @@ def colour(drop):
 # ---------------------------------------------------------------------
 pixels_per_um = (WIDTH_PX - 2 * MARGIN_PX) / (die[2] - die[0])
 panel_height = int(round((die[3] - die[1]) * pixels_per_um))
-height = 3 * MARGIN_PX + 2 * panel_height + MARGIN_PX + BAR_PX + MARGIN_PX
+height = 3 * MARGIN_PX + 2 * panel_height + MARGIN_PX + BAR_PX + TICK_PX + 3 * GAP_PX + 2 * GLYPH_PX + MARGIN_PX
 image = numpy.full((height, WIDTH_PX, 3), EMPTY, dtype=numpy.uint8)
 
 
@@ -166,9 +208,38 @@ for index, rail in enumerate(("VDD", "VSS")):
     name, x, y, drop = max(rails[rail], key=lambda node: node[3])
     summary.append(f"{rail}: {len(rails[rail])} nodes, worst {drop:.2f} mV at {name} ({x:.2f}, {y:.2f})")
 
+
+# ---------------------------------------------------------------------
+# Colour bar with its scale in mV
+# ---------------------------------------------------------------------
+def write(text, top, centre):
+    width = len(text) * ADVANCE_PX - FONT_SCALE
+    left = min(max(centre - width // 2, MARGIN_PX), WIDTH_PX - MARGIN_PX - width)
+    for index, letter in enumerate(text):
+        glyph = numpy.array([[dot == "#" for dot in row] for row in FONT[letter]])
+        mask = numpy.kron(glyph, numpy.ones((FONT_SCALE, FONT_SCALE), dtype=bool))
+        column = left + index * ADVANCE_PX
+        image[top:top + mask.shape[0], column:column + 5 * FONT_SCALE][mask] = INK
+
+
 bar_top = 3 * MARGIN_PX + 2 * panel_height
-ramp = numpy.linspace(least, worst, WIDTH_PX - 2 * MARGIN_PX)
+bar_width = WIDTH_PX - 2 * MARGIN_PX
+ramp = numpy.linspace(least, worst, bar_width)
 image[bar_top:bar_top + BAR_PX, MARGIN_PX:WIDTH_PX - MARGIN_PX] = colour(ramp)[None, :, :]
+
+# Ticks on a round step, one, two or five times a power of ten, that
+# fits four to ten times into the range
+magnitude = 10.0 ** numpy.floor(numpy.log10((worst - least) / 4.0))
+step = next(magnitude * factor for factor in (1.0, 2.0, 5.0, 10.0) if (worst - least) / (magnitude * factor) <= 10.0)
+decimals = max(0, int(-numpy.floor(numpy.log10(step))))
+tick_top = bar_top + BAR_PX
+label_top = tick_top + TICK_PX + GAP_PX
+for value in numpy.arange(numpy.ceil(least / step) * step, worst + step / 1000.0, step):
+    column = MARGIN_PX + int(round((value - least) / (worst - least) * (bar_width - 1)))
+    image[tick_top:tick_top + TICK_PX, column - 1:column + 2] = INK
+    write(f"{value:.{decimals}f}", label_top, column)
+
+write(TITLE, label_top + GLYPH_PX + 2 * GAP_PX, WIDTH_PX // 2)
 
 
 # ---------------------------------------------------------------------
