@@ -14,17 +14,19 @@ the section numbers in the fix column are those of the specification.
 The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
-means that it has not run yet, and failed that it ran and failed. B3
-still fails on the routed top. The top's tree is now balanced to the
-partitions' boundary registers, which sit on a tree of their own within
-24 ps of each other, but it was balanced on placement parasitics and
-routes 0.4 ns slower at the slow corner, so flat timing gives a boundary
-skew of 0.696 ns there (``runs/vtx_top/route_4.rst``). The IR estimate of
-B2 rests on planned currents, and B4 is judged on the routed partition,
-where hold is met at every corner. E7 was found after the RTL freeze. Its
+means that it has not run yet, and failed that it ran and failed. The
+statuses are those of the clean build of commit 882cf7c that the README
+names (``runs/vtx_top/boundary_skew.rst``, section 6). B3 still fails
+there at the slow corner alone: flat timing passes at the typical and
+fast corners and gives a boundary skew of 0.168 ns at slow, where the
+top's edge registers routed about 0.09 ns later than the balance had
+estimated. The IR estimate of B2 rests
+on planned currents, and B4 is judged on the routed partition, where
+hold is met at every corner. E7 was found after the RTL freeze. Its
 check failed on the final netlists built before the fix, where all 27
 enable pins of the partition's five macros are asserted during shift,
-and passes on the rebuilt ones, where none is.
+and passes on the rebuilt ones, where none is. Sections 5 and 6 hold the
+findings on the clock plan of release 1.1 and on the scan enable.
 
 1. Ordinary operation
 ---------------------
@@ -161,3 +163,59 @@ C5   After a window end whose tag differs from the   minor      The primitive ca
      had no definition.                                         (Penkridge-VTX interface, section 6).
 ===  ==============================================  =========  ============================================  ====================  =======
 
+
+5. Review of the release 1.1 clock plan
+---------------------------------------
+
+The clock plan of release 1.1 (specification, section 9.3) was reviewed
+before its first clean build by a reader who had no part in it, with the
+plan, the scripts and the release 1.0 databases. The cases below were
+reported with their failing figures. K4 was found by reading the same
+figures while the plan was written.
+
+===  ==============================================  =========  ============================================  ====================  =======
+ID   Failing case                                    Severity   Fix in the specification                      Covered by            Status
+===  ==============================================  =========  ============================================  ====================  =======
+K1   The last flop of partition chain 0,             serious    Each partition chain ends at the ungated      flat timing           passed
+     ``u_mbist/fail[0]``, sat behind the MBIST                  edge register nearest to its ``scan_out``
+     clock gate and off the edge tree. Against a                pin (9.3).
+     top segment starting at a spine register the
+     scan pair came to -0.28 ns at slow and -0.21
+     ns at fast by
+     estimate, and to -0.676 ns and -0.455 ns in
+     the flat check of ``top-route-15``.
+K2   With the edge tree fed from the ``clk`` pin,    moderate   The edge tree's delay is set on estimates     partition hold and    failed
+     hold paths out of the edge registers lose the              scaled to the routed partition, so that the   setup, sign-off
+     credit of a shared clock path (0.06 ns at                  edge registers stay at the other registers'
+     fast on ``reset`` into ``u_mbist/fail[0]``).               mean (9.3).
+     In ``part-route-12``, whose edge registers
+     came 0.30 ns early at slow, hold repair put
+     three delay cells on ``reset`` and its path to
+     a bank clock gate missed setup by 0.296 ns.
+K3   Setup from ``bc_*`` into the edge registers     minor      None needed.                                  partition setup,      passed
+     loses the shared-path credit too, about 0.23                                                             sign-off
+     ns of the 0.42 ns that ``bc_data[30]`` into
+     ``residual_base[8]`` had at slow.
+K4   The top balanced the mean of all its            moderate   The top's balance and the clock balance       flat timing, clock    failed
+     registers, while the check judges those that               check take only the top registers that meet   balance
+     meet a partition. After routing a few leaf                 a partition, and the ECO trims those that
+     groups of them came 0.15 to 0.25 ns early at               routing left more than 80 ps early (9.3).
+     slow (``u_spine.bc_data[91]`` at -0.246 ns in
+     ``top-route-15``).
+===  ==============================================  =========  ============================================  ====================  =======
+
+6. Scan enable
+--------------
+
+The finding below came from the review of release 1.0.
+
+===  ==============================================  =========  ============================================  ====================  =======
+ID   Failing case                                    Severity   Fix in the specification                      Covered by            Status
+===  ==============================================  =========  ============================================  ====================  =======
+S1   Every sign-off mode held ``scan_en`` by case    moderate   ``scan_en`` is free in ``shift``, with its    sign-off ``shift``    passed
+     analysis, so its switch from the port to the               port budget at 40% of the 40-ns cycle, and    timing of both
+     8,696 scan flops and every clock gate's test               ``test_mode`` is held at 1 (5.3, 9.2).        levels
+     input, and the capture cycle between shifts,
+     were timed in no mode. A slow ``scan_en`` tree
+     would pass sign-off and fail on the tester.
+===  ==============================================  =========  ============================================  ====================  =======

@@ -23,6 +23,13 @@ column ran on those databases or on those runs' outputs. Figures marked as estim
 derived from measured ones by the stated rule and were not measured
 themselves.
 
+The scan enable's timing in ``shift`` (sections 6.1, 6.2 and 7.1) is that
+of the main branch after release 1.0, whose clean build of commit
+882cf7c times ``scan_en`` switching in ``shift`` at both levels and
+meets it (``part-signoff-10``, ``top-signoff-9``). Release 1.0's hand-off
+SDC of ``shift`` still holds ``scan_en`` at 1, and that build is not
+released, since its partition fails sign-off.
+
 1. Outline and layers
 ---------------------
 
@@ -305,15 +312,17 @@ and status, and leaves traffic alone. With ``test_mode`` high, the
 6.1 Modes
 ~~~~~~~~~
 
-The block has three modes, set by the static pins below. Each SDC in
-the handoff holds these values as case analysis.
+The block has three modes, set by the pins below. Each SDC in the
+handoff holds these values as case analysis, except ``scan_en`` in
+``shift``, which switches between the shift and the capture cycles and
+is timed at its port budget.
 
 =========  ===========  =============  ========  ========  ==========================================
 Mode       ``scan_en``  ``test_mode``  ``clk``   ``tck``   Use
 =========  ===========  =============  ========  ========  ==========================================
 ``func``   0            0              8.333 ns  100 ns    Traffic
 ``bist``   0            0              8.333 ns  100 ns    MBIST started from the TAP
-``shift``  1            1              40 ns     100 ns    Scan shift
+``shift``  switching    1              40 ns     100 ns    Scan shift and capture
 =========  ===========  =============  ========  ========  ==========================================
 
 The ``bist`` mode differs from ``func`` only in its name, because MBIST
@@ -334,6 +343,7 @@ Ports                          Clock   Mode           Budget outside the block
 ``out_data``, ``out_valid``    clk     func, bist     Output delay 3.75 ns
 ``tms``, ``tdi``, ``tdo``      tck     all            40% of the period (40 ns)
 ``scan_in``, ``scan_out``      clk     shift          40% of the period (16 ns)
+``scan_en``                    clk     shift          Input delay 40% of the period (16 ns)
 =============================  ======  =============  ======================================
 
 Every mode applies an uncertainty of 0.25 ns for setup and 0.05 ns for
@@ -370,7 +380,9 @@ given below.
 Pin            State in shift
 =============  ======================================================
 ``clk``        40 ns (25 MHz), as the shift clock
-``scan_en``    1
+``scan_en``    1 for the shift cycles and 0 for each capture cycle,
+               changed no earlier than the clock edge at the pin and
+               settled within 16 ns of it
 ``test_mode``  1
 ``rst_n``      Held high, since it drives every reset in test mode
 ``trst_n``     Low in the shift check. The TAP is off the chains, so it
@@ -378,6 +390,15 @@ Pin            State in shift
 ``scan_in``    Driven within 16 ns of the ``clk`` edge
 ``scan_out``   Sampled 16 ns before the next ``clk`` edge
 =============  ======================================================
+
+In ``top-signoff-9`` the tightest ``scan_en`` paths of ``shift`` at the
+slow corner are the one through each chain's output gate to
+``scan_out[5]``, with 1.249 ns of slack against the 16-ns budgets of both
+pins, and those to the partitions' ``scan_en`` pins, with 10.344 ns. In
+the partition (``part-signoff-10``) the worst is the test input of bank
+1's clock gate, with 13.563 ns. The tester must therefore hold
+``scan_en`` still until the ``clk`` edge has reached the block and have
+it settled within 16 ns after it, as for ``scan_in``.
 
 With ``scan_en`` low, each ``scan_out`` pin is held low by an AND gate
 at the chain's end. Every clock gate takes ``scan_en`` on its test

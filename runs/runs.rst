@@ -11,76 +11,86 @@ run name is the level, the stage reached and a number. Slack is at
 sign-off SDC of the mode named; placement runs have ideal clocks. Area is
 the standard-cell area. A dash means the stage did not produce the figure.
 
-==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
-Run             Commit   Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
-==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
-part-place-1    ccdb78e  placement        +0.98     0         -0.28      \-        \-     206,087     ``vtx_part/place_1``
-top-place-1     dd810fa  placement        -0.42     \-        \-         \-        \-     \-          ``vtx_top/place_1``
-top-place-2     dd810fa  placement        -0.09     -0.14     \-         \-        \-     234,918     ``vtx_top/place_1``
-top-ir-1        dd810fa  floorplan        \-        \-        \-         \-        \-     \-          ``vtx_top/ir_estimate``
-part-place-ci   a62dc32  placement        +0.98     0         \-         \-        \-     206,063     ``vtx_part/place_1``
-top-place-ci    a62dc32  placement        +0.03     0         +0.29      \-        \-     234,836     ``vtx_top/place_1``
-part-cts-1      \-       global route     \-        \-        \-         overflow  \-     \-          ``vtx_part/macro_clock``
-part-route-1    \-       sign-off         -0.093    -0.093    -0.024     0         0      233,250     ``vtx_part/route_1``
-part-route-2    \-       sign-off         +0.413    0         -0.084     0         0      233,566     ``vtx_part/route_1``
-part-route-3    \-       sign-off         +0.053    0         +0.029     0         0      243,534     ``vtx_part/route_1``
-part-route-4    2210f79  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/route_1``
-part-signoff-1  2210f79  sign-off PASS    +0.463    0         +0.069     0         0      244,750     ``vtx_part/signoff_1``
-top-cts-1       2481bfb  clock tree       -0.16     \-        \-         \-        \-     \-          ``vtx_top/cts_1``
-top-grt-1       2481bfb  global route     \-        \-        \-         5,035     \-     \-          ``vtx_top/grt_1``
-top-grt-2       2481bfb  global route     \-        \-        \-         0         \-     \-          ``vtx_top/grt_1``
-top-route-1     2481bfb  stopped          \-        \-        \-         0         78     \-          ``vtx_top/route_1``
-part-route-5    dd54de8  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
-part-signoff-2  dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
-part-signoff-3  dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
-top-cts-2       558e4a3  clock tree       0.00      \-        \-         \-        \-     \-          ``vtx_top/cts_2``
-top-route-2     367d301  GDS              \-        \-        \-         0         0      \-          ``vtx_top/route_2``
-top-route-3     dd54de8  GDS              -2.12     -53.90    \-         0         0      257,857     ``vtx_top/route_2``
-top-signoff-1   dd54de8  sign-off FAIL    -2.830    -102.2    -0.025     0         4,096  257,857     ``vtx_top/signoff_1``
-top-signoff-1b  dd54de8  lvs, levels, ir  \-        \-        \-         \-        \-     \-          ``vtx_top/signoff_1``
-top-drc-2       dd54de8  drc PASS         \-        \-        \-         \-        0      \-          ``vtx_top/drc_2``
-part-route-6    32159bc  GDS, views       +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
-part-signoff-4  32159bc  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
-top-route-4     32159bc  GDS              -1.52     -50.65    -0.201     0         0      262,014     ``vtx_top/route_4``
-top-route-5     658d562  route, ECO       -3.678    \-        -2.622     0         0      \-          ``vtx_top/route_4``
-top-signoff-2   32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
-top-signoff-3   32159bc  sign-off OPEN    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
-top-route-6     9f06181  stopped (ECO)    +0.034    \-        +0.022     0         21     \-          ``vtx_top/route_4``
-part-signoff-5  d001aca  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_top/clock_plan``
-top-route-7     d001aca  stopped (ECO)    -0.230    \-        -1.000     0         0      \-          ``vtx_top/clock_plan``
-part-route-7    a22bd1f  GDS, views       \-        \-        \-         0         0      \-          ``vtx_part/antenna_strict``
-top-grt-3       a4dd932  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
-top-grt-4       8e21ccf  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
-part-route-8    2592454  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
-part-signoff-6  d3a9d92  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
-top-route-8     d3a9d92  GDS              -0.010    -0.010    +0.036     0         0      282,582     ``vtx_top/closing``
-top-signoff-4   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
-top-signoff-5   10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
-part-release-1  10639fa  release PASS     +0.422    0         +0.039     \-        0      247,814     ``vtx_top/closing``
-top-release-1   10639fa  release FAIL     -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
-top-route-9     c7ff78c  GDS              -0.010    -0.010    \-         0         0      \-          ``vtx_top/closing``
-top-eco-1       fd4b838  GDS (ECO)        +0.054    0         +0.036     0         \-     \-          ``vtx_top/eco``
-part-route-9    2ece627  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
-part-signoff-7  2ece627  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
-top-route-10    2ece627  GDS (ECO)        +0.054    0         +0.036     0         9,986  \-          ``vtx_top/eco``
-top-signoff-6   2ece627  stopped (drc)    +0.054    0         +0.036     \-        9,986  \-          ``vtx_top/eco``
-top-cts-3       2ece627  stopped (CTS)    -6.65     \-        \-         \-        \-     \-          ``vtx_top/boundary_skew``
-top-route-11    2ece627  stopped (route)  \-        \-        \-         0         452    \-          ``vtx_top/boundary_skew``
-top-route-12    2ece627  GDS              -0.652    -11.31    +0.019     0         0      \-          ``vtx_top/boundary_skew``
-top-eco-2       7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      \-          ``vtx_top/eco``
-part-route-10   7f9446b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
-part-signoff-8  7f9446b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
-top-route-13    7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
-top-signoff-7   7f9446b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
-part-release-2  7f9446b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
-top-release-2   7f9446b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
-part-route-11   f7c9a6b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
-part-signoff-9  f7c9a6b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
-top-route-14    f7c9a6b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
-top-signoff-8   f7c9a6b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
-part-release-3  f7c9a6b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
-top-release-3   f7c9a6b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
-==============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+Run              Commit   Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+part-place-1     ccdb78e  placement        +0.98     0         -0.28      \-        \-     206,087     ``vtx_part/place_1``
+top-place-1      dd810fa  placement        -0.42     \-        \-         \-        \-     \-          ``vtx_top/place_1``
+top-place-2      dd810fa  placement        -0.09     -0.14     \-         \-        \-     234,918     ``vtx_top/place_1``
+top-ir-1         dd810fa  floorplan        \-        \-        \-         \-        \-     \-          ``vtx_top/ir_estimate``
+part-place-ci    a62dc32  placement        +0.98     0         \-         \-        \-     206,063     ``vtx_part/place_1``
+top-place-ci     a62dc32  placement        +0.03     0         +0.29      \-        \-     234,836     ``vtx_top/place_1``
+part-cts-1       \-       global route     \-        \-        \-         overflow  \-     \-          ``vtx_part/macro_clock``
+part-route-1     \-       sign-off         -0.093    -0.093    -0.024     0         0      233,250     ``vtx_part/route_1``
+part-route-2     \-       sign-off         +0.413    0         -0.084     0         0      233,566     ``vtx_part/route_1``
+part-route-3     \-       sign-off         +0.053    0         +0.029     0         0      243,534     ``vtx_part/route_1``
+part-route-4     2210f79  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/route_1``
+part-signoff-1   2210f79  sign-off PASS    +0.463    0         +0.069     0         0      244,750     ``vtx_part/signoff_1``
+top-cts-1        2481bfb  clock tree       -0.16     \-        \-         \-        \-     \-          ``vtx_top/cts_1``
+top-grt-1        2481bfb  global route     \-        \-        \-         5,035     \-     \-          ``vtx_top/grt_1``
+top-grt-2        2481bfb  global route     \-        \-        \-         0         \-     \-          ``vtx_top/grt_1``
+top-route-1      2481bfb  stopped          \-        \-        \-         0         78     \-          ``vtx_top/route_1``
+part-route-5     dd54de8  sign-off         +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+part-signoff-2   dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+part-signoff-3   dd54de8  sign-off PASS    +0.463    0         +0.069     0         0      244,752     ``vtx_part/signoff_1``
+top-cts-2        558e4a3  clock tree       0.00      \-        \-         \-        \-     \-          ``vtx_top/cts_2``
+top-route-2      367d301  GDS              \-        \-        \-         0         0      \-          ``vtx_top/route_2``
+top-route-3      dd54de8  GDS              -2.12     -53.90    \-         0         0      257,857     ``vtx_top/route_2``
+top-signoff-1    dd54de8  sign-off FAIL    -2.830    -102.2    -0.025     0         4,096  257,857     ``vtx_top/signoff_1``
+top-signoff-1b   dd54de8  lvs, levels, ir  \-        \-        \-         \-        \-     \-          ``vtx_top/signoff_1``
+top-drc-2        dd54de8  drc PASS         \-        \-        \-         \-        0      \-          ``vtx_top/drc_2``
+part-route-6     32159bc  GDS, views       +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
+part-signoff-4   32159bc  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_part/edge_tree``
+top-route-4      32159bc  GDS              -1.52     -50.65    -0.201     0         0      262,014     ``vtx_top/route_4``
+top-route-5      658d562  route, ECO       -3.678    \-        -2.622     0         0      \-          ``vtx_top/route_4``
+top-signoff-2    32159bc  sign-off FAIL    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
+top-signoff-3    32159bc  sign-off OPEN    -1.52     -50.65    -0.201     \-        0      262,014     ``vtx_top/route_4``
+top-route-6      9f06181  stopped (ECO)    +0.034    \-        +0.022     0         21     \-          ``vtx_top/route_4``
+part-signoff-5   d001aca  sign-off PASS    +0.466    0         +0.033     0         0      245,474     ``vtx_top/clock_plan``
+top-route-7      d001aca  stopped (ECO)    -0.230    \-        -1.000     0         0      \-          ``vtx_top/clock_plan``
+part-route-7     a22bd1f  GDS, views       \-        \-        \-         0         0      \-          ``vtx_part/antenna_strict``
+top-grt-3        a4dd932  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
+top-grt-4        8e21ccf  stopped (GRT)    \-        \-        \-         GRT-0232  \-     \-          ``vtx_top/clock_plan``
+part-route-8     2592454  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
+part-signoff-6   d3a9d92  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/closing``
+top-route-8      d3a9d92  GDS              -0.010    -0.010    +0.036     0         0      282,582     ``vtx_top/closing``
+top-signoff-4    10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+top-signoff-5    10639fa  sign-off OPEN    -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+part-release-1   10639fa  release PASS     +0.422    0         +0.039     \-        0      247,814     ``vtx_top/closing``
+top-release-1    10639fa  release FAIL     -0.010    -0.010    +0.036     \-        0      282,582     ``vtx_top/closing``
+top-route-9      c7ff78c  GDS              -0.010    -0.010    \-         0         0      \-          ``vtx_top/closing``
+top-eco-1        fd4b838  GDS (ECO)        +0.054    0         +0.036     0         \-     \-          ``vtx_top/eco``
+part-route-9     2ece627  GDS, views       +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
+part-signoff-7   2ece627  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``vtx_top/eco``
+top-route-10     2ece627  GDS (ECO)        +0.054    0         +0.036     0         9,986  \-          ``vtx_top/eco``
+top-signoff-6    2ece627  stopped (drc)    +0.054    0         +0.036     \-        9,986  \-          ``vtx_top/eco``
+top-cts-3        2ece627  stopped (CTS)    -6.65     \-        \-         \-        \-     \-          ``vtx_top/boundary_skew``
+top-route-11     2ece627  stopped (route)  \-        \-        \-         0         452    \-          ``vtx_top/boundary_skew``
+top-route-12     2ece627  GDS              -0.652    -11.31    +0.019     0         0      \-          ``vtx_top/boundary_skew``
+top-eco-2        7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      \-          ``vtx_top/eco``
+part-route-10    7f9446b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
+part-signoff-8   7f9446b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
+top-route-13     7f9446b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
+top-signoff-7    7f9446b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-release-2   7f9446b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
+top-release-2    7f9446b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-route-11    f7c9a6b  GDS, views       +0.422    0         +0.039     0         0      247,814     ``release_1``
+part-signoff-9   f7c9a6b  sign-off PASS    +0.422    0         +0.039     0         0      247,814     ``release_1``
+top-route-14     f7c9a6b  GDS (ECO)        +0.054    0         +0.036     0         0      282,587     ``release_1``
+top-signoff-8    f7c9a6b  sign-off PASS    +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-release-3   f7c9a6b  release PASS     +0.422    0         +0.039     \-        0      247,814     ``release_1``
+top-release-3    f7c9a6b  release PASS     +0.054    0         +0.036     \-        0      282,587     ``release_1``
+part-route-12    dcaf3d9  GDS, views       -0.296    \-        +0.077     0         0      \-          ``vtx_top/boundary_skew``
+top-route-15     dcaf3d9  GDS (ECO)        +0.021    \-        +0.038     0         0      \-          ``vtx_top/boundary_skew``
+part-route-13    dcaf3d9  GDS              \-        \-        \-         0         0      \-          ``vtx_top/boundary_skew``
+part-route-14    dcaf3d9  stopped (route)  \-        \-        \-         \-        \-     \-          ``vtx_top/boundary_skew``
+part-route-15    dcaf3d9  GDS              \-        \-        \-         0         0      \-          ``vtx_top/boundary_skew``
+part-route-16    882cf7c  GDS, views       -0.119    -0.119    +0.111     0         0      252,898     ``vtx_top/boundary_skew``
+part-signoff-10  882cf7c  sign-off FAIL    -0.119    -0.119    +0.111     \-        0      252,898     ``vtx_top/boundary_skew``
+top-route-16     882cf7c  GDS (ECO)        +0.012    0         +0.027     0         0      286,098     ``vtx_top/boundary_skew``
+top-signoff-9    882cf7c  sign-off FAIL    +0.012    0         +0.027     \-        0      286,098     ``vtx_top/boundary_skew``
+part-route-17    882cf7c  GDS              -0.023    \-        +0.095     0         0      \-          ``vtx_top/boundary_skew``
+===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs at commits 7f9446b and f7c9a6b are the last two clean builds
 with ``make signoff`` and ``make handoff``, and those at f7c9a6b are

@@ -113,3 +113,193 @@ that scales as the partition side does needs buffers of the trunk's kind without
 that ``sg13g2_buf_16`` takes in the strip, for example such buffers
 only on the upper levels of the tree with room set aside for them, and
 the routed spread needs a trim measured on the routed wires.
+
+5. Fourth attempt: both sides built alike
+-----------------------------------------
+
+The clock path of a partition edge register in the routed partition of
+``part-route-11`` shows why the two sides scaled apart. The edge tree
+hung on the partition's main tree, behind two buffers that each drive a
+long wire:
+
+.. code-block:: text
+
+   stage                                   slow (ns)  fast (ns)  ratio
+   input buffer beside the clk pin          0.135      0.054     2.50
+   main root, driving a long wire           0.223      0.121     1.84
+   first branch buffer                      0.131      0.052     2.52
+   repeater on a long wire                  0.296      0.167     1.77
+   leaf and four tree-builder delay cells   0.657      0.306     2.15
+   edge root and five edge-tree levels      0.734      0.323     2.27
+   total                                    2.178      1.008     2.16
+
+Everything the top can add to its own side scales by 2.3 to 2.5. The
+plan of this attempt (specification, section 9.3) takes the partition's
+edge root off the main tree, feeds it from the ``clk`` pin through delay
+cells, and leaves both sides of every boundary pair built of clock cells
+of the same kind. It also balances the top on its own edge registers
+alone, ends each partition chain and starts each top segment on an edge
+register, and trims on the routed top any top edge register that
+routing left more than 80 ps early. The plan was reviewed before the
+release build (``doc/design_review.rst``, section 5), and the review's
+finding K1 led to the partition chain ends.
+
+The runs on the way were built in working trees of commit dcaf3d9 and
+are listed below.
+
+.. table:: Runs of the fourth attempt
+
+   ==============  ======================================================  ====================================
+   Run             Change                                                  Result
+   ==============  ======================================================  ====================================
+   part-route-12   Edge root fed from the ``clk`` pin, three delay cells   Edge registers 1.758 ns (slow) and
+                   set on the placement estimate                           0.754 ns (fast), 0.30 ns ahead of
+                                                                           the other registers at slow; hold
+                                                                           repair put three delay cells on
+                                                                           ``reset``, setup -0.296 ns into a
+                                                                           bank clock gate (sign-off timing)
+   top-route-15    Top on ``part-route-12``, balanced on its edge          Balance -0.006 ns (slow), -0.037 ns
+                   registers, scan segments from spine registers           (fast); sign-off timing setup
+                                                                           +0.021 ns, hold +0.038 ns; flat
+                                                                           skew -0.676 ns (slow), -0.455 ns
+                                                                           (fast) on the scan pairs
+   part-route-13   Edge estimate scaled by 0.86, the routed against the    Superseded before its views
+                   estimated figure of ``part-route-12``
+   part-route-14   Scan outputs counted as edge ports                      Stopped in routing: the chain's last
+                                                                           flop sits behind the MBIST clock gate
+                                                                           and cannot join the edge tree
+   part-route-15   Each partition chain ends at an ungated edge register   Estimate 2.048 ns (slow), 0.898 ns
+                                                                           (fast) after scaling, against 2.027
+                                                                           and 0.948 ns for the other registers
+   ==============  ======================================================  ====================================
+
+The flat check of ``top-route-15`` read on both levels' sign-off timing
+runs separates the parts of the miss. Without the scan pairs, the top's
+edge registers lay at slow from -0.246 to +0.135 ns around the
+partitions' edge registers (median +0.045 ns), and at fast from -0.138
+to +0.006 ns (median -0.043 ns). The swing between the corners had
+fallen from about 0.23 ns to 0.09 ns. The partitions' edge registers
+spread over 25 ps at slow and 20 ps at fast. The scan pairs came from
+``u_mbist/fail[0]``, the last flop of each partition's chain 0, which
+sits behind the MBIST clock gate 0.28 ns after the edge registers at
+slow:
+
+.. code-block:: text
+
+   worst -0.676 ns, u_part2/u_mbist/fail[0]$_SDFF_PP0_/CLK (3.431 ns) to u_spine.bc_data[79]$_DFFE_PP_/CLK (2.755 ns)
+   u_spine.bc_data[91]$_DFFE_PP_/CLK u_part2/residual_base[2]$_SDFFE_PP0P_/CLK 2.518 2.780 0.262
+
+Seventeen top edge registers in four leaf groups lay 0.07 to 0.25 ns
+early at slow. The ECO's trim, tried on the routed database of
+``top-route-15`` with its sign-off parasitics, chose a delay cell for
+each of them and left each within 0.07 ns at both corners.
+
+6. Clean build of commit 882cf7c
+--------------------------------
+
+Commit 882cf7c was built from a clean checkout with an empty build
+folder by ``make signoff`` (runs ``part-route-16`` and ``top-route-16``,
+judged by ``part-signoff-10`` and ``top-signoff-9``). The partition's
+views state its edge registers as follows:
+
+.. code-block:: text
+
+   [INFO FLW-0963] Edge registers at slow: 143, mean 2.105 ns, min 2.094, max 2.114
+   [INFO FLW-0963] Edge registers at typ: 143, mean 1.330 ns, min 1.322, max 1.337
+   [INFO FLW-0963] Edge registers at fast: 143, mean 0.913 ns, min 0.907, max 0.918
+   [INFO FLW-0961] Insertion delay at slow over 1592 registers: mean 2.116 ns, min 1.695, max 2.728
+   [INFO FLW-0961] Insertion delay at fast over 1592 registers: mean 0.977 ns, min 0.784, max 1.331
+
+The top's tree balanced on its 481 edge registers, and its ECO found
+none of them early enough to trim:
+
+.. code-block:: text
+
+   [INFO FLW-0956] top registers against partition registers: -0.042 ns slow, -0.069 ns fast
+   [INFO FLW-0971] before the ECO: setup -0.129 ns, hold 0.028 ns, 0 slew, 0 capacitance items
+   [INFO FLW-0977] 0 edge registers to trim
+   [INFO FLW-0971] after the ECO: setup 0.012 ns, hold 0.027 ns, 0 slew, 0 capacitance items
+
+The flat check (``make check-flat`` on the outputs of both sign-off
+runs) gave the results below.
+
+.. code-block:: text
+
+   CHECK FAIL flat_timing func slow_1p08V_125C: setup WNS -0.094 ns; boundary skew 0.168 ns over 0.150
+   CHECK PASS flat_timing func typ_1p20V_25C: setup WNS 2.049 ns (not judged), hold WNS 0.065 ns, boundary skew -0.094 of 0.150 ns
+   CHECK PASS flat_timing func fast_1p32V_m40C: setup WNS 3.002 ns (not judged), hold WNS 0.027 ns, boundary skew -0.118 of 0.150 ns
+   worst 0.168 ns, u_part1/pk_peak[23]$_DFFE_PP_/CLK (3.015 ns) to u_merge.peak[103]$_DFF_P_/CLK (3.183 ns)
+
+The ``bist`` and ``shift`` runs gave the same figures at each corner.
+
+.. table:: Boundary skew before and after, worst pair of each run
+
+   =======  ============================  ============================  =================================
+   Corner   Release 1.0 (top-route-14)    Build of 882cf7c              Range of pairs, 882cf7c
+   =======  ============================  ============================  =================================
+   slow     -0.268 ns                     0.168 ns                      -0.142 to +0.168 ns
+   typ      -0.301 ns                     -0.094 ns                     -0.094 to +0.056 ns
+   fast     -0.299 ns                     -0.118 ns                     -0.118 to +0.087 ns
+   =======  ============================  ============================  =================================
+
+The scan pairs are no longer the worst. Both sides now scale alike to
+within about 0.1 ns between the corners: at slow the top's merge
+registers stand up to 0.17 ns after the partitions' edge registers, at
+fast the pairs into the top lie from -0.118 to -0.014 ns. The balance
+had estimated the top 0.042 ns early at slow, so routing moved the top's
+side about 0.09 ns later at slow against its estimate. The setup miss
+of the slow runs is the partition's own path from ``reset`` to bank 2's
+clock gate, in each of the four copies.
+
+The partition's own sign-off fails on two items that the plan brought:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.11889 ns (at least 0), reset$_DFF_P_/Q to g_bank[2].u_bank/u_gate/u_cell/GATE
+   fail port_skew/func/slow_1p08V_125C/clk: 0.57764 ns (at most 0.5), u_mbist/table_expect[1]$_DFF_P_/CLK at 2.816, mean 2.238
+
+The edge registers come 64 ps before the other registers at fast and
+share only the ``clk`` pin with them, so hold repair put two
+``sg13g2_dlygate4sd3_1`` on ``reset`` (1.74 ns at slow), which then
+reaches the bank clock gate 0.119 ns late. A trial build with a repair
+setup margin of 0.2 ns (``part-route-17``, working tree of 882cf7c)
+left -0.023 ns, and the port skew at 0.595 ns. The port skew's cause, a
+main-tree register 0.28 ns later than in release 1.0, was not found.
+
+The top's worst setup path is the merge's compare in both builds, from
+a register of the running best's peak to a register of the stage bin
+through a chain of about 30 gates and 8 repeaters in one cycle. Its
+capture register takes the clock earlier than its launch register, and
+that skew takes about a third of a nanosecond from it, as listed below
+(slow corner, ``func``).
+
+.. table:: Worst setup path of the top
+
+   ================  ==========================================  ==========================================
+   Figure            Release 1.0 (top-signoff-8)                 Build of 882cf7c (top-signoff-9)
+   ================  ==========================================  ==========================================
+   Path              ``u_merge.peak[171]`` to                    ``u_merge.peak[34]`` to
+                     ``u_merge.stage_bin[20]``                   ``u_merge.stage_bin[5]``
+   Slack             +0.054 ns                                   +0.012 ns
+   Cells             39 (31 gates, 8 repeaters)                  not counted         
+   Launch clock      3.393 ns                                    3.263 ns
+   Capture clock     2.841 ns                                    2.898 ns
+   Data, Q to D      6.83 ns                                     7.48 ns
+   ================  ==========================================  ==========================================
+
+The fourth plan did not cost this path setup through the clock (the skew
+against it fell from 0.552 to 0.365 ns), so no change to its logic was
+made. Its margin stays the smallest of the top.
+
+7. Where it stands
+------------------
+
+The target stays open with its best figure, 0.168 ns at slow, and 6 of
+9 runs passing. Four clock plans have missed it (``top-route-4``,
+``top-route-8``, ``top-route-12``, ``top-route-16``). What is left is a
+swing of about 0.1 ns between the corners after routing and the spread
+of the top's merge registers at slow. The next steps are to balance the
+top on the routed arrivals at slow rather than on the tree's estimate,
+and in the partition to keep ``reset`` off the bank gates' hold repair
+and find the late main-tree register. Nothing of this build was
+released.

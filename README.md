@@ -10,25 +10,30 @@ broadcast spine, the merge and a test access port. Four hardened
 partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
-Both levels pass the sign-off command. The partition `vtx_part` gives
-SIGNOFF PASS with 30 checks (run `part-signoff-9`) and the top `vtx_top`
-SIGNOFF PASS with 31 checks (run `top-signoff-8`), and
+The released block is release 1.0, commit f7c9a6b. Its clean build
+passes the sign-off command at both levels: the partition `vtx_part`
+gives SIGNOFF PASS with 30 checks (run `part-signoff-9`) and the top
+`vtx_top` SIGNOFF PASS with 31 checks (run `top-signoff-8`), and
 `signoff run --release` passes at both levels (`part-release-3`,
-`top-release-3`). The block is nevertheless **not signed off**, because
-one of the project's own checks fails: flat timing across both levels
-passes setup and hold in all nine mode and corner runs but misses the
-boundary skew budget, 0.30 ns against 0.150 ns. Three clock plans of the
-top have missed it, the closest at 0.203 ns with a setup miss
-(`runs/vtx_top/boundary_skew.rst`). It stands in `signoff/pending` with
-its figure and cause.
+`top-release-3`). Release 1.0 is **not signed off**, because flat timing
+across both levels misses the boundary skew budget in all nine mode and
+corner runs, 0.30 ns against 0.150 ns.
 
-The figures below come from the release build: `make signoff` and then
-`make handoff` in a clean checkout of commit f7c9a6b, with an empty
-build folder (runs `part-route-11` and `top-route-14`, judged by
-`part-signoff-9` and `top-signoff-8`, and the project's own checks on
-the same databases; `runs/release_1.rst`).
+The main branch after it holds a fourth clock plan, in which both sides
+of every boundary pair are built of clock cells that scale alike
+between the corners, and `scan_en` is timed in `shift`. Its clean build
+(commit 882cf7c, runs `part-route-16` and `top-route-16`) brought flat
+timing to 6 of 9 passing runs, with the boundary skew at 0.168 ns at the
+slow corner and within the budget at the typical and fast ones, but the
+partition's own sign-off then fails on one setup path (-0.119 ns) and on
+port skew (0.578 ns against 0.5). That build is therefore not released,
+and release 1.1 is not made. The figures of the table below are those of
+release 1.0, from `make signoff` and `make handoff` in a clean checkout
+of f7c9a6b (runs `part-route-11` and `top-route-14`, judged by
+`part-signoff-9` and `top-signoff-8`; `runs/release_1.rst`). Those of
+the build of 882cf7c are in the section on it below.
 
-![Routed top level: the logic strip along the north edge, four partitions below under the top's TopMetal2 straps](runs/pictures/vtx_top_routed.png)
+![Routed top level of release 1.0 (top-route-14) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -82,31 +87,70 @@ specification (sections 1 and 7):
 | Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | one gate of the partition at 201.25, listed at each level | `make check-antenna` | met |
 | Pin order, edges and supply taps | as specified | 69 north pins in order, 23 west, 5 taps a rail | `make check-pins` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
+| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 13,996, 15,850; top 8,295, 11,147, 14,000; block 51,719, 67,131, 77,400; 20 macros | `make cell-count` on `part-route-11`, `top-route-14` | 5% over the estimate placed and 21% final; the specification's size section gives the corrected size |
+
+## The build of commit 882cf7c
+
+The fourth clock plan (specification, section 9.3; reviewed before the
+build, `doc/design_review.rst` section 5) was built from a clean
+checkout of 882cf7c with `make signoff`. The figures that differ from
+release 1.0 are given below.
+
+| Figure | Limit | Release 1.0 | Build of 882cf7c | Run |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed; slack, clocks, record fail | `part-signoff-10` |
+| Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns, `reset` into bank 2's clock gate | `part-signoff-10` |
+| Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | `part-signoff-10` |
+| Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns, `u_mbist/table_expect[1]` | `part-signoff-10` |
+| Partition edge registers, mean after `clk` at slow and fast | | 2.119 and 1.050 ns | 2.105 and 0.913 ns (ratio 2.31) | `part-route-16` views |
+| Partition edge registers, spread at slow and fast | 30 ps | 24 and 17 ps | 20 and 11 ps | `part-route-16` views |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed; levels (the partition's run) and record fail | `top-signoff-9` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns (-0.129 ns before it, 44 nets changed, no clock trim needed) | `top-signoff-9` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | `top-signoff-9` |
+| `shift` with `scan_en` free, both levels | at least 0 ns | not timed | met; top setup +1.249 ns (`scan_en` through the gate to `scan_out[5]`), partition +13.56 ns | `part-signoff-10`, `top-signoff-9` |
+| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | `top-signoff-9` |
+| Flat timing, 3 modes x 3 corners | all pass | 9 of 9 fail, skew -0.268, -0.301, -0.299 ns | 3 of 9 fail, all at slow: skew 0.168 ns and setup -0.094 ns inside the partitions; typ -0.094 ns, fast -0.118 ns pass | `make check-flat` on `part-signoff-10`, `top-signoff-9` |
+
+The project's own checks on the same build pass as in release 1.0,
+except flat timing: scan shift through all 8 chains (1,084 to 1,090
+flops, 108 macro enables held low), MBIST of the 20 macros through the
+TAP (6,084 cycles), four-state reset, the total drop of both levels
+(0.82% of 2%), current density (56% of the derated limit at each
+level) and the clock trunks. The stricter antenna check lists no item
+at the partition (`make check-antenna`). The top's run of that check, the
+DRC marker places, the pin check, the clock balance check and the final
+utilization checks had not finished when this was written and are not
+reported.
+
+The partition's two misses come from the plan: its edge registers, now
+fed from the `clk` pin, lose the shared clock path against the other
+registers, so hold repair delayed `reset` on its way to the bank clock
+gates. A repair margin of 0.2 ns brought that path to -0.023 ns in a
+trial build (`part-route-17`), and the port skew stayed at 0.595 ns. Both
+stand in `signoff/pending` with the top's rows that follow from them.
 
 ## Closed and open
 
-Closed at this commit:
+Closed at this commit (882cf7c and the records after it):
 
 - specification, interface specification, design review table and
-  integration notes in `doc/`;
+  integration notes in `doc/`, with the size section and the pair
+  budget of the boundary skew;
 - the reference model (`model/`) and the self-checking bench (`tb/`);
 - the RTL of both levels at full size, with `LANES` = 8;
-- constraints by level and mode (`constraints/`), and the flow of both
-  levels to GDS (`flow/`), with scan, the partition's views one corner a
-  session, and the top's abstract and timing views;
-- the partition, signed off with every check passing, its boundary
-  registers on a tree of their own;
-- the top, signed off by the command with every check passing: routed
-  with no router violation in 8 min, then repaired on its extracted
-  wires by an ECO in the router's session that resizes cells in place
-  (`runs/vtx_top/eco.rst`);
-- the top's clock tree on parasitics fitted to the sign-off extraction,
-  evened out by delay cells and balanced to the partitions' boundary
-  registers within 150 ps at slow and at fast (`runs/vtx_top/clock_plan.rst`);
-- diodes at the SRAM inputs that carry antenna ratio inside the macro
-  (`runs/vtx_part/antenna_strict.rst`);
-- the release build from a clean checkout, its hand-off and the release
-  bars of both levels (`runs/release_1.rst`);
+- constraints by level and mode (`constraints/`), with `scan_en` free in
+  `shift` at 40% of the cycle, timed and met at both levels;
+- the flow of both levels to GDS (`flow/`), with scan, the partition's
+  views one corner a session, the top's abstract and timing views, and
+  the fourth clock plan: the partition's edge tree fed from its `clk`
+  pin through delay cells, scan chains that end and start on edge
+  registers, the top balanced on its edge registers, and a clock trim of
+  those registers in the top's ECO;
+- the top, which passes every check of the command except those that
+  follow from the partition (levels) and the record of release 1.0's
+  figures (`top-signoff-9`);
+- release 1.0 (commit f7c9a6b), built from a clean checkout, with its
+  hand-off and the release bars of both levels (`runs/release_1.rst`);
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
   shown failing on a bad input;
 - CI: function checks and mutants, the partition flow through placement
@@ -115,20 +159,26 @@ Closed at this commit:
 
 Open (`signoff/pending`):
 
-- flat timing's boundary skew, 0.30 ns against 0.150 ns. The top's
-  cells scale between the slow and the fast corner by 2.3 to 2.55 and
-  the partition side by 2.17, so a balance that meets one corner misses
-  the other, and the routed top spreads its boundary registers over
-  about 0.2 ns. A tree of `sg13g2_buf_16`, the trunk's buffer, scaled
-  as the partition side does and came to 0.203 ns, but its larger cells
-  cost 0.652 ns of setup and six times the routing time
-  (`runs/vtx_top/boundary_skew.rst`).
+- flat timing: 3 of 9 runs fail, all at the slow corner, on a boundary
+  skew of 0.168 ns against 0.150 ns (the top's merge registers 0.05 ns
+  late on average there and 0.06 ns early at fast) and on the
+  partition's setup miss below. Four clock plans have missed it; this
+  one came closest (`runs/vtx_top/boundary_skew.rst`);
+- the partition's setup at slow, -0.119 ns from `reset` into the enable
+  of bank 2's clock gate, and its port skew, 0.578 ns against 0.5 ns on
+  `u_mbist/table_expect[1]`, both since the fourth clock plan;
+- the record of both levels, which holds release 1.0's figures, and the
+  top's levels check, which fails on the partition's run;
+- release 1.1, which is not made.
 
 Noted and left as they are:
 
-- the stricter antenna check lists one standard-cell gate of the
-  partition at 201.25 of 200, whose net reaches its driver on Metal4,
-  within the 220 that the sign-off's closing notes let stand;
+- in release 1.0 the stricter antenna check lists one standard-cell
+  gate of the partition at 201.25 of 200, within the 220 that the
+  sign-off's closing notes let stand. The build of 882cf7c lists none
+  there, but its added repair with a 10% margin after routing found
+  nothing to repair, so the item went with the new routing and not with
+  a diode;
 - the FIFO is placed bit by bit, so its entry trees span the strip; the
   FIFO in tiles routed with detours (`runs/vtx_top/fifo_place.rst`);
 - three surviving mutants, each shown to change nothing visible at the
