@@ -247,7 +247,15 @@ within about 0.1 ns between the corners: at slow the top's merge
 registers stand up to 0.17 ns after the partitions' edge registers, at
 fast the pairs into the top lie from -0.118 to -0.014 ns. The balance
 had estimated the top 0.042 ns early at slow, so routing moved the top's
-side about 0.09 ns later at slow against its estimate. The setup miss
+side about 0.09 ns later at slow against its estimate. The project's clock balance check, which reads the
+flow's extraction of the routed top at each corner's capacitance, gave
+0.014 ns at slow and 0.041 ns at fast on the same database. The two
+checks differ by about 0.1 ns on the top's side at slow, and whether the
+extraction or the partition's view against its netlist causes it was
+not traced.
+The other project checks of the build passed (scan shift, MBIST, reset,
+drop, current density, trunks, the stricter antenna check with no item
+at either level, pins, DRC marker places, utilization). The setup miss
 of the slow runs is the partition's own path from ``reset`` to bank 2's
 clock gate, in each of the four copies.
 

@@ -117,10 +117,14 @@ flops, 108 macro enables held low), MBIST of the 20 macros through the
 TAP (6,084 cycles), four-state reset, the total drop of both levels
 (0.82% of 2%), current density (56% of the derated limit at each
 level) and the clock trunks. The stricter antenna check lists no item
-at the partition (`make check-antenna`). The top's run of that check, the
-DRC marker places, the pin check, the clock balance check and the final
-utilization checks had not finished when this was written and are not
-reported.
+at either level (`make check-antenna`). The DRC marker places and the
+pin order, edges and taps pass, the final utilization is 66.2% in the
+partition and 65.2% at the top, and the clock balance check gives
+0.014 ns at slow and 0.041 ns at fast. That check reads the flow's own
+extraction and the partition's view, and the flat check the sign-off's
+extraction and the partition's netlist, which put the top's merge
+registers up to 0.17 ns after the partitions' edge registers at slow.
+The cause of that difference was not traced.
 
 The partition's two misses come from the plan: its edge registers, now
 fed from the `clk` pin, lose the shared clock path against the other
