@@ -121,7 +121,7 @@ export HOLD_SLACK_MARGIN      = 0.15
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL  = $(VTX_ROOT)/flow/common/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(VTX_ROOT)/flow/vtx_part/pre_global_route.tcl
 
 # With the SRAM enable gates of the scan-shift fix, the incremental
 # route after repair_design overflowed by one Metal3 track in one gcell

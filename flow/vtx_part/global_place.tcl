@@ -30,16 +30,18 @@ foreach inst [edge_registers $block] {
 utl::info FLW 949 "$moved edge registers moved into the north band"
 
 # ---------------------------------------------------------------------
-# Last flop of each chain
+# First and last flop of each chain
 # ---------------------------------------------------------------------
-# A chain's last flop meets the first flop of a top segment across the
-# edge, so it must be an edge register on the edge tree. Each chain
-# therefore ends at the ungated edge register nearest to its scan_out
-# pin, rather than at whatever flop the order by location puts last.
-set clock_net   [[$block findBTerm clk] getNet]
-set chain_lasts {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set box   [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+# A chain's first and last flops meet the top's segments across the
+# edge, and sign-off times scan_in into the first flop's scan input in
+# every mode. Both must therefore be edge registers on the edge tree:
+# each chain starts at the ungated edge register nearest to its
+# scan_in pin and ends at the one nearest to its scan_out pin, rather
+# than at whatever flops the order by location puts there.
+set clock_net [[$block findBTerm clk] getNet]
+
+proc nearest_edge_register {block port clock_net taken} {
+  set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest NULL
@@ -47,7 +49,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   foreach inst [edge_registers $block] {
     set clock [$inst findITerm CLK]
     if {[$inst findITerm SCD] eq "NULL" || $clock eq "NULL" || [$clock getNet] ne $clock_net
-        || [lsearch -exact $chain_lasts $inst] >= 0} {
+        || [lsearch -exact $taken $inst] >= 0} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -58,11 +60,20 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
   }
   if {$nearest eq "NULL"} {
-    utl::error FLW 929 "No ungated edge register left to end chain $chain"
+    utl::error FLW 929 "No ungated edge register left for $port"
   }
-  lappend chain_lasts $nearest
-  utl::info FLW 930 [format "Chain %d ends at %s, %.0f um from scan_out\[%d\]" $chain [$nearest getName] \
-    [expr {double($best) / $dbu}] $chain]
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 930 [format "%s takes %s, %.0f um away" $port [$nearest getName] [expr {double($best) / $dbu}]]
+  return $nearest
+}
+
+set chain_firsts {}
+set chain_lasts  {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  lappend chain_firsts [nearest_edge_register $block "scan_in\[$chain\]" $clock_net \
+    [concat $chain_firsts $chain_lasts]]
+  lappend chain_lasts [nearest_edge_register $block "scan_out\[$chain\]" $clock_net \
+    [concat $chain_firsts $chain_lasts]]
 }
 source [file join $common scan_stitch.tcl]
 source [file join $common connect_supplies.tcl]

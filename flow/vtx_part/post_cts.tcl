@@ -231,6 +231,8 @@ report_clock_skew -hold
 # ---------------------------------------------------------------------
 # Setup and hold repair
 # ---------------------------------------------------------------------
+set ::vtx_estimate -placement
+source [file join $::env(VTX_ROOT) flow vtx_part gate_enables.tcl]
 repair_timing_helper
 
 detailed_placement
