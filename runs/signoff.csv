@@ -4,18 +4,18 @@ vtx_part,bench_hit_interval_cycles,1.818
 vtx_part,bench_latency_margin_cycles,5
 vtx_part,bench_peak_end_ns,53413
 vtx_part,bench_peak_start_ns,10859
-vtx_part,cell_area_um2,245474
+vtx_part,cell_area_um2,251821
 vtx_part,core_area_um2,977686
 vtx_part,die_area_um2,986580
 vtx_part,excepted_endpoints,0
-vtx_part,exceptions,1
-vtx_part,hold_slack_ns,0.032983
+vtx_part,exceptions,2
+vtx_part,hold_slack_ns,0.002991
 vtx_part,period_ns,8.333
-vtx_part,power_mw,50.5647
-vtx_part,setup_slack_ns,0.466427
+vtx_part,power_mw,50.9862
+vtx_part,setup_slack_ns,0.538745
 vtx_part,synth_cells,10856
-vtx_part,timed_endpoints,11388
-vtx_part,wire_length_um,839366
+vtx_part,timed_endpoints,13758
+vtx_part,wire_length_um,856194
 vtx_top,bench_cycles,6469
 vtx_top,bench_hit_interval_cycles,1.818
 vtx_top,bench_latency_margin_cycles,5

@@ -18,18 +18,19 @@ set routed_layers {
   Metal5 6.84051E-04 1.889E-04
 }
 
-# Each corner takes the sign-off extraction's capacitance scale. With
-# the nominal figures, the flow's last report of part-route-16 gave
+# The slow corner takes the sign-off extraction's capacitance scale.
+# With the nominal figures, the flow's last report of part-route-16 gave
 # +0.08 ns of setup at slow where sign-off gave -0.119 ns, on the long
-# reset net into the bank clock gates, so repair at global route left
-# that path alone and hold repair delayed it. The placement estimate
-# keeps its figures, since the edge tree's delay loop is fitted to them.
+# reset net into the bank clock gates. The fast corner keeps the nominal
+# figures: with its scale of 0.88, part-route-21 missed hold at sign-off
+# by 6 ps (part-signoff-12). The placement estimate keeps its figures,
+# since the edge tree's delay loop is fitted to them.
 set corners {}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
 foreach corner $corners {
-  set scale [corner_cap_scale $corner]
+  set scale [expr {$corner eq "slow" ? [corner_cap_scale slow] : 1.0}]
   foreach {layer resistance capacitance} $routed_layers {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance \
       -capacitance [expr {$capacitance * $scale}]
