@@ -351,6 +351,14 @@ Clock gates use ``vtx_clock_gate`` with ``scan_en`` on the gate's test
 input. There is one gate per FIFO entry, per bank pipeline and per scan
 unit, and one each for the MBIST controller, the lanes and the merge.
 
+A gate takes its clock ahead of the registers behind it, about 1 ns at
+the slow corner in the partition, so the paths into its enable have
+the least setup margin of the block. The partition's flow therefore
+keeps hold delay off those paths. Before hold repair, every net into a
+gate's enable hands its other loads to a buffer of its own, and it is
+then held unchanged while hold repair runs. Only the last net into
+each gate stays free for that gate's own hold.
+
 6. Scan
 -------
 
@@ -642,8 +650,10 @@ takes at most half a cycle (4.17 ns).
 The partition's edge registers are those that capture ``bc_*``,
 ``bist_run`` and ``rst_n``, and those that launch ``pk_*``, ``bist_*``
 and ``scan_out``. They are found by query from the ports and placed
-within 200 um of the partition's north edge, and each partition scan
-chain ends at the ungated edge register nearest to its ``scan_out`` pin.
+within 200 um of the partition's north edge. Each partition scan chain
+starts at the ungated edge register nearest to its ``scan_in`` pin and
+ends at the one nearest to its ``scan_out`` pin, because sign-off times
+a chain's first flop from ``scan_in`` in every mode.
 They are clocked by a tree of their own behind one buffer below the
 ``clk`` pin. That buffer is fed from the ``clk`` pin through a short
 chain of delay cells, not from the partition's main tree, and the chain
@@ -701,12 +711,29 @@ the ECO's clock trim
 Total, every pair                                    150 ps      each corner
 ===================================================  ==========  ==================
 
-The tree's estimate does not see every detour that routing takes, so a
-few leaf groups of the top's edge registers come out ahead of the
-others. The ECO on the routed top reads the extracted arrivals at the
-slow and the fast corner and puts a delay cell ahead of the clock pin of
-every top edge register that is more than 80 ps early at either corner,
-where one of the cells above lowers the larger of its two errors.
+The tree's estimate does not see every detour that routing takes, so
+after routing the top's edge registers spread wider than the tree
+step left them, 0.24 ns at slow in ``top-route-16``. The ECO on the
+routed top reads the extracted arrivals at the slow and the fast corner
+and judges every top edge register against the partitions' edge
+registers. Its clock steps, in order, are as follows.
+
+- Each of the last four clock buffers ahead of an edge register that is
+  more than 80 ps late at slow tries the larger buffer masters.
+- The delay cell and the buffer ahead of the top's tree take the
+  masters that leave the smallest worst offset.
+- Every edge register that is more than 80 ps early at either corner
+  gets the delay cell ahead of its clock pin that most lowers the larger
+  of its two errors, unless that takes the setup slack of the paths it
+  launches below the ECO's margin.
+- Every other top register that misses the setup margin at its data
+  pin gets the smallest delay cell ahead of its clock pin that meets
+  the margin, within the setup slack of its own launch paths and with
+  30 ps of hold left at fast.
+
+A master swap keeps every net, so each trial is timed on the routed
+parasitics. The first two steps keep a change only where it lowers the worst
+offset by at least 5 ps.
 
 Without this balance every boundary bit would see about -1.3 ns of hold
 slack before wire delay (0.44 ns clock-to-output less a 1.7-ns insertion

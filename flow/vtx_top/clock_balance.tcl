@@ -15,8 +15,14 @@ foreach lib $::env(VTX_BALANCE_LIBS) {
 }
 read_db $::env(VTX_BALANCE_ODB)
 
+# The flow's extraction is the nominal one, so the routed top's
+# parasitics are read at the corner's capacitance, as sign-off reads
+# them. With the nominal figures at slow, the check put the top of
+# top-route-16 0.014 ns from the partitions, where flat timing found
+# 0.032 ns on the means and 0.168 ns on the worst pair.
 if {$::env(VTX_BALANCE_SPEF) ne ""} {
-  read_spef $::env(VTX_BALANCE_SPEF)
+  source [file join $::env(VTX_TOP_FLOW) .. common corner_rc.tcl]
+  read_spef [corner_spef $::env(VTX_BALANCE_SPEF) $corner [file rootname $::env(VTX_BALANCE_SPEF)]_$corner.spef]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -39,6 +39,7 @@ proc eco_timing {label stem} {
 }
 
 set setup_margin [expr {[info exists ::env(VTX_ECO_SETUP_MARGIN)] ? $::env(VTX_ECO_SETUP_MARGIN) : 0.03}]
+set ::eco_setup_margin $setup_margin
 lassign [eco_timing "before the ECO" $::env(RESULTS_DIR)/5_2_route_pre_eco] setup hold
 
 # ---------------------------------------------------------------------
@@ -51,9 +52,14 @@ lassign [eco_timing "before the ECO" $::env(RESULTS_DIR)/5_2_route_pre_eco] setu
 # its clock pin that most lowers the larger of its two errors. The
 # arrivals are read without derates on the routed wires, against each
 # partition's clk pin plus its view's edge insertion delay.
+# A trim delays the register's own launch, so no trim may take the
+# setup slack of the paths it starts below the ECO's setup margin: in
+# top-route-17 trims on u_merge.peak registers fed the merge's compare.
 source $::env(VTX_TOP_FLOW)/clock_arrival.tcl
 
-proc trim_list {} {
+# The plan returns the trims and the worst offset that they leave: the
+# larger of each register's two errors, over every top edge register.
+proc trim_plan {} {
   unset_timing_derate
   set insertion_slow [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_slow.lib]
   set insertion_fast [view_insertion $::env(VTX_PART_VIEW_DIR)/vtx_part_fast.lib]
@@ -62,9 +68,11 @@ proc trim_list {} {
   set target_slow [expr {[tcl::mathop::+ {*}$pins_slow] / [llength $pins_slow] + $insertion_slow}]
   set target_fast [expr {[tcl::mathop::+ {*}$pins_fast] / [llength $pins_fast] + $insertion_fast}]
 
-  set names {}
-  foreach name [top_edge_registers] {
-    dict set names $name 1
+  if {![info exists ::top_edge_names]} {
+    set ::top_edge_names {}
+    foreach name [top_edge_registers] {
+      dict set ::top_edge_names $name 1
+    }
   }
   set cells {
     sg13g2_buf_2         {0.143 0.057}
@@ -72,59 +80,60 @@ proc trim_list {} {
     sg13g2_dlygate4sd2_1 {0.292 0.124}
   }
   set trims {}
+  set worst_left 0.0
+  set ::edge_errors {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![dict exists $names [$inst getName]]} {
+    if {![dict exists $::top_edge_names [$inst getName]]} {
       continue
     }
     set error_slow [expr {[get_property $pin arrival_max_rise] - $target_slow}]
     set error_fast [expr {[get_property $pin arrival_min_rise] - $target_fast}]
     set worst [expr {max(abs($error_slow), abs($error_fast))}]
-    if {min($error_slow, $error_fast) > -$::env(VTX_ECO_TRIM_LIMIT)} {
-      continue
-    }
-    set best ""
-    dict for {master delay} $cells {
-      lassign $delay slow fast
-      set left [expr {max(abs($error_slow + $slow), abs($error_fast + $fast))}]
-      if {$left < $worst - 0.02} {
-        set best $master
-        set worst $left
+    if {min($error_slow, $error_fast) < -$::env(VTX_ECO_TRIM_LIMIT)} {
+      set best ""
+      set launch_slack [get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/Q] slack_max]
+      dict for {master delay} $cells {
+        lassign $delay slow fast
+        if {$launch_slack - 1.05 * $slow < $::eco_setup_margin} {
+          continue
+        }
+        set left [expr {max(abs($error_slow + $slow), abs($error_fast + $fast))}]
+        if {$left < $worst - 0.02} {
+          set best $master
+          set worst $left
+        }
+      }
+      if {$best ne ""} {
+        lappend trims [list [get_full_name $pin] $best \
+          [format "%+.3f ns slow, %+.3f ns fast, %.3f ns left" $error_slow $error_fast $worst]]
       }
     }
-    if {$best ne ""} {
-      lappend trims [list [get_full_name $pin] $best $error_slow $error_fast $worst]
+    if {$worst > $worst_left} {
+      set ::worst_edge [format "%s (%+.3f ns slow, %+.3f ns fast before any trim)" [$inst getName] $error_slow $error_fast]
     }
+    set worst_left [expr {max($worst_left, $worst)}]
+    dict set ::edge_errors [$inst getName] [list $error_slow $error_fast]
   }
-  utl::info FLW 975 [format "clock trim target: %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
   set ::clock_tree_built 1
   source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
   set_propagated_clock [all_clocks]
-  return $trims
+  return [list $trims $worst_left $target_slow $target_fast]
 }
 
 proc apply_trims {trims} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach trim $trims {
-    lassign $trim pin master error_slow error_fast left
+    lassign $trim pin master note
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
     lassign [$inst getLocation] x y
     set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkeco_trim -net_name clknet_eco_trim]
     [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
-    utl::info FLW 976 [format "%s: %s, %+.3f ns slow, %+.3f ns fast, %.3f ns left" $pin $master \
-      $error_slow $error_fast $left]
+    utl::info FLW 976 "$pin: $master, $note"
   }
 }
-
-set trims [trim_list]
-utl::info FLW 977 "[llength $trims] edge registers to trim"
-if {$setup >= $setup_margin && $hold >= 0 && [llength $trims] == 0} {
-  utl::info FLW 972 "nothing to repair after routing"
-  return
-}
-report_checks -path_delay max -group_path_count 3 -format end
 
 # Each net's pins with their cells and places, to find the nets that change
 proc net_pins {block} {
@@ -136,12 +145,183 @@ proc net_pins {block} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
+      lappend list "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
     }
     dict set pins [$net getName] [lsort $list]
   }
   return $pins
 }
+
+# The routed state, taken before any master is swapped below
+set pins_before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ---------------------------------------------------------------------
+# Late edge registers
+# ---------------------------------------------------------------------
+# The registers that come latest hang behind chains of the small slew
+# buffers that the tree step put beside far registers (in top-route-16,
+# u_merge.peak[103] behind three sg13g2_buf_4, 0.50 ns at slow). Each
+# of the last four clock buffers ahead of an edge register late by more
+# than 0.08 ns at slow tries the larger masters, and keeps the one that
+# most lowers the worst offset left after the trims.
+set db [ord::get_db]
+lassign [trim_plan] trims worst_left
+set candidates {}
+dict for {name errors} $::edge_errors {
+  if {[lindex $errors 0] < 0.08} {
+    continue
+  }
+  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  for {set level 0} {$level < 4 && $driver ne "NULL"} {incr level} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8} || [$inst findITerm A] eq "NULL"} {
+      break
+    }
+    if {[lsearch -exact $candidates $inst] < 0} {
+      lappend candidates $inst
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+}
+set resized 0
+foreach inst $candidates {
+  set start [[$inst getMaster] getName]
+  set best  [list $start $worst_left]
+  foreach master {sg13g2_buf_8 sg13g2_buf_16} {
+    $inst swapMaster [$db findMaster $master]
+    lassign [trim_plan] trims left
+    if {$left < [lindex $best 1] - 0.005} {
+      set best [list $master $left]
+    }
+  }
+  lassign $best master worst_left
+  $inst swapMaster [$db findMaster $master]
+  if {$master ne $start} {
+    incr resized
+  }
+}
+utl::info FLW 990 [format "%d clock buffers ahead of late edge registers, %d resized, %.3f ns left" \
+  [llength $candidates] $resized $worst_left]
+
+# ---------------------------------------------------------------------
+# Centre of the top's edge registers
+# ---------------------------------------------------------------------
+# The flat check holds every register pair across a partition edge to
+# 150 ps, not only the means. After routing, the top's edge registers
+# of top-route-16 spread from 2.942 to 3.183 ns at slow and from 1.172
+# to 1.274 ns at fast, against partition registers at 2.99 and 1.28 ns,
+# so the latest missed at slow and the earliest came close at fast.
+# The delay cell and the buffer ahead of the top's tree therefore take
+# the masters that leave the smallest worst offset once the early
+# registers are trimmed. Swapping a master keeps every net, so the
+# routed parasitics still hold for each trial.
+set root_cell NULL
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_top_root* [$inst getName]]} {
+    set root_cell $inst
+  }
+}
+if {$root_cell eq "NULL"} {
+  utl::error FLW 989 "no root buffer ahead of the top's tree"
+}
+set delay_cell [[[$root_cell findITerm A] getNet] getFirstOutput]
+if {$delay_cell ne "NULL"} {
+  set delay_cell [$delay_cell getInst]
+}
+set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+if {$delay_cell eq "NULL" || ![string match clkdly_top* [$delay_cell getName]]} {
+  set delay_cell $root_cell
+  set delay_masters [list [[$root_cell getMaster] getName]]
+}
+set delay_start [[$delay_cell getMaster] getName]
+set root_start  [[$root_cell getMaster] getName]
+set best {}
+foreach delay_master $delay_masters {
+  foreach root_master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    $delay_cell swapMaster [$db findMaster $delay_master]
+    $root_cell swapMaster [$db findMaster $root_master]
+    lassign [trim_plan] trims worst_left target_slow target_fast
+    utl::info FLW 988 [format "top tree behind %s and %s: %d trims, %.3f ns left" \
+      $delay_master $root_master [llength $trims] $worst_left]
+    set start [expr {$delay_master eq $delay_start && $root_master eq $root_start}]
+    if {$best eq "" || $worst_left < [lindex $best 2] - 0.005 || ($start && $worst_left <= [lindex $best 2] + 0.005)} {
+      set best [list $delay_master $root_master $worst_left]
+    }
+  }
+}
+lassign $best delay_master root_master
+$delay_cell swapMaster [$db findMaster $delay_master]
+$root_cell swapMaster [$db findMaster $root_master]
+lassign [trim_plan] trims worst_left target_slow target_fast
+set recentred [expr {$delay_master ne $delay_start || $root_master ne $root_start || $resized > 0}]
+utl::info FLW 975 [format "clock trim target: %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
+utl::info FLW 977 [format "%s and %s ahead of the top's tree, %d edge registers to trim, %.3f ns left" \
+  $delay_master $root_master [llength $trims] $worst_left]
+utl::info FLW 991 "worst edge register after the trims: $::worst_edge"
+
+# ---------------------------------------------------------------------
+# Capture trims
+# ---------------------------------------------------------------------
+# The merge's compare runs about 40 gates in one cycle, and its capture
+# registers take the clock 0.3 to 0.55 ns before its launch registers
+# (top-route-16, top-route-17), more than resizing can win back. Each
+# top register that is not an edge register and misses the setup margin
+# at its data pin gets the smallest delay cell ahead of its clock pin
+# that meets the margin, or else the largest that its own launch paths
+# and its hold at fast allow.
+proc capture_trims {setup_margin} {
+  set cells {
+    sg13g2_buf_2         {0.143 0.057}
+    sg13g2_dlygate4sd1_1 {0.215 0.087}
+    sg13g2_dlygate4sd2_1 {0.292 0.124}
+    sg13g2_dlygate4sd3_1 {0.850 0.400}
+  }
+  set trims {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set data [get_pins -quiet $name/D]
+    if {[llength $data] != 1 || [get_property $cell ref_name] eq "vtx_part"
+        || [dict exists $::top_edge_names [[sta::sta_to_db_inst $cell] getName]]} {
+      continue
+    }
+    set setup [get_property $data slack_max]
+    if {$setup >= $setup_margin} {
+      continue
+    }
+    set hold   [get_property $data slack_min]
+    set launch [get_property [get_pins $name/Q] slack_max]
+    set best ""
+    dict for {master delay} $cells {
+      lassign $delay slow fast
+      if {$launch - 1.05 * $slow < $setup_margin || $hold - 1.05 * $fast < 0.03} {
+        continue
+      }
+      set best $master
+      if {$setup + 0.95 * $slow >= $setup_margin} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      lappend trims [list [get_full_name $pin] $best [format "setup %+.3f ns, hold %+.3f ns" $setup $hold]]
+    }
+  }
+  return $trims
+}
+
+set capture [capture_trims $setup_margin]
+utl::info FLW 992 "[llength $capture] capture registers to trim for setup"
+set trims [concat $trims $capture]
+if {$setup >= $setup_margin && $hold >= 0 && [llength $trims] == 0 && !$recentred} {
+  utl::info FLW 972 "nothing to repair after routing"
+  return
+}
+report_checks -path_delay max -group_path_count 3 -format end
+
 
 # ---------------------------------------------------------------------
 # Repair
@@ -151,19 +331,23 @@ proc net_pins {block} {
 # are legalised, and unlocked afterwards. A repair that stops with an
 # error leaves the database half changed, so the routed database of
 # before the ECO then goes on unchanged.
-proc eco_repair {block setup_margin hold trims} {
-  set pins_before [net_pins $block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+proc eco_repair {block setup_margin trims pins_before masters} {
   global_route -start_incremental
 
   apply_trims $trims
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin 0.02
+
+  # A second round of capture trims for what resizing left
+  set again [capture_trims $setup_margin]
+  utl::info FLW 993 "[llength $again] capture registers trimmed again after resizing"
+  if {[llength $again] > 0} {
+    apply_trims $again
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_size_down -skip_last_gasp
+  }
+  if {[sta::worst_slack -min] < 0.03} {
+    repair_timing -hold -hold_margin 0.03
   }
 
   set locked {}
@@ -202,7 +386,7 @@ proc eco_repair {block setup_margin hold trims} {
   global_connect
 }
 
-if {[catch {eco_repair $block $setup_margin $hold $trims} message]} {
+if {[catch {eco_repair $block $setup_margin $trims $pins_before $masters} message]} {
   utl::warn FLW 974 "ECO stopped ($message), so the routed database goes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
   exit 0
