@@ -15,12 +15,13 @@ The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
 means that it has not run yet, and failed that it ran and failed. The
-statuses are those of the clean build of commit 882cf7c that the README
-names (``runs/vtx_top/boundary_skew.rst``, section 6). B3 still fails
-there at the slow corner alone: flat timing passes at the typical and
-fast corners and gives a boundary skew of 0.168 ns at slow, where the
-top's edge registers routed about 0.09 ns later than the balance had
-estimated. The IR estimate of B2 rests
+statuses are those of the build of commit 1403a19 that the README names
+(``runs/vtx_top/boundary_skew.rst``, section 8). B3 still fails there,
+but no longer on its own case: the boundary skew is within 150 ps in all
+nine runs of the flat check (0.107 ns at slow), and its slow ``func``
+and ``bist`` runs fail on the top's setup miss of 7 ps in the merge's
+compare. K4, covered by the same check, fails for the same reason. The
+IR estimate of B2 rests
 on planned currents, and B4 is judged on the routed partition, where
 hold is met at every corner. E7 was found after the RTL freeze. Its
 check failed on the final netlists built before the fix, where all 27
@@ -184,11 +185,11 @@ K1   The last flop of partition chain 0,             serious    Each partition c
      ns at fast by
      estimate, and to -0.676 ns and -0.455 ns in
      the flat check of ``top-route-15``.
-K2   With the edge tree fed from the ``clk`` pin,    moderate   The edge tree's delay is set on estimates     partition hold and    failed
+K2   With the edge tree fed from the ``clk`` pin,    moderate   The edge tree's delay is set on estimates     partition hold and    passed
      hold paths out of the edge registers lose the              scaled to the routed partition, so that the   setup, sign-off
      credit of a shared clock path (0.06 ns at                  edge registers stay at the other registers'
-     fast on ``reset`` into ``u_mbist/fail[0]``).               mean (9.3).
-     In ``part-route-12``, whose edge registers
+     fast on ``reset`` into ``u_mbist/fail[0]``).               mean (9.3). Hold repair keeps off the nets
+     In ``part-route-12``, whose edge registers                 into clock gate enables (5.4).
      came 0.30 ns early at slow, hold repair put
      three delay cells on ``reset`` and its path to
      a bank clock gate missed setup by 0.296 ns.
@@ -198,8 +199,8 @@ K3   Setup from ``bc_*`` into the edge registers     minor      None needed.    
      ``residual_base[8]`` had at slow.
 K4   The top balanced the mean of all its            moderate   The top's balance and the clock balance       flat timing, clock    failed
      registers, while the check judges those that               check take only the top registers that meet   balance
-     meet a partition. After routing a few leaf                 a partition, and the ECO trims those that
-     groups of them came 0.15 to 0.25 ns early at               routing left more than 80 ps early (9.3).
+     meet a partition. After routing a few leaf                 a partition, and the ECO's clock steps judge
+     groups of them came 0.15 to 0.25 ns early at               each of them against the partitions (9.3).
      slow (``u_spine.bc_data[91]`` at -0.246 ns in
      ``top-route-15``).
 ===  ==============================================  =========  ============================================  ====================  =======

@@ -90,7 +90,29 @@ part-signoff-10  882cf7c  sign-off FAIL    -0.119    -0.119    +0.111     \-    
 top-route-16     882cf7c  GDS (ECO)        +0.012    0         +0.027     0         0      286,098     ``vtx_top/boundary_skew``
 top-signoff-9    882cf7c  sign-off FAIL    +0.012    0         +0.027     \-        0      286,098     ``vtx_top/boundary_skew``
 part-route-17    882cf7c  GDS              -0.023    \-        +0.095     0         0      \-          ``vtx_top/boundary_skew``
+part-route-18    bdf0e7e  GDS, views       -0.119    -0.119    +0.111     0         0      252,898     ``vtx_part/gate_enables``
+part-route-19    \-       GDS, views       \-        \-        \-         0         0      \-          ``vtx_part/gate_enables``
+part-route-20    \-       GDS, views       +0.521    0         +0.013     0         0      252,220     ``vtx_part/gate_enables``
+part-signoff-11  \-       sign-off FAIL    +0.521    0         +0.013     \-        0      252,220     ``vtx_part/gate_enables``
+part-route-21    a79cf3d  GDS, views       +0.505    0         -0.006     0         0      251,750     ``vtx_part/gate_enables``
+part-signoff-12  a79cf3d  sign-off FAIL    +0.505    0         -0.006     \-        0      251,750     ``vtx_part/gate_enables``
+part-route-22    a2ace71  GDS, views       +0.539    0         +0.003     0         0      251,821     ``vtx_part/gate_enables``
+part-signoff-13  a2ace71  sign-off PASS    +0.539    0         +0.003     \-        0      251,821     ``vtx_part/gate_enables``
+top-route-17     \-       route (ECO)      -0.257    \-        -0.017     0         \-     \-          ``vtx_top/boundary_skew``
+top-route-18     \-       GDS (ECO)        -0.053    \-        +0.012     0         0      \-          ``vtx_top/boundary_skew``
+top-route-19     1403a19  GDS (ECO)        -0.007    -0.007    +0.034     0         0      286,584     ``vtx_top/boundary_skew``
+top-signoff-10   1403a19  sign-off FAIL    -0.007    -0.007    +0.034     \-        1      286,584     ``vtx_top/boundary_skew``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
+
+The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
+``top-route-18`` ran on working trees between commits bdf0e7e and
+1403a19, as their records describe. ``part-route-22`` ran on the flow of
+commit a2ace71 before a comment in ``flow/vtx_part/layer_rc.tcl`` was
+reworded, and ``top-route-19`` on the flow of commit 1403a19, so both
+are the build of 1403a19. Neither was a clean checkout. The DRC count
+of ``top-signoff-10`` is the one marker that the project's marker check
+found in its deck run (M2.d in the strip), which the sign-off's own DRC
+item passed.
 
 The runs at commits 7f9446b and f7c9a6b are the last two clean builds
 with ``make signoff`` and ``make handoff``, and those at f7c9a6b are

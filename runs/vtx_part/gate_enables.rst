@@ -86,23 +86,35 @@ Results
 
 The sign-off of ``part-route-20`` (``part-signoff-11``) passed every
 item except the two pending rows of the misses, which it reported as
-clear:
+clear. Commit a79cf3d, with the split guard, was built again
+(``part-route-21``) and missed hold by 6 ps at fast. Commit a2ace71
+gives the fast corner its nominal capacitance at global route again
+(``flow/vtx_part/layer_rc.tcl``), and its build (``part-route-22``)
+passes sign-off with 29 checks (``part-signoff-13``, a recording run
+whose figures are in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. table:: Partition before and after
 
-   ============================  ====================  ====================
-   Figure                        part-signoff-10       part-signoff-11
-   ============================  ====================  ====================
-   Setup at slow                 -0.119 ns             +0.521 ns
-   Hold at fast                  +0.111 ns             +0.013 ns
-   Port skew at slow             0.578 ns              0.160 ns
-   Port registers                143 and one           143
-   Edge registers at slow, fast  2.105, 0.913 ns       2.093, 0.909 ns
-   Standard-cell area            252,898 um2           252,220 um2
-   Drop at the workload          0.094%                0.100%
-   ============================  ====================  ====================
+   ============================  ====================  ====================  ====================
+   Figure                        part-signoff-10       part-signoff-11       part-signoff-13
+   ============================  ====================  ====================  ====================
+   Setup at slow                 -0.119 ns             +0.521 ns             +0.539 ns
+   Hold at fast                  +0.111 ns             +0.013 ns             +0.003 ns
+   Port skew at slow             0.578 ns              0.160 ns              0.169 ns
+   Port registers                143 and one           143                   143
+   Edge registers, slow, fast    2.105, 0.913 ns       2.093, 0.909 ns       2.098, 0.912 ns
+   Standard-cell area            252,898 um2           252,220 um2           251,821 um2
+   ============================  ====================  ====================  ====================
 
-Hold at fast is the smallest margin left in the partition, on
+Hold at fast is now the smallest margin of the partition, on
 ``u_time_table/read_data[57]`` into ``g_lane[7].u_lane/bin[0]``. The
-flow repairs hold with a margin of 0.15 ns and sign-off found 0.013 ns
-on that path. The cause of that gap was not traced.
+capture register hangs behind the lanes' clock gate, whose clock comes
+through two repeaters of the tree's long wires (0.200 and 0.244 ns at
+fast on part-route-21), and the flow's hold repair, with a margin of
+0.15 ns, did not see that path short. Why the estimate missed it by
+that much was not traced, and the margin of 3 ps is listed as a
+weakness.

@@ -311,3 +311,112 @@ top on the routed arrivals at slow rather than on the tree's estimate,
 and in the partition to keep ``reset`` off the bank gates' hold repair
 and find the late main-tree register. Nothing of this build was
 released.
+
+8. Routed arrivals and the ECO's clock steps
+--------------------------------------------
+
+The build of bdf0e7e was repeated on a new machine (``part-route-18``,
+``top-route-16`` again, the same figures). The flat check's arrivals of
+its slow and fast runs were split into their parts, with the
+partitions' edge registers (``pk_peak``, ``time_in``) against the top's
+merge and spine registers that meet them:
+
+.. code-block:: text
+
+   part                                     slow (ns)               fast (ns)
+   partition clk pins                       0.884 to 0.894          0.369 to 0.378
+   partition edge registers                 3.002 to 3.029          1.283 to 1.301
+   same, less the pin (view: 2.105, 0.913)  2.128                   0.918
+   top merge registers (321)                2.942 to 3.183          1.172 to 1.264
+   top spine registers (128)                3.010 to 3.145          1.217 to 1.274
+
+The means met within 0.03 ns at slow and 0.08 ns at fast. The miss is
+the top's spread after routing: 0.24 ns at slow. The latest,
+``u_merge.peak[103]``, hangs behind three ``sg13g2_buf_4`` that the
+tree step's slew repair put in series beside it in three rounds, 0.50
+ns at slow:
+
+.. code-block:: text
+
+   11.012 ^ clkbuf_leaf_54_u_merge.merge_clk/X (sg13g2_buf_8)
+   11.231 ^ clkslew8180/X (sg13g2_buf_4)
+   11.363 ^ clkslew8184/X (sg13g2_buf_4)
+   11.514 ^ clkslew8187/X (sg13g2_buf_4)
+   11.516 ^ u_merge.peak[103]$_DFF_P_/CLK
+
+The project's clock balance check read the flow's nominal extraction at
+slow as well, and put the top's registers at 2.944 ns (2.837 to 3.058)
+where flat timing had 3.047. Read at the corner's capacitance, as the
+ECO already reads it, it gives 3.048 (2.942 to 3.183), the flat
+figures to within 5 ps. The check now reads it so. The views' edge
+insertion lies 0.023 ns (slow) and 0.005 ns (fast) below the flat
+figure.
+
+The ECO was given the clock steps of the specification, section 9.3:
+larger masters for the last clock buffers of late edge registers, the
+masters of the delay cell and buffer ahead of the top's tree chosen
+for the smallest worst offset, the trims of early edge registers kept
+within their launch paths' setup, and delay cells ahead of the capture
+registers that miss setup. Tried on the saved database of
+``top-route-16`` before its ECO, the first two steps lowered the worst
+offset against the views from 0.192 to 0.154 and then 0.141 ns.
+
+The first build with these steps (``top-route-17``, working tree, on
+the partition of ``part-route-20``) went into its ECO at -0.562 ns of
+setup on the merge's compare, because the top's tree had come out
+different on the new partition views. The ECO's master swaps were then
+taken as unchanged cells, locked, and left one overlap that stopped the
+fill step (``DPL-0033``). With the routed state taken before the swaps
+and the capture trims added (``top-route-18``), that top came to -0.053
+ns of setup and +0.012 ns of hold, but its flat skew at slow grew to
+0.191 ns: the clock port's two branches both came about 0.08 ns later
+after the ECO's rerouting than the ECO had measured, and the buffer
+swap ahead of the tree did not gain what it had been measured to gain.
+
+The build of commit 1403a19 (``part-route-22``, ``top-route-19``,
+judged by ``part-signoff-13`` and ``top-signoff-10``) gave the results
+below.
+
+.. code-block:: text
+
+   [INFO FLW-0956] top registers against partition registers: -0.076 ns slow, -0.084 ns fast
+   [INFO FLW-0971] before the ECO: setup -0.036 ns, hold 0.033 ns, 0 slew, 0 capacitance items
+   [INFO FLW-0990] 5 clock buffers ahead of late edge registers, 0 resized, 0.118 ns left
+   [INFO FLW-0977] sg13g2_buf_8 and sg13g2_buf_16 ahead of the top's tree, 129 edge registers to trim, 0.111 ns left
+   [INFO FLW-0992] 5 capture registers to trim for setup
+   [INFO FLW-0973] 163 nets changed by the ECO
+   [INFO FLW-0971] after the ECO: setup -0.007 ns, hold 0.034 ns, 0 slew, 0 capacitance items
+
+   CHECK FAIL flat_timing func slow_1p08V_125C: setup WNS -0.007 ns
+   CHECK PASS flat_timing func typ_1p20V_25C: setup WNS 2.157 ns (not judged), hold WNS 0.087 ns, boundary skew 0.088 of 0.150 ns
+   CHECK PASS flat_timing func fast_1p32V_m40C: setup WNS 3.113 ns (not judged), hold WNS 0.010 ns, boundary skew -0.113 of 0.150 ns
+   CHECK PASS flat_timing shift slow_1p08V_125C: setup WNS 2.224 ns, hold WNS 0.146 ns, boundary skew 0.107 of 0.150 ns
+
+The boundary skew is within its budget in all nine runs. The ``bist``
+runs repeat the ``func`` figures, and the slow ``func`` and ``bist``
+runs give a boundary skew of 0.107 ns, as ``shift`` does. Those two runs
+fail on setup alone, on the top's path from ``u_merge.peak[90]`` to
+``u_merge.stage_bin[17]``, which the top's own sign-off reports as
+well (-0.007 ns). The ECO had not trimmed that capture register.
+
+.. table:: Boundary skew, worst pair of each run
+
+   =======  ============================  ============================  ============================
+   Corner   Release 1.0 (top-route-14)    Build of 882cf7c              Build of 1403a19
+   =======  ============================  ============================  ============================
+   slow     -0.268 ns                     0.168 ns                      0.107 ns
+   typ      -0.301 ns                     -0.094 ns                     0.088 ns
+   fast     -0.299 ns                     -0.118 ns                     -0.113 ns
+   =======  ============================  ============================  ============================
+
+The clock balance check, now at each corner's capacitance, gives 0.042
+ns at slow and 0.070 ns at fast on the means, with the top's edge
+registers from 3.003 to 3.156 ns at slow (a spread of 0.153 ns against
+0.24 before) and from 1.214 to 1.288 ns at fast.
+
+What is left of this item is the top's setup miss of 7 ps on the
+merge's compare, in a path whose capture register the ECO left
+untrimmed. The ECO measures its trims on the parasitics of before its
+own rerouting, and a second round on the rerouted database was not
+built. The swap of the buffer ahead of the top's tree is not reliable
+after rerouting, as ``top-route-18`` showed, and was not isolated.

@@ -21,17 +21,19 @@ corner runs, 0.30 ns against 0.150 ns.
 
 The main branch after it holds a fourth clock plan, in which both sides
 of every boundary pair are built of clock cells that scale alike
-between the corners, and `scan_en` is timed in `shift`. Its clean build
-(commit 882cf7c, runs `part-route-16` and `top-route-16`) brought flat
-timing to 6 of 9 passing runs, with the boundary skew at 0.168 ns at the
-slow corner and within the budget at the typical and fast ones, but the
-partition's own sign-off then fails on one setup path (-0.119 ns) and on
-port skew (0.578 ns against 0.5). That build is therefore not released,
-and release 1.1 is not made. The figures of the table below are those of
-release 1.0, from `make signoff` and `make handoff` in a clean checkout
-of f7c9a6b (runs `part-route-11` and `top-route-14`, judged by
-`part-signoff-9` and `top-signoff-8`; `runs/release_1.rst`). Those of
-the build of 882cf7c are in the section on it below.
+between the corners, with clock steps in the top's ECO that judge each
+top edge register against the partitions, and `scan_en` timed in
+`shift`. Its latest build (commit 1403a19, runs `part-route-22` and
+`top-route-19`, not a clean checkout) meets the boundary skew budget in
+all nine mode and corner runs of the flat check (0.107 ns at slow), and
+the partition gives SIGNOFF PASS (`part-signoff-13`). The top misses
+setup by 7 ps on one path of the merge's compare (`top-signoff-10`),
+which also fails two flat runs, so release 1.1 is not made. The figures
+of the table below are those of release 1.0, from `make signoff` and
+`make handoff` in a clean checkout of f7c9a6b (runs `part-route-11` and
+`top-route-14`, judged by `part-signoff-9` and `top-signoff-8`;
+`runs/release_1.rst`). Those of the build of 1403a19 are in the section
+on it below.
 
 ![Routed top level of release 1.0 (top-route-14) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
@@ -89,53 +91,50 @@ specification (sections 1 and 7):
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
 | Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 13,996, 15,850; top 8,295, 11,147, 14,000; block 51,719, 67,131, 77,400; 20 macros | `make cell-count` on `part-route-11`, `top-route-14` | 5% over the estimate placed and 21% final; the specification's size section gives the corrected size |
 
-## The build of commit 882cf7c
+## The build of commit 1403a19
 
-The fourth clock plan (specification, section 9.3; reviewed before the
-build, `doc/design_review.rst` section 5) was built from a clean
-checkout of 882cf7c with `make signoff`. The figures that differ from
-release 1.0 are given below.
+The partition's hold repair now keeps off the nets into its clock gate
+enables and its scan chains start on edge registers
+(`runs/vtx_part/gate_enables.rst`), and the top's ECO has clock steps
+against the routed spread of its edge registers and delay cells ahead
+of capture registers that miss setup (specification, section 9.3;
+`runs/vtx_top/boundary_skew.rst`, section 8). Both levels were built
+from synthesis with an empty build folder on the flow of 1403a19, but
+in the working checkout, not a clean one. The figures that differ from
+release 1.0 are given below, with those of the clean build of 882cf7c.
 
-| Figure | Limit | Release 1.0 | Build of 882cf7c | Run |
-|---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed; slack, clocks, record fail | `part-signoff-10` |
-| Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns, `reset` into bank 2's clock gate | `part-signoff-10` |
-| Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | `part-signoff-10` |
-| Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns, `u_mbist/table_expect[1]` | `part-signoff-10` |
-| Partition edge registers, mean after `clk` at slow and fast | | 2.119 and 1.050 ns | 2.105 and 0.913 ns (ratio 2.31) | `part-route-16` views |
-| Partition edge registers, spread at slow and fast | 30 ps | 24 and 17 ps | 20 and 11 ps | `part-route-16` views |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed; levels (the partition's run) and record fail | `top-signoff-9` |
-| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns (-0.129 ns before it, 44 nets changed, no clock trim needed) | `top-signoff-9` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | `top-signoff-9` |
-| `shift` with `scan_en` free, both levels | at least 0 ns | not timed | met; top setup +1.249 ns (`scan_en` through the gate to `scan_out[5]`), partition +13.56 ns | `part-signoff-10`, `top-signoff-9` |
-| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | `top-signoff-9` |
-| Flat timing, 3 modes x 3 corners | all pass | 9 of 9 fail, skew -0.268, -0.301, -0.299 ns | 3 of 9 fail, all at slow: skew 0.168 ns and setup -0.094 ns inside the partitions; typ -0.094 ns, fast -0.118 ns pass | `make check-flat` on `part-signoff-10`, `top-signoff-9` |
+| Figure | Limit | Release 1.0 | Build of 882cf7c | Build of 1403a19 | Run (1403a19) |
+|---|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed | PASS, 29 checks | `part-signoff-13` |
+| Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns | +0.539 ns | `part-signoff-13` |
+| Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | +0.003 ns | `part-signoff-13` |
+| Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns | 0.169 ns | `part-signoff-13` |
+| Partition edge registers after `clk`, slow and fast | | 2.119, 1.050 ns | 2.105, 0.913 ns | 2.098, 0.912 ns | `part-route-22` views |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed | FAIL, 29 passed; slack fails, record open | `top-signoff-10` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns | -0.007 ns (-0.036 ns before it) | `top-signoff-10` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | +0.146, +0.087, +0.034 ns | `top-signoff-10` |
+| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | 0.559%, 212.68 mW | `top-signoff-10` |
+| Top clock slew at typ | at most 150 ps | 114.9 ps | not listed here | 112.9 ps | `top-signoff-10` |
+| Flat timing, boundary skew at slow, typ, fast | 150 ps | -0.268, -0.301, -0.299 ns | 0.168, -0.094, -0.118 ns | 0.107, 0.088, -0.113 ns | `make check-flat` |
+| Flat timing, runs passing | 9 of 9 | 0 of 9 | 6 of 9 | 7 of 9; slow `func` and `bist` fail on the top's setup miss | `make check-flat` |
+| Clock balance, slow and fast (at each corner's capacitance) | 150 ps | not measured so | not measured so | 0.042, 0.070 ns | `make vtx_top-balance` |
 
-The project's own checks on the same build pass as in release 1.0,
-except flat timing: scan shift through all 8 chains (1,084 to 1,090
-flops, 108 macro enables held low), MBIST of the 20 macros through the
-TAP (6,084 cycles), four-state reset, the total drop of both levels
-(0.82% of 2%), current density (56% of the derated limit at each
-level) and the clock trunks. The stricter antenna check lists no item
-at either level (`make check-antenna`). The DRC marker places and the
-pin order, edges and taps pass, the final utilization is 66.2% in the
-partition and 65.2% at the top, and the clock balance check gives
-0.014 ns at slow and 0.041 ns at fast. That check reads the flow's own
-extraction and the partition's view, and the flat check the sign-off's
-extraction and the partition's netlist, which put the top's merge
-registers up to 0.17 ns after the partitions' edge registers at slow.
-The cause of that difference was not traced.
-
-The partition's two misses come from the plan: its edge registers, now
-fed from the `clk` pin, lose the shared clock path against the other
-registers, so hold repair delayed `reset` on its way to the bank clock
-gates. A repair margin of 0.2 ns brought that path to -0.023 ns in a
-trial build (`part-route-17`), and the port skew stayed at 0.595 ns. Both
-stand in `signoff/pending` with the top's rows that follow from them.
+The project's own checks on the same build (`make signoff-checks`)
+pass except flat timing and the DRC marker places. Scan shift passes
+through all 8 chains (1,083 to 1,091 flops, 108 macro enables held
+low), MBIST of the 20 macros through the TAP (6,084 cycles), the
+four-state reset on the RTL and the netlist, the total drop of both
+levels (0.81% of 2%), current density (57% of the derated limit in the
+partition, 42% at the top) and the clock trunks. The stricter antenna
+check lists no item at either level, the pin order, edges and taps
+pass, and the final utilization and chain targets are met. The DRC
+marker check finds one Metal2 minimum-area marker (M2.d) in the top's
+strip, outside the kit SRAMs, which the sign-off's DRC item passed; it
+stands in `signoff/pending`.
 
 ## Closed and open
 
-Closed at this commit (882cf7c and the records after it):
+Closed at this commit (1403a19 and the records after it):
 
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section and the pair
@@ -146,13 +145,11 @@ Closed at this commit (882cf7c and the records after it):
   `shift` at 40% of the cycle, timed and met at both levels;
 - the flow of both levels to GDS (`flow/`), with scan, the partition's
   views one corner a session, the top's abstract and timing views, and
-  the fourth clock plan: the partition's edge tree fed from its `clk`
-  pin through delay cells, scan chains that end and start on edge
-  registers, the top balanced on its edge registers, and a clock trim of
-  those registers in the top's ECO;
-- the top, which passes every check of the command except those that
-  follow from the partition (levels) and the record of release 1.0's
-  figures (`top-signoff-9`);
+  the fourth clock plan with the ECO's clock steps;
+- the partition, which gives SIGNOFF PASS with 29 checks
+  (`part-signoff-13`, whose figures are recorded in `runs/signoff.csv`);
+- the boundary skew of the flat check, within 150 ps in all nine mode
+  and corner runs;
 - release 1.0 (commit f7c9a6b), built from a clean checkout, with its
   hand-off and the release bars of both levels (`runs/release_1.rst`);
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
@@ -163,20 +160,26 @@ Closed at this commit (882cf7c and the records after it):
 
 Open (`signoff/pending`):
 
-- flat timing: 3 of 9 runs fail, all at the slow corner, on a boundary
-  skew of 0.168 ns against 0.150 ns (the top's merge registers 0.05 ns
-  late on average there and 0.06 ns early at fast) and on the
-  partition's setup miss below. Four clock plans have missed it; this
-  one came closest (`runs/vtx_top/boundary_skew.rst`);
-- the partition's setup at slow, -0.119 ns from `reset` into the enable
-  of bank 2's clock gate, and its port skew, 0.578 ns against 0.5 ns on
-  `u_mbist/table_expect[1]`, both since the fourth clock plan;
-- the record of both levels, which holds release 1.0's figures, and the
-  top's levels check, which fails on the partition's run;
-- release 1.1, which is not made.
+- the top's setup at slow, -0.007 ns from `u_merge.peak[90]` to
+  `u_merge.stage_bin[17]` in the merge's compare, a capture register
+  that the ECO left untrimmed (`top-signoff-10`);
+- flat timing: 2 of 9 runs fail, `func` and `bist` at slow, on that same
+  path;
+- one Metal2 minimum-area DRC marker in the top's strip, found by the
+  project's DRC marker check;
+- the record of the top, which holds release 1.0's figures;
+- release 1.1, which is not made: the build of 1403a19 did not come from
+  a clean checkout, and its top fails sign-off.
 
 Noted and left as they are:
 
+- the partition's hold at fast is met by 3 ps only, on
+  `u_time_table/read_data[57]` into `g_lane[7].u_lane/bin[0]`, behind
+  the lanes' clock gate; the flow's hold margin of 0.15 ns did not see
+  that path short, and why was not traced;
+- the ECO's swap of the buffer ahead of the top's tree was measured on
+  the parasitics of before its own rerouting, and in `top-route-18` it
+  did not gain what it had been measured to gain;
 - in release 1.0 the stricter antenna check lists one standard-cell
   gate of the partition at 201.25 of 200, within the 220 that the
   sign-off's closing notes let stand. The build of 882cf7c lists none
