@@ -313,7 +313,11 @@ proc capture_trims {setup_margin} {
   return $trims
 }
 
-set capture [capture_trims $setup_margin]
+# Rerouting after the ECO moved the compare's paths by up to 40 ps
+# (top-route-19, where stage_bin[17] was left untrimmed and missed by
+# 7 ps), so the capture trims aim higher than the repair's margin.
+set ::capture_margin [expr {[info exists ::env(VTX_ECO_CAPTURE_MARGIN)] ? $::env(VTX_ECO_CAPTURE_MARGIN) : 0.08}]
+set capture [capture_trims $::capture_margin]
 utl::info FLW 992 "[llength $capture] capture registers to trim for setup"
 set trims [concat $trims $capture]
 if {$setup >= $setup_margin && $hold >= 0 && [llength $trims] == 0 && !$recentred} {
@@ -339,7 +343,7 @@ proc eco_repair {block setup_margin trims pins_before masters} {
     -skip_buffer_removal -skip_size_down -skip_last_gasp
 
   # A second round of capture trims for what resizing left
-  set again [capture_trims $setup_margin]
+  set again [capture_trims $::capture_margin]
   utl::info FLW 993 "[llength $again] capture registers trimmed again after resizing"
   if {[llength $again] > 0} {
     apply_trims $again
