@@ -15,13 +15,10 @@ The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
 means that it has not run yet, and failed that it ran and failed. The
-statuses are those of the build of commit 1403a19 that the README names
-(``runs/vtx_top/boundary_skew.rst``, section 8). B3 still fails there,
-but no longer on its own case: the boundary skew is within 150 ps in all
-nine runs of the flat check (0.107 ns at slow), and its slow ``func``
-and ``bist`` runs fail on the top's setup miss of 7 ps in the merge's
-compare. K4, covered by the same check, fails for the same reason. The
-IR estimate of B2 rests
+statuses are those of the build of commit f02583a that the README names
+(``runs/vtx_top/boundary_skew.rst``, section 8), where flat timing passes
+in all nine mode and corner runs with a boundary skew of at most 0.113
+ns. The IR estimate of B2 rests
 on planned currents, and B4 is judged on the routed partition, where
 hold is met at every corner. E7 was found after the RTL freeze. Its
 check failed on the final netlists built before the fix, where all 27
@@ -119,7 +116,7 @@ B2   The top has no metal of its own to carry        serious    TopMetal2 straps
      TopMetal1 per rail, which for the macro
      current alone drops 1.4% at measured power
      against the top's 1.04%.
-B3   The partition's clock insertion delay of about  moderate   The top's tree delivers ``clk`` early to      flat timing           failed
+B3   The partition's clock insertion delay of about  moderate   The top's tree delivers ``clk`` early to      flat timing           passed
      1.7 ns against the top's registers leaves more             each partition by its insertion delay,
      than 1.2 ns of negative hold slack on every                within 150 ps (9.3).
      boundary bit.
@@ -197,7 +194,7 @@ K3   Setup from ``bc_*`` into the edge registers     minor      None needed.    
      loses the shared-path credit too, about 0.23                                                             sign-off
      ns of the 0.42 ns that ``bc_data[30]`` into
      ``residual_base[8]`` had at slow.
-K4   The top balanced the mean of all its            moderate   The top's balance and the clock balance       flat timing, clock    failed
+K4   The top balanced the mean of all its            moderate   The top's balance and the clock balance       flat timing, clock    passed
      registers, while the check judges those that               check take only the top registers that meet   balance
      meet a partition. After routing a few leaf                 a partition, and the ECO's clock steps judge
      groups of them came 0.15 to 0.25 ns early at               each of them against the partitions (9.3).

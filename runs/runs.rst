@@ -102,6 +102,8 @@ top-route-17     \-       route (ECO)      -0.257    \-        -0.017     0     
 top-route-18     \-       GDS (ECO)        -0.053    \-        +0.012     0         0      \-          ``vtx_top/boundary_skew``
 top-route-19     1403a19  GDS (ECO)        -0.007    -0.007    +0.034     0         0      286,584     ``vtx_top/boundary_skew``
 top-signoff-10   1403a19  sign-off FAIL    -0.007    -0.007    +0.034     \-        1      286,584     ``vtx_top/boundary_skew``
+top-route-20     f02583a  GDS (ECO)        +0.056    0         +0.033     0         0      \-          ``vtx_top/boundary_skew``
+top-signoff-11   f02583a  sign-off PASS    +0.056    0         +0.033     \-        1      286,675     ``vtx_top/boundary_skew``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -109,8 +111,11 @@ The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
 1403a19, as their records describe. ``part-route-22`` ran on the flow of
 commit a2ace71 before a comment in ``flow/vtx_part/layer_rc.tcl`` was
 reworded, and ``top-route-19`` on the flow of commit 1403a19, so both
-are the build of 1403a19. Neither was a clean checkout. The DRC count
-of ``top-signoff-10`` is the one marker that the project's marker check
+are the build of 1403a19. ``top-route-20`` repeated the route stage of
+``top-route-19`` from its global route with the ECO of commit f02583a,
+the only flow file that commit changed, so with ``part-route-22`` it is
+the build of f02583a. None of these was a clean checkout. The DRC count
+of ``top-signoff-10`` and ``top-signoff-11`` is the one marker that the project's marker check
 found in its deck run (M2.d in the strip), which the sign-off's own DRC
 item passed.
 

@@ -401,22 +401,43 @@ well (-0.007 ns). The ECO had not trimmed that capture register.
 
 .. table:: Boundary skew, worst pair of each run
 
-   =======  ============================  ============================  ============================
-   Corner   Release 1.0 (top-route-14)    Build of 882cf7c              Build of 1403a19
-   =======  ============================  ============================  ============================
-   slow     -0.268 ns                     0.168 ns                      0.107 ns
-   typ      -0.301 ns                     -0.094 ns                     0.088 ns
-   fast     -0.299 ns                     -0.118 ns                     -0.113 ns
-   =======  ============================  ============================  ============================
+   =======  ======================  ======================  ======================  ======================
+   Corner   Release 1.0             Build of 882cf7c        Build of 1403a19        Build of f02583a
+   =======  ======================  ======================  ======================  ======================
+   slow     -0.268 ns               0.168 ns                0.107 ns                0.110 ns
+   typ      -0.301 ns               -0.094 ns               0.088 ns                0.089 ns
+   fast     -0.299 ns               -0.118 ns               -0.113 ns               -0.113 ns
+   =======  ======================  ======================  ======================  ======================
 
 The clock balance check, now at each corner's capacitance, gives 0.042
 ns at slow and 0.070 ns at fast on the means, with the top's edge
 registers from 3.003 to 3.156 ns at slow (a spread of 0.153 ns against
 0.24 before) and from 1.214 to 1.288 ns at fast.
 
-What is left of this item is the top's setup miss of 7 ps on the
-merge's compare, in a path whose capture register the ECO left
-untrimmed. The ECO measures its trims on the parasitics of before its
-own rerouting, and a second round on the rerouted database was not
-built. The swap of the buffer ahead of the top's tree is not reliable
-after rerouting, as ``top-route-18`` showed, and was not isolated.
+The ECO measures its trims on the parasitics of before its own
+rerouting, and the rerouting took up to 40 ps from the compare. Commit
+f02583a has the capture trims aim at 0.08 ns of setup instead of the
+repair's 0.03 ns. The route stage of ``top-route-19`` was run again
+from its global route with it (``top-route-20``, judged by
+``top-signoff-11``):
+
+.. code-block:: text
+
+   [INFO FLW-0992] 10 capture registers to trim for setup
+   [INFO FLW-0993] 5 capture registers trimmed again after resizing
+   [INFO FLW-0973] 174 nets changed by the ECO
+   [INFO FLW-0971] after the ECO: setup 0.056 ns, hold 0.033 ns, 0 slew, 0 capacitance items
+
+   CHECK PASS flat_timing func slow_1p08V_125C: setup WNS 0.056 ns, hold WNS 0.146 ns, boundary skew 0.110 of 0.150 ns
+   CHECK PASS flat_timing func typ_1p20V_25C: setup WNS 2.157 ns (not judged), hold WNS 0.087 ns, boundary skew 0.089 of 0.150 ns
+   CHECK PASS flat_timing func fast_1p32V_m40C: setup WNS 3.113 ns (not judged), hold WNS 0.010 ns, boundary skew -0.113 of 0.150 ns
+   CHECK PASS flat_timing: 0 of 9 runs fail
+
+Flat timing passes in all nine mode and corner runs, the first build
+to do so, and the top's sign-off gives SIGNOFF PASS with 30 checks
+(``top-signoff-11``), beside the partition's SIGNOFF PASS
+(``part-signoff-13``). The boundary skew's worst pairs are 0.110 ns at slow, 0.089
+ns at typ and -0.113 ns at fast, against 0.150 ns, so the budget is met
+with 37 to 61 ps to spare. The swap of the buffer ahead of the top's
+tree is not reliable after rerouting, as ``top-route-18`` showed, and
+was not isolated.

@@ -23,17 +23,17 @@ The main branch after it holds a fourth clock plan, in which both sides
 of every boundary pair are built of clock cells that scale alike
 between the corners, with clock steps in the top's ECO that judge each
 top edge register against the partitions, and `scan_en` timed in
-`shift`. Its latest build (commit 1403a19, runs `part-route-22` and
-`top-route-19`, not a clean checkout) meets the boundary skew budget in
-all nine mode and corner runs of the flat check (0.107 ns at slow), and
-the partition gives SIGNOFF PASS (`part-signoff-13`). The top misses
-setup by 7 ps on one path of the merge's compare (`top-signoff-10`),
-which also fails two flat runs, so release 1.1 is not made. The figures
-of the table below are those of release 1.0, from `make signoff` and
-`make handoff` in a clean checkout of f7c9a6b (runs `part-route-11` and
-`top-route-14`, judged by `part-signoff-9` and `top-signoff-8`;
-`runs/release_1.rst`). Those of the build of 1403a19 are in the section
-on it below.
+`shift`. Its latest build (commit f02583a, runs `part-route-22` and
+`top-route-20`, from synthesis but not from a clean checkout) gives
+SIGNOFF PASS at both levels (`part-signoff-13`, `top-signoff-11`) and
+passes flat timing in all nine mode and corner runs, with a boundary
+skew of at most 0.113 ns. Release 1.1 is not made yet: it needs that
+build repeated from a clean checkout with `make signoff`, `make handoff`
+and the release bars. The figures of the table below are those of
+release 1.0, from `make signoff` and `make handoff` in a clean checkout
+of f7c9a6b (runs `part-route-11` and `top-route-14`, judged by
+`part-signoff-9` and `top-signoff-8`; `runs/release_1.rst`). Those of
+the build of f02583a are in the section on it below.
 
 ![Routed top level of release 1.0 (top-route-14) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
@@ -91,7 +91,7 @@ specification (sections 1 and 7):
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
 | Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 13,996, 15,850; top 8,295, 11,147, 14,000; block 51,719, 67,131, 77,400; 20 macros | `make cell-count` on `part-route-11`, `top-route-14` | 5% over the estimate placed and 21% final; the specification's size section gives the corrected size |
 
-## The build of commit 1403a19
+## The build of commit f02583a
 
 The partition's hold repair now keeps off the nets into its clock gate
 enables and its scan chains start on edge registers
@@ -99,42 +99,46 @@ enables and its scan chains start on edge registers
 against the routed spread of its edge registers and delay cells ahead
 of capture registers that miss setup (specification, section 9.3;
 `runs/vtx_top/boundary_skew.rst`, section 8). Both levels were built
-from synthesis with an empty build folder on the flow of 1403a19, but
-in the working checkout, not a clean one. The figures that differ from
-release 1.0 are given below, with those of the clean build of 882cf7c.
+from synthesis with an empty build folder, in the working checkout and
+not a clean one. The top's route stage was run again from the global
+route of the build of 1403a19, whose flow differs only in the ECO. The
+figures that differ from release 1.0 are given below, with those of the
+clean build of 882cf7c.
 
-| Figure | Limit | Release 1.0 | Build of 882cf7c | Build of 1403a19 | Run (1403a19) |
+| Figure | Limit | Release 1.0 | Build of 882cf7c | Build of f02583a | Run (f02583a) |
 |---|---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed | PASS, 29 checks | `part-signoff-13` |
 | Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns | +0.539 ns | `part-signoff-13` |
 | Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | +0.003 ns | `part-signoff-13` |
 | Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns | 0.169 ns | `part-signoff-13` |
 | Partition edge registers after `clk`, slow and fast | | 2.119, 1.050 ns | 2.105, 0.913 ns | 2.098, 0.912 ns | `part-route-22` views |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed | FAIL, 29 passed; slack fails, record open | `top-signoff-10` |
-| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns | -0.007 ns (-0.036 ns before it) | `top-signoff-10` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | +0.146, +0.087, +0.034 ns | `top-signoff-10` |
-| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | 0.559%, 212.68 mW | `top-signoff-10` |
-| Top clock slew at typ | at most 150 ps | 114.9 ps | not listed here | 112.9 ps | `top-signoff-10` |
-| Flat timing, boundary skew at slow, typ, fast | 150 ps | -0.268, -0.301, -0.299 ns | 0.168, -0.094, -0.118 ns | 0.107, 0.088, -0.113 ns | `make check-flat` |
-| Flat timing, runs passing | 9 of 9 | 0 of 9 | 6 of 9 | 7 of 9; slow `func` and `bist` fail on the top's setup miss | `make check-flat` |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed | PASS, 30 checks | `top-signoff-11` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns | +0.056 ns (-0.036 ns before it) | `top-signoff-11` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | +0.146, +0.087, +0.033 ns | `top-signoff-11` |
+| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | 0.559%, 212.68 mW | `top-signoff-11` |
+| Top clock slew at typ | at most 150 ps | 114.9 ps | not listed here | 112.9 ps | `top-signoff-11` |
+| `shift` with `scan_en` free, top setup at slow | at least 0 ns | not timed | +1.249 ns | +2.256 ns | `top-signoff-11` |
+| Flat timing, boundary skew at slow, typ, fast | 150 ps | -0.268, -0.301, -0.299 ns | 0.168, -0.094, -0.118 ns | 0.110, 0.089, -0.113 ns | `make check-flat` |
+| Flat timing, runs passing | 9 of 9 | 0 of 9 | 6 of 9 | 9 of 9 | `make check-flat` |
 | Clock balance, slow and fast (at each corner's capacitance) | 150 ps | not measured so | not measured so | 0.042, 0.070 ns | `make vtx_top-balance` |
 
 The project's own checks on the same build (`make signoff-checks`)
-pass except flat timing and the DRC marker places. Scan shift passes
-through all 8 chains (1,083 to 1,091 flops, 108 macro enables held
-low), MBIST of the 20 macros through the TAP (6,084 cycles), the
-four-state reset on the RTL and the netlist, the total drop of both
-levels (0.81% of 2%), current density (57% of the derated limit in the
-partition, 42% at the top) and the clock trunks. The stricter antenna
-check lists no item at either level, the pin order, edges and taps
-pass, and the final utilization and chain targets are met. The DRC
-marker check finds one Metal2 minimum-area marker (M2.d) in the top's
-strip, outside the kit SRAMs, which the sign-off's DRC item passed; it
-stands in `signoff/pending`.
+pass except the DRC marker places. Flat timing passes in all nine runs.
+Scan shift passes through all 8 chains (1,083 to 1,091 flops, 108 macro
+enables held low), MBIST of the 20 macros through the TAP (6,084
+cycles), the four-state reset on the RTL and the netlist, the total drop
+of both levels (0.81% of 2%), current density (57% of the derated limit
+in the partition, 42% at the top) and the clock trunks. The stricter
+antenna check lists no item at either level, the pin order, edges and
+taps pass, and the final utilization (65.9% and 65.4%) and chain targets
+are met. The DRC marker check finds one Metal2 minimum-area marker
+(M2.d, a shape of 0.21 x 0.29 um) in the top's strip, outside the kit
+SRAMs, which the sign-off's DRC item passed. It stands in
+`signoff/pending`.
 
 ## Closed and open
 
-Closed at this commit (1403a19 and the records after it):
+Closed at this commit (f02583a and the records after it):
 
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section and the pair
@@ -146,10 +150,11 @@ Closed at this commit (1403a19 and the records after it):
 - the flow of both levels to GDS (`flow/`), with scan, the partition's
   views one corner a session, the top's abstract and timing views, and
   the fourth clock plan with the ECO's clock steps;
-- the partition, which gives SIGNOFF PASS with 29 checks
-  (`part-signoff-13`, whose figures are recorded in `runs/signoff.csv`);
-- the boundary skew of the flat check, within 150 ps in all nine mode
-  and corner runs;
+- both levels of the build of f02583a, which give SIGNOFF PASS with 29
+  and 30 checks (`part-signoff-13`, `top-signoff-11`, recording runs
+  whose figures are in `runs/signoff.csv`);
+- flat timing of both levels, which passes in all nine mode and corner
+  runs, with the boundary skew within 150 ps;
 - release 1.0 (commit f7c9a6b), built from a clean checkout, with its
   hand-off and the release bars of both levels (`runs/release_1.rst`);
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
@@ -160,16 +165,12 @@ Closed at this commit (1403a19 and the records after it):
 
 Open (`signoff/pending`):
 
-- the top's setup at slow, -0.007 ns from `u_merge.peak[90]` to
-  `u_merge.stage_bin[17]` in the merge's compare, a capture register
-  that the ECO left untrimmed (`top-signoff-10`);
-- flat timing: 2 of 9 runs fail, `func` and `bist` at slow, on that same
-  path;
-- one Metal2 minimum-area DRC marker in the top's strip, found by the
-  project's DRC marker check;
-- the record of the top, which holds release 1.0's figures;
-- release 1.1, which is not made: the build of 1403a19 did not come from
-  a clean checkout, and its top fails sign-off.
+- one Metal2 minimum-area DRC marker (M2.d) in the top's strip,
+  outside the kit SRAMs, which the project's DRC marker check finds and
+  the sign-off's DRC item passed (`top-signoff-10`, `top-signoff-11`);
+- release 1.1, which is not made: the build of f02583a did not come from
+  a clean checkout, and neither its hand-off nor the release bars have
+  run.
 
 Noted and left as they are:
 
