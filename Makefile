@@ -143,27 +143,49 @@ antenna-faults: $(ANTENNA_DECK)
 # Places of the top's DRC markers
 # ---------------------------------------------------------------------
 # The top's sign-off DRC reads the kit SRAMs inside the partitions' GDS,
-# which the partition's own run takes as black boxes. drc_places.py
-# passes only if every marker of the top's reports lies inside a kit
-# SRAM's outline; check-drc-places-faults shows it failing on a marker
-# in the logic strip.
+# which the partition's own run takes as black boxes, and only a part
+# of each partition's shapes near its edge. drc_places.py passes only
+# if every marker of the top's reports lies inside a kit SRAM's outline,
+# or lies inside a partition and is not repeated by the kit's full DRC
+# on a window of the whole merged layout around it.
+# check-drc-places-faults shows it failing on a marker in the logic
+# strip, on a partition marker that the window repeats and on a second
+# look that cannot run, and passing on one that the window does not
+# repeat.
 DRC_PLACES_REPORTS ?= $(wildcard $(SIGNOFF_RUNS)/vtx_top.full/drc/*.lyrdb)
+DRC_PLACES_OUT      = $(CURDIR)/build/checks_drc_places
 SRAM_LEF_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+KIT_DRC             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_PLACES = python3 signoff/checks/drc_places.py \
   --top-def build/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.def \
   --part-def build/vtx_part/results/ihp-sg13g2/vtx_part/base/6_final.def \
   --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+  --lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  --kit-drc $(KIT_DRC)
 
 .PHONY: check-drc-places check-drc-places-faults
 
 check-drc-places:
 	@test -n "$(DRC_PLACES_REPORTS)" || { echo "CHECK FAIL drc_places: no DRC report of the top"; exit 1; }
-	$(DRC_PLACES) --reports $(DRC_PLACES_REPORTS)
+	rm -rf $(DRC_PLACES_OUT)/top
+	$(DRC_PLACES) --gds $(ANTENNA_GDS_vtx_top) --work $(DRC_PLACES_OUT)/top --reports $(DRC_PLACES_REPORTS)
 
 check-drc-places-faults:
+	rm -rf $(DRC_PLACES_OUT)/faults ; mkdir -p $(DRC_PLACES_OUT)/faults
 	! $(DRC_PLACES) --reports tests/cases/checks/drc_marker_in_strip.lyrdb > build/drc_places_fault.log
 	grep -q '^CHECK FAIL drc_places: 1 markers outside the kit SRAMs, 1 inside' build/drc_places_fault.log
+	klayout -b -r tests/cases/checks/drc_partition_cases.py -rd out=$(DRC_PLACES_OUT)/faults
+	! $(DRC_PLACES) --gds $(DRC_PLACES_OUT)/faults/lone_pad.gds --work $(DRC_PLACES_OUT)/faults/lone \
+	  --reports tests/cases/checks/drc_marker_in_partition.lyrdb > build/drc_places_lone.log
+	grep -q '^  stands: M2.d at (1376.535, 1135.535), inside a partition' build/drc_places_lone.log
+	grep -q '^CHECK FAIL drc_places: 1 markers outside the kit SRAMs, 0 inside' build/drc_places_lone.log
+	! $(DRC_PLACES) --gds $(DRC_PLACES_OUT)/faults/lone_pad.gds --work $(DRC_PLACES_OUT)/faults/norun \
+	  --kit-drc $(DRC_PLACES_OUT)/faults/missing_run_drc.py \
+	  --reports tests/cases/checks/drc_marker_in_partition.lyrdb > build/drc_places_norun.log
+	grep -q '^CHECK FAIL drc_places: 1 second looks could not run or be read' build/drc_places_norun.log
+	$(DRC_PLACES) --gds $(DRC_PLACES_OUT)/faults/joined_pad.gds --work $(DRC_PLACES_OUT)/faults/joined \
+	  --reports tests/cases/checks/drc_marker_in_partition.lyrdb > build/drc_places_joined.log
+	grep -q '^CHECK PASS drc_places: 0 markers inside the kit SRAMs, 1 partition markers' build/drc_places_joined.log
 
 # ---------------------------------------------------------------------
 # Hand-off to chip integration

@@ -116,7 +116,7 @@ are the build of 1403a19. ``top-route-20`` repeated the route stage of
 the only flow file that commit changed, so with ``part-route-22`` it is
 the build of f02583a. None of these was a clean checkout. The DRC count
 of ``top-signoff-10`` and ``top-signoff-11`` is the one marker that the project's marker check
-found in its deck run (M2.d in the strip), which the sign-off's own DRC
+found in its deck run (M2.d inside ``u_part1``, not in the strip as first written; see ``vtx_top/drc_3.rst``), which the sign-off's own DRC
 item passed.
 
 The runs at commits 7f9446b and f7c9a6b are the last two clean builds

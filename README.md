@@ -123,7 +123,7 @@ clean build of 882cf7c.
 | Clock balance, slow and fast (at each corner's capacitance) | 150 ps | not measured so | not measured so | 0.042, 0.070 ns | `make vtx_top-balance` |
 
 The project's own checks on the same build (`make signoff-checks`)
-pass except the DRC marker places. Flat timing passes in all nine runs.
+pass. Flat timing passes in all nine runs.
 Scan shift passes through all 8 chains (1,083 to 1,091 flops, 108 macro
 enables held low), MBIST of the 20 macros through the TAP (6,084
 cycles), the four-state reset on the RTL and the netlist, the total drop
@@ -131,10 +131,14 @@ of both levels (0.81% of 2%), current density (57% of the derated limit
 in the partition, 42% at the top) and the clock trunks. The stricter
 antenna check lists no item at either level, the pin order, edges and
 taps pass, and the final utilization (65.9% and 65.4%) and chain targets
-are met. The DRC marker check finds one Metal2 minimum-area marker
-(M2.d, a shape of 0.21 x 0.29 um) in the top's strip, outside the kit
-SRAMs, which the sign-off's DRC item passed. It stands in
-`signoff/pending`.
+are met. The DRC marker check failed on one Metal2 minimum-area marker
+(M2.d, a pad of 0.21 x 0.29 um) that the sign-off's DRC item passed. It
+lies inside partition `u_part1`, not in the strip as first recorded, and
+the kit's full DRC on a window of the whole top GDS does not repeat it:
+in the whole layout the pad ends a Metal2 wire, which the layout that
+the sign-off's DRC of the top reads leaves out. The check now gives such
+a marker that second look, and passes on this build
+(`runs/vtx_top/drc_3.rst`).
 
 ## Closed and open
 
@@ -163,11 +167,8 @@ Closed at this commit (f02583a and the records after it):
   with its gate, the top through placement, the target checks and their
   failing demonstrations, and the early sign-off of both levels.
 
-Open (`signoff/pending`):
+Open (`signoff/pending` holds no row):
 
-- one Metal2 minimum-area DRC marker (M2.d) in the top's strip,
-  outside the kit SRAMs, which the project's DRC marker check finds and
-  the sign-off's DRC item passed (`top-signoff-10`, `top-signoff-11`);
 - release 1.1, which is not made: the build of f02583a did not come from
   a clean checkout, and neither its hand-off nor the release bars have
   run.
@@ -235,6 +236,7 @@ at the flow scripts.
 | `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (53 min for the release build) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
+| `make check-drc-places-faults` | The DRC marker check failing on a marker in the strip, on a partition marker that the kit's DRC repeats on the window it looks at again, and on a second look that cannot run, and passing on one that the window does not repeat (needs the final DEFs of both levels) |
 | `make check-pins`, `make doc-pins` | The top's pin order, pin edges and supply taps on its final database; the same, writing the pin table of the integration notes |
 | `make check-pins-faults` | The pin check failing on a DEF of the top's ports with two north pins swapped, and passing once they are swapped back (needs no routed database, runs in `make test`) |
 | `make handoff-manifest-faults` | The handoff manifest failing on a view whose checksum differs from the one its run recorded, and passing on one that matches (runs in `make test`) |
