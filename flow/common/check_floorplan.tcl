@@ -204,8 +204,8 @@ foreach target $targets {
   set arguments [lassign $target key]
   switch -- $key {
     scan_block {
-      lassign $arguments master length
-      dict set scan_blocks $master $length
+      set arguments [lassign $arguments master]
+      dict set scan_blocks $master $arguments
     }
     scan_exempt {
       lappend scan_exempt {*}$arguments
@@ -374,7 +374,12 @@ foreach target $targets {
           dict set seen $key 1
           if {[llength [lindex $found 0]] == 2} {
             set index [lindex $found 0 1]
-            incr length [dict get $scan_blocks [[$inst getMaster] getName]]
+            set block_lengths [dict get $scan_blocks [[$inst getMaster] getName]]
+            if {$index >= [llength $block_lengths]} {
+              lappend broken "chain $k enters [$inst getName]/scan_in\[$index\], for which no length is given"
+              break
+            }
+            incr length [lindex $block_lengths $index]
             set net [[$inst findITerm "scan_out\[$index\]"] getNet]
             if {$net eq "NULL"} {
               lappend broken "chain $k stops at [$inst getName]/scan_out\[$index\]"
@@ -398,8 +403,12 @@ foreach target $targets {
       foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {[dict exists $scan_blocks $master_name]} {
+          set block_lengths [dict get $scan_blocks $master_name]
           set block_chains [llength [lsearch -all -regexp [lmap pin [$inst getITerms] {[$pin getMTerm] getName}] {^scan_in\[}]]
-          incr scan_flops [expr {$block_chains * [dict get $scan_blocks $master_name]}]
+          if {$block_chains != [llength $block_lengths]} {
+            lappend broken "[$inst getName] has $block_chains scan inputs and [llength $block_lengths] chain lengths given"
+          }
+          incr scan_flops [tcl::mathop::+ {*}$block_lengths]
           continue
         }
         if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
