@@ -9,26 +9,50 @@ Penkridge-VTX is delivered as one hard macro, ``vtx_top``, which
 contains the four partitions and all 20 SRAM macros and is integrated
 unchanged. Its behaviour at the ports is given in the Penkridge-VTX
 interface, and its floorplan, supply and timing budgets in the
-Penkridge-VTX specification. The partition ``vtx_part`` is signed off
-(run ``part-signoff-9``), and so is the top by the sign-off command
-(``top-signoff-8``). The block as a whole is not, because the project's
-flat timing check misses its boundary skew budget inside the block
-(0.30 ns against 0.150 ns), although setup and hold pass there. Runs
-are named as in the Penkridge-VTX runs.
+Penkridge-VTX specification. The partition ``vtx_part`` and the top are
+each signed off by the sign-off command. The block as a whole is signed
+off only if the project's own checks of the same build pass as well,
+flat timing of the two levels included. In release 1.1 both levels give
+SIGNOFF PASS (``part-signoff-14``, ``top-signoff-12``), also under the
+release bars (``part-release-4``, ``top-release-4``), and the project's
+own checks pass on the same databases. Runs are
+named as in the Penkridge-VTX runs.
 
 Every figure names the run that made it. The databases are those of
-release 1.0, ``part-route-11`` and ``top-route-14``, judged by
-``part-signoff-9`` and ``top-signoff-8``. A make target in the run
-column ran on those databases or on those runs' outputs. Figures marked as estimates are
-derived from measured ones by the stated rule and were not measured
-themselves.
+release 1.1, ``part-route-23`` and ``top-route-21``, judged by
+``part-signoff-14`` and ``top-signoff-12``. A make target in the run
+column ran on those databases or on those runs' outputs. Figures marked
+as estimates are derived from measured ones by the stated rule and were
+not measured themselves.
 
-The scan enable's timing in ``shift`` (sections 6.1, 6.2 and 7.1) is that
-of the main branch after release 1.0, whose clean build of commit
-882cf7c times ``scan_en`` switching in ``shift`` at both levels and
-meets it (``part-signoff-10``, ``top-signoff-9``). Release 1.0's hand-off
-SDC of ``shift`` still holds ``scan_en`` at 1, and that build is not
-released, since its partition fails sign-off.
+Release 1.1 replaces release 1.0 as a whole. A chip that used release
+1.0 must take every view and hand-off file of section 2.1 again (GDS,
+LEF, Liberty, netlists, SPEF and SDC), because the partition's boundary
+insertion delay, the top's clock tree and its insertion delays, the
+lengths of the scan chains and the ``shift`` SDC, which now leaves
+``scan_en`` free, have all changed. The figures that changed are listed
+below.
+
+=================================================  ====================  ==========================
+Figure                                             Release 1.0           Release 1.1
+=================================================  ====================  ==========================
+``clk`` insertion delay, slow                      0.639 to 3.149 ns     0.636 to 0.661 ns
+``clk`` insertion delay, typical                   0.409 to 0.418 ns     0.407 to 0.428 ns
+``clk`` insertion delay, fast                      0.282 to 0.290 ns     0.281 to 0.299 ns
+``tck`` insertion delay, slow                      0.430 to 0.517 ns     0.432 to 0.508 ns
+``tck`` insertion delay, typical                   0.271 to 0.328 ns     0.275 to 0.325 ns
+``tck`` insertion delay, fast                      0.183 to 0.220 ns     0.187 to 0.218 ns
+Partition view, boundary insertion, slow and fast  2.119 and 1.050 ns    2.098 and 0.912 ns
+Top registers at a partition, mean, slow and fast  3.127 and 1.331 ns    3.068 and 1.243 ns
+Partition boundary registers, slow                 3.019 to 3.029 ns     3.026 to 3.050 ns
+Partition boundary registers, fast                 1.387 to 1.396 ns     1.295 to 1.313 ns
+Scan chains                                        1,086 to 1,088 flops  1,083 to 1,091 flops
+Partition chains                                   796 flops each        794 and 798 flops
+Shifts for a full load                             1,090                 1,091
+``scan_en`` in the ``shift`` SDC                   Held at 1             Free, input delay 16 ns
+Power at the workload                              210.79 mW             212.68 mW
+Current per rail at 1.25 times                     220 mA                222 mA
+=================================================  ====================  ==========================
 
 1. Outline and layers
 ---------------------
@@ -42,10 +66,10 @@ outline is given below (Penkridge-VTX specification, section 7.2).
 ==========  ==============================================  ===============
 Item        Value                                           Run
 ==========  ==============================================  ===============
-Die         3,750.24 x 1,262.52 um                          ``top-route-14``
+Die         3,750.24 x 1,262.52 um                          ``top-route-21``
 Origin      (0, 0), the south-west corner of the die
-Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-14``
-Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-14``
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-21``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-21``
             23.52, 957.60, 1,891.68 and 2,825.76 um
 ==========  ==============================================  ===============
 
@@ -61,10 +85,10 @@ no layer over the block.
 The obstruction in the abstract ends at x = 3,749.24 um, 1 um short of
 the east edge, because the block's own shapes stop there. The chip must
 treat the whole outline as a keep-out on every layer, including that
-strip. The chip reaches the block only at its pins, which all touch
-the die edge. The signal pins are on Metal2 at the north edge and on
-Metal3 at the west edge, and the supply taps are on TopMetal2 at the
-south edge. The east edge has no pin.
+strip. The chip reaches the block only at its pins, which all touch the
+die edge. The signal pins are on Metal2 at the
+north edge and on Metal3 at the west edge, and the supply taps are on
+TopMetal2 at the south edge. The east edge has no pin.
 
 2. Views
 --------
@@ -135,13 +159,13 @@ not depend on them.
 =======================================  ==========================================  =================
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
-Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-9``
-Partition and top Liberty views          The partition's arcs, which include the     ``part-route-11``,
-                                         macros'                                     ``top-route-14``
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-14``
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-23``,
+                                         macros'                                     ``top-route-21``
 Flat timing of both levels               As the partition                            ``make check-power``
-Partition power (29.74 of 50.60 mW in    Macro internal power tables at the typical  ``part-signoff-9``
+Partition power (29.74 of 50.99 mW in    Macro internal power tables at the typical  ``part-signoff-14``
 the macros)                              corner
-Top power, static drop, current density  The partitions' power                       ``top-signoff-8``
+Top power, static drop, current density  The partitions' power                       ``top-signoff-12``
 =======================================  ==========================================  =================
 
 3. Pins
@@ -152,7 +176,7 @@ are at the centre of the north edge in the event builder's order, the
 test pins on the west edge at the north end, beside the TAP, and the
 supply taps on the south edge on TopMetal2, five per rail. ``make
 check-pins`` compares the final database with that order and these
-edge rules, and passes on the database of ``top-route-14``.
+edge rules, and passes on the database of ``top-route-21``.
 
 The tables below are written by ``make doc-pins``, which runs the same
 check and reads every port shape from the final database.
@@ -179,10 +203,10 @@ test (10,859 to 53,413 ns).
 ==============================================  ==========  =====================
 Item                                            Value       Run or rule
 ==============================================  ==========  =====================
-Power at the workload, whole block              210.79 mW   ``top-signoff-8``
-Of which in the four partitions                 202.38 mW   ``top-signoff-8``
-Power at 1.25 times                             263.48 mW   ``top-signoff-8``
-Current per rail at 1.25 times                  220 mA      ``top-signoff-8``
+Power at the workload, whole block              212.68 mW   ``top-signoff-12``
+Of which in the four partitions                 203.94 mW   ``top-signoff-12``
+Power at 1.25 times                             265.85 mW   ``top-signoff-12``
+Current per rail at 1.25 times                  222 mA      ``top-signoff-12``
 Current per tap at 1.25 times, estimate         44 mA       A fifth of the rail
 Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
 ==============================================  ==========  =====================
@@ -201,21 +225,21 @@ scaled by 1.25, since static drop is proportional to current.
 ==========================================  ====================  ==========  ================================
 Check                                       Result                Limit       Run
 ==========================================  ====================  ==========  ================================
-Static drop, ``VDD``, partition and top     0.113% + 0.635%       2% in all   ``make check-ir``
-                                            = 0.748%
-Static drop, ``VSS``, partition and top     0.109% + 0.693%       2% in all   ``make check-ir``
-                                            = 0.802%
-Current density, top, worst wire or via     48% (Metal1 cell      60% of the  ``make check-em``
+Static drop, ``VDD``, partition and top     0.124% + 0.640%       2% in all   ``make check-ir``
+                                            = 0.763%
+Static drop, ``VSS``, partition and top     0.115% + 0.699%       2% in all   ``make check-ir``
+                                            = 0.814%
+Current density, top, worst wire or via     42% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Current density, top, TopMetal2             14.6%                 60% of the  ``make check-em``
+Current density, top, TopMetal2             14.8%                 60% of the  ``make check-em``
                                                                   LEF limit
-Current density, partition, worst           52% (Metal1 cell      60% of the  ``make check-em``
+Current density, partition, worst           57% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Clock trunks, largest average current       13% of the limit      60% of the  ``make check-trunk``
+Clock trunks, largest average current       14% of the limit      60% of the  ``make check-trunk``
                                                                   LEF limit
 ==========================================  ====================  ==========  ================================
 
-The drop rows read ``top-signoff-8`` and ``part-signoff-9``, and the
+The drop rows read ``top-signoff-12`` and ``part-signoff-14``, and the
 current density rows their solvers' currents. The percentages of
 current density are shares of the derated limit. Every trunk net
 carries the double-width, double-spacing rule to the partition pin.
@@ -223,11 +247,11 @@ Each report names its run, workload window and power, and lists the
 worst 20 wires and vias.
 
 The drop map of the top at the workload is shown below, from the
-voltages of ``top-signoff-8`` (``make drop-map``). ``VDD`` is above
-``VSS``, and the colour runs from 4.23 mV (blue) to 6.65 mV (red). The
+voltages of ``top-signoff-12`` (``make drop-map``). ``VDD`` is above
+``VSS``, and the colour runs from 4.28 mV (blue) to 6.71 mV (red). The
 top's analysis sees each partition as one node, drawn as a square at
-its centre, and the partition's own drop of 0.090% (``VDD``,
-``part-signoff-9``) comes on top of it.
+its centre, and the partition's own drop of 0.099% (``VDD``,
+``part-signoff-14``) comes on top of it.
 
 .. image:: ../runs/pictures/vtx_top_drop.png
    :alt: Static drop of the top's VDD and VSS at the workload
@@ -256,31 +280,33 @@ own registers with it. The values are given below.
 =====  ==============  ==============  ==============  ==================
 Clock  Slow (ns)       Typical (ns)    Fast (ns)       Run
 =====  ==============  ==============  ==============  ==================
-clk    0.639 to 3.149  0.409 to 0.418  0.282 to 0.290  ``top-route-14``
-tck    0.430 to 0.517  0.271 to 0.328  0.183 to 0.220  ``top-route-14``
+clk    0.636 to 0.661  0.407 to 0.428  0.281 to 0.299  ``top-route-21``
+tck    0.432 to 0.508  0.275 to 0.325  0.187 to 0.218  ``top-route-21``
 =====  ==============  ==============  ==============  ==================
 
 The register arrivals behind the ``clk`` figures are given below,
-measured from the ``clk`` pin with extracted parasitics. The partitions'
-registers are counted at their clock pin's arrival plus the insertion
-delay of the partition's view.
+measured from the ``clk`` pin with extracted parasitics. The top's
+registers are the 481 that meet a partition. The partitions' registers
+are counted at their clock pin's arrival plus the boundary insertion
+delay of the partition's view, which is 2.098 ns at slow, 1.327 ns at
+typical and 0.912 ns at fast (``part-route-23``).
 
 =======================  ====================  ====================  =======================
 Registers                Slow (ns)             Fast (ns)             Run
 =======================  ====================  ====================  =======================
-Top, mean                3.127                 1.331                 ``make vtx_top-balance``
-Top, earliest to latest  2.736 to 3.272        1.169 to 1.395        ``make vtx_top-balance``
-Partitions               3.019 to 3.029        1.387 to 1.396        ``make vtx_top-balance``
+Top, mean                3.068                 1.243                 ``make vtx_top-balance``
+Top, earliest to latest  3.003 to 3.159        1.214 to 1.288        ``make vtx_top-balance``
+Partitions               3.026 to 3.050        1.295 to 1.313        ``make vtx_top-balance``
 =======================  ====================  ====================  =======================
 
-The top's registers take the clock at most 0.108 ns after the
-partitions' boundary registers at the slow corner and 0.065 ns before
-them at the fast corner, within the limit of 150 ps. The typical and
-fast views state a ``max_clock_tree_path`` of 0.418 and 0.290 ns, the
-trunk to the partitions' clock pins, where the session that wrote them
-reported the top's registers at up to 1.99 ns (typical). The chip's
-tree must take the registers' arrival from the table above, not from
-those two views.
+The top's registers take the clock at most 0.042 ns after the
+partitions' boundary registers at the slow corner and 0.070 ns before
+them at the fast corner, within the limit of 150 ps. The three views
+state a ``max_clock_tree_path`` of 0.661, 0.428 and 0.299 ns, the trunk
+to the partitions' clock pins, where the sessions that wrote them
+reported the top's registers at up to 3.10, 1.94 and 1.29 ns (slow,
+typical and fast). The chip's tree must take the registers' arrival
+from the table above, not from the views.
 
 5.2 Resets
 ~~~~~~~~~~
@@ -391,14 +417,14 @@ Pin            State in shift
 ``scan_out``   Sampled 16 ns before the next ``clk`` edge
 =============  ======================================================
 
-In ``top-signoff-9`` the tightest ``scan_en`` paths of ``shift`` at the
-slow corner are the one through each chain's output gate to
-``scan_out[5]``, with 1.249 ns of slack against the 16-ns budgets of both
-pins, and those to the partitions' ``scan_en`` pins, with 10.344 ns. In
-the partition (``part-signoff-10``) the worst is the test input of bank
-1's clock gate, with 13.563 ns. The tester must therefore hold
-``scan_en`` still until the ``clk`` edge has reached the block and have
-it settled within 16 ns after it, as for ``scan_in``.
+In ``top-signoff-12`` the tightest ``scan_en`` path of ``shift`` at the
+slow corner is the one through chain 7's output gate to ``scan_out[7]``,
+with 2.256 ns of slack against the 16-ns budgets of both pins, and the
+tightest to a partition's ``scan_en`` pin is the one to ``u_part3``,
+with 9.467 ns. In the partition (``part-signoff-14``) the worst is the
+test input of bank 1's clock gate, with 13.006 ns. The tester must
+therefore hold ``scan_en`` still until the ``clk`` edge has reached the
+block and have it settled within 16 ns after it, as for ``scan_in``.
 
 With ``scan_en`` low, each ``scan_out`` pin is held low by an AND gate
 at the chain's end. Every clock gate takes ``scan_en`` on its test
@@ -412,25 +438,25 @@ partition ``u_part`` k/2 (rounded down), and from that partition's
 ``scan_out`` through top segment k to ``scan_out[k]``.
 The lengths are given below, counted by shifting a walking one through
 each chain of the final netlists (``make check-sim`` on the netlists of
-``top-signoff-8`` and ``part-signoff-9``), which also checked that
+``top-signoff-12`` and ``part-signoff-14``), which also checked that
 every pattern bit came out unchanged.
 
 =====  =====  ===========  =========================  =========
 Chain  Flops  Top segment  Partition chain            Its flops
 =====  =====  ===========  =========================  =========
-0      1,087  291          ``u_part0`` chain 0        796
-1      1,087  291          ``u_part0`` chain 1        796
-2      1,086  290          ``u_part1`` chain 0        796
-3      1,087  291          ``u_part1`` chain 1        796
-4      1,087  291          ``u_part2`` chain 0        796
-5      1,088  292          ``u_part2`` chain 1        796
-6      1,087  291          ``u_part3`` chain 0        796
-7      1,087  291          ``u_part3`` chain 1        796
+0      1,084  290          ``u_part0`` chain 0        794
+1      1,090  292          ``u_part0`` chain 1        798
+2      1,083  289          ``u_part1`` chain 0        794
+3      1,090  292          ``u_part1`` chain 1        798
+4      1,084  290          ``u_part2`` chain 0        794
+5      1,091  293          ``u_part2`` chain 1        798
+6      1,084  290          ``u_part3`` chain 0        794
+7      1,090  292          ``u_part3`` chain 1        798
 =====  =====  ===========  =========================  =========
 
-The chains hold 8,696 flops in all, and the longest is 0.18% longer
+The chains hold 8,696 flops in all, and the longest is 0.74% longer
 than the shortest, against the specification's 2%. A full load takes
-1,090 shifts, 43.6 us at 25 MHz.
+1,091 shifts, 43.6 us at 25 MHz.
 
 7.3 Hazard to the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,9 +536,10 @@ and at one word every two cycles it takes at least 32,768 cycles
 ~~~~~~~~~~~
 
 The results of the procedure on the final netlists are given below
-(``make check-sim`` and ``make check-mbist-faults`` on the netlists of
-``top-signoff-8`` and ``part-signoff-9``). Polls were 47 ``tck`` cycles apart, so a run ends
-up to 564 ``clk`` cycles before the poll that shows done.
+(``make check-sim`` on the netlists of ``top-signoff-12`` and
+``part-signoff-14``, and ``make check-mbist-faults`` for the failing case).
+Polls were 47 ``tck`` cycles apart, so a run ends up to 564 ``clk``
+cycles before the poll that shows done.
 
 ========================================  =============================  =============================
 Case                                      Status word                    ``clk`` cycles from Update-DR

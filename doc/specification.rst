@@ -54,8 +54,8 @@ vtx_part    900.00 x 1,096.20       898.08 x 1,088.64       (0.96, 3.78), (899.0
 vtx_top     3,750.24 x 1,262.52     3,742.56 x 1,258.74     (3.84, 0), (3,746.40, 1,258.74)
 ==========  ======================  ======================  ==================================
 
-The cell counts of the build of commit 882cf7c (``make cell-count``,
-runs ``part-route-16`` and ``top-route-16``) are given below against the
+The cell counts of release 1.1 (``make cell-count``, runs
+``part-route-23`` and ``top-route-21``) are given below against the
 estimate. Synthesis counts the netlist without the buffers of logic
 mapping, placement counts the placed database before the clock tree,
 and the final count adds the tree, the hold and repair buffers and the
@@ -64,13 +64,13 @@ antenna diodes. Fill cells are not counted.
 ==========  ========  ===========  ======  =======  =====================
 Level       Estimate  Synthesized  Placed  Final    Final over estimate
 ==========  ========  ===========  ======  =======  =====================
-vtx_part    13,000    10,856       13,996  16,164   +24%
-vtx_top     12,000    8,295        11,127  14,324   +19%
-Block       64,000    51,719       67,111  78,980   +23%
+vtx_part    13,000    10,856       13,996  16,135   +24%
+vtx_top     12,000    8,295        11,124  14,357   +20%
+Block       64,000    51,719       67,108  78,897   +23%
 ==========  ========  ===========  ======  =======  =====================
 
 With ``LANES`` at 8 the logic itself came in below the estimate, and
-placement brought the block to 67,111 cells, 5% over it. The partition's
+placement brought the block to 67,108 cells, 5% over it. The partition's
 logic grew from synthesis to placement by tie cells alone (29 after
 synthesis, 2,313 placed), most of them holding the reset pins of scan
 flops without a reset, and its buffers by the placer's repair. The

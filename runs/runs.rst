@@ -104,6 +104,12 @@ top-route-19     1403a19  GDS (ECO)        -0.007    -0.007    +0.034     0     
 top-signoff-10   1403a19  sign-off FAIL    -0.007    -0.007    +0.034     \-        1      286,584     ``vtx_top/boundary_skew``
 top-route-20     f02583a  GDS (ECO)        +0.056    0         +0.033     0         0      \-          ``vtx_top/boundary_skew``
 top-signoff-11   f02583a  sign-off PASS    +0.056    0         +0.033     \-        1      286,675     ``vtx_top/boundary_skew``
+part-route-23    c336287  GDS, views       +0.539    0         +0.003     0         0      251,821     ``release_1_1``
+top-route-21     c336287  GDS (ECO)        +0.056    0         +0.033     0         0      286,675     ``release_1_1``
+part-signoff-14  c336287  sign-off PASS    +0.539    0         +0.003     \-        0      251,821     ``release_1_1``
+top-signoff-12   c336287  sign-off PASS    +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
+part-release-4   c336287  release PASS     +0.539    0         +0.003     \-        0      251,821     ``release_1_1``
+top-release-4    c336287  release PASS     +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -115,13 +121,15 @@ are the build of 1403a19. ``top-route-20`` repeated the route stage of
 ``top-route-19`` from its global route with the ECO of commit f02583a,
 the only flow file that commit changed, so with ``part-route-22`` it is
 the build of f02583a. None of these was a clean checkout. The DRC count
-of ``top-signoff-10`` and ``top-signoff-11`` is the one marker that the project's marker check
-found in its deck run (M2.d inside ``u_part1``, not in the strip as first written; see ``vtx_top/drc_3.rst``), which the sign-off's own DRC
-item passed.
+of ``top-signoff-10`` to ``top-signoff-12`` and the two release runs is
+the one marker of the top's deck run, M2.d inside ``u_part1`` (not in
+the strip as first written), which the sign-off's own DRC item passed
+and which the whole layout does not repeat (``vtx_top/drc_3``).
 
-The runs at commits 7f9446b and f7c9a6b are the last two clean builds
-with ``make signoff`` and ``make handoff``, and those at f7c9a6b are
-release 1.0 (``release_1``). The hand-off of the build of 7f9446b failed
+The runs at commits 7f9446b, f7c9a6b and c336287 are the clean builds
+with ``make signoff`` and ``make handoff``. Those at f7c9a6b are release
+1.0 (``release_1``), and those at c336287 release 1.1
+(``release_1_1``), whose databases equal those of the build of f02583a. The hand-off of the build of 7f9446b failed
 its manifest, since later steps had merged the top's GDS again.
 
 ``top-eco-1`` and ``top-eco-2`` repeated the route stage of

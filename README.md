@@ -10,32 +10,18 @@ broadcast spine, the merge and a test access port. Four hardened
 partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
-The released block is release 1.0, commit f7c9a6b. Its clean build
-passes the sign-off command at both levels: the partition `vtx_part`
-gives SIGNOFF PASS with 30 checks (run `part-signoff-9`) and the top
-`vtx_top` SIGNOFF PASS with 31 checks (run `top-signoff-8`), and
-`signoff run --release` passes at both levels (`part-release-3`,
-`top-release-3`). Release 1.0 is **not signed off**, because flat timing
-across both levels misses the boundary skew budget in all nine mode and
-corner runs, 0.30 ns against 0.150 ns.
+The released block is release 1.1, commit c336287, and it is **signed
+off**. Its clean build (`runs/release_1_1.rst`) gives SIGNOFF PASS at
+both levels, with 30 checks for the partition `vtx_part`
+(`part-signoff-14`) and 31 for the top `vtx_top` (`top-signoff-12`),
+`signoff run --release` passes at both levels (`part-release-4`,
+`top-release-4`), and every project check passes on the same databases,
+flat timing of both levels included. The figures below are those of
+that build (runs `part-route-23` and `top-route-21`). Release 1.0
+(commit f7c9a6b) is superseded: it was not signed off, because flat
+timing missed the boundary skew budget in all nine mode and corner runs.
 
-The main branch after it holds a fourth clock plan, in which both sides
-of every boundary pair are built of clock cells that scale alike
-between the corners, with clock steps in the top's ECO that judge each
-top edge register against the partitions, and `scan_en` timed in
-`shift`. Its latest build (commit f02583a, runs `part-route-22` and
-`top-route-20`, from synthesis but not from a clean checkout) gives
-SIGNOFF PASS at both levels (`part-signoff-13`, `top-signoff-11`) and
-passes flat timing in all nine mode and corner runs, with a boundary
-skew of at most 0.113 ns. Release 1.1 is not made yet: it needs that
-build repeated from a clean checkout with `make signoff`, `make handoff`
-and the release bars. The figures of the table below are those of
-release 1.0, from `make signoff` and `make handoff` in a clean checkout
-of f7c9a6b (runs `part-route-11` and `top-route-14`, judged by
-`part-signoff-9` and `top-signoff-8`; `runs/release_1.rst`). Those of
-the build of f02583a are in the section on it below.
-
-![Routed top level of release 1.0 (top-route-14) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
+![Routed top level of release 1.1 (top-route-21) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -55,94 +41,88 @@ specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-8` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-8` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 14 of 14 bench items, 20 of 20 gate-level items | `top-signoff-8` | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-8` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-8` | met |
-| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `part-signoff-9`, `part-release-3` | met |
-| Partition setup and hold, extracted | at least 0 ns | +0.422 ns (slow), +0.039 ns (fast) | `part-signoff-9` | met |
-| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-9` | met |
-| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-9` | met |
-| Partition boundary registers, spread | 60 ps | 24 ps (slow), 17 ps (fast) | `part-route-11` views | met |
-| Partition utilization, final | at most 70% | 64.8% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `top-signoff-8`, `top-release-3` | met |
-| Top detailed route and ECO | 0 violations | 0; the route stage took 8 min 17 s on eight threads, of which the ECO, resizing 1 cell and rerouting 2 nets, took 84 s | `top-route-14` | met |
-| Top setup, extracted, slow corner | at least 0 ns | +0.054 ns | `top-signoff-8` | met |
-| Top hold, extracted | at least 0 ns | +0.116 ns (slow), +0.069 ns (typ), +0.036 ns (fast) | `top-signoff-8` | met |
-| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-8` | met |
-| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-8` | met |
-| Top clock slew at typ | at most 150 ps | 114.9 ps, no clock pin over | `top-signoff-8` | met |
-| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-8` | met |
-| Top structure, equivalence, RTL comparison | pass | pass, scan ports rewired only at `scan_out` | `top-signoff-8` | met |
-| Top static drop at the workload | 1.04% | 0.554%, with the partitions' 4 x 50.60 mW (210.79 mW in all) | `top-signoff-8` | met |
-| Top utilization, final | at most 70% | 64.4% | `make vtx_top-check-final` | met |
-| Scan chains at the top, final database | 8, equal within 2% | 1,086 to 1,088 flops, 0.18% | `make vtx_top-check-final` | met |
-| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,086 to 1,088 flops, 108 SRAM enables held low | `make check-sim` | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-12` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-12` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 14 of 14 bench items, 20 of 20 gate-level items | `top-signoff-12` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-12` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-12` | met |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `part-signoff-14`, `part-release-4` | met |
+| Partition setup and hold, extracted | at least 0 ns | +0.539 ns (slow), +0.003 ns (fast) | `part-signoff-14` | met |
+| Partition port skew, `func` at slow | at most 0.5 ns | 0.169 ns | `part-signoff-14` | met |
+| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-14` | met |
+| Partition static drop at the workload | 0.56% | 0.099% | `part-signoff-14` | met |
+| Partition boundary registers, spread | 60 ps | 25 ps (slow), 14 ps (fast) | `part-route-23` views | met |
+| Partition utilization, final | at most 70% | 65.9% | `make vtx_part-check-final` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `top-signoff-12`, `top-release-4` | met |
+| Top detailed route and ECO | 0 violations | 0; the route stage took 16 min 13 s on eight threads, of which the ECO, trimming the clock of 139 registers and changing 174 nets, took 6 min 6 s | `top-route-21` | met |
+| Top setup, extracted, slow corner | at least 0 ns | +0.056 ns (-0.036 ns before the ECO) | `top-signoff-12` | met |
+| Top hold, extracted | at least 0 ns | +0.146 ns (slow), +0.087 ns (typ), +0.033 ns (fast) | `top-signoff-12` | met |
+| Top `shift` with `scan_en` free, setup at slow | at least 0 ns | +2.256 ns | `top-signoff-12` | met |
+| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-12` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-12` | met |
+| Top clock slew at typ | at most 150 ps | 112.9 ps, no clock pin over | `top-signoff-12` | met |
+| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-12` | met |
+| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-12` | met |
+| Top static drop at the workload | 1.04% | 0.559%, with the partitions' 4 x 50.99 mW (212.68 mW in all) | `top-signoff-12` | met |
+| Top utilization, final | at most 70% | 65.4% | `make vtx_top-check-final` | met |
+| Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,091 flops, 0.73% | `make vtx_top-check-final` | met |
+| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,091 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 fail on boundary skew alone: -0.268 ns (slow), -0.301 ns (typ), -0.299 ns (fast); setup and hold met | `make check-power` | open |
-| Top clock balance against the boundary registers | within 150 ps | 0.108 ns (slow), 0.065 ns (fast) | `make vtx_top-balance` | met |
-| Static drop of both levels at 1.25 times the workload | 2% | 0.80% | `make check-power` | met |
-| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 48% of that (top), 52% (partition) | `make check-power` | met |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 pass; boundary skew 0.110 ns (slow), 0.089 ns (typ), -0.113 ns (fast) against 0.150 ns | `make check-power` | met |
+| Top clock balance against the boundary registers | within 150 ps | 0.042 ns (slow), 0.070 ns (fast) | `make vtx_top-balance` | met |
+| Static drop of both levels at 1.25 times the workload | 2% | 0.81% | `make check-power` | met |
+| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 42% of that (top), 57% (partition) | `make check-power` | met |
 | Clock trunks, rule and average current | double width and spacing | met on all 10 trunk nets | `make check-power` | met |
-| Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | one gate of the partition at 201.25, listed at each level | `make check-antenna` | met |
+| Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | no item at either level | `make check-antenna` | met |
+| DRC markers of the top outside the kit SRAMs | none that the whole layout repeats | one partition marker, not repeated by the kit's DRC on the whole layout | `make check-drc-places` | met |
 | Pin order, edges and supply taps | as specified | 69 north pins in order, 23 west, 5 taps a rail | `make check-pins` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
-| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 13,996, 15,850; top 8,295, 11,147, 14,000; block 51,719, 67,131, 77,400; 20 macros | `make cell-count` on `part-route-11`, `top-route-14` | 5% over the estimate placed and 21% final; the specification's size section gives the corrected size |
+| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 13,996, 16,135; top 8,295, 11,124, 14,357; block 51,719, 67,108, 78,897; 20 macros | `make cell-count` on `part-route-23`, `top-route-21` | 5% over the estimate placed and 23% final; the specification's size section gives the corrected size |
 
-## The build of commit f02583a
+## Release 1.1 against release 1.0
 
-The partition's hold repair now keeps off the nets into its clock gate
-enables and its scan chains start on edge registers
-(`runs/vtx_part/gate_enables.rst`), and the top's ECO has clock steps
-against the routed spread of its edge registers and delay cells ahead
-of capture registers that miss setup (specification, section 9.3;
-`runs/vtx_top/boundary_skew.rst`, section 8). Both levels were built
-from synthesis with an empty build folder, in the working checkout and
-not a clean one. The top's route stage was run again from the global
-route of the build of 1403a19, whose flow differs only in the ECO. The
-figures that differ from release 1.0 are given below, with those of the
-clean build of 882cf7c.
+Release 1.1 closes the boundary skew with a fourth clock plan, in which
+both sides of every boundary pair are built of clock cells that scale
+alike between the corners and the top's ECO trims its edge registers
+against the routed spread (specification, section 9.3;
+`runs/vtx_top/boundary_skew.rst`, section 8). The partition's hold
+repair keeps off the nets into its clock gate enables, and its scan
+chains start on edge registers (`runs/vtx_part/gate_enables.rst`).
+`scan_en` is free in `shift` and timed at 40% of the cycle at both
+levels. The figures that changed are given below, with those of the
+clean build of 882cf7c, the first to time `scan_en`. Release 1.1 repeats
+the databases of the build of f02583a exactly (the same DEF and view
+checksums at both levels), and its figures are those of that build.
 
-| Figure | Limit | Release 1.0 | Build of 882cf7c | Build of f02583a | Run (f02583a) |
+| Figure | Limit | Release 1.0 | Build of 882cf7c | Release 1.1 | Run (release 1.1) |
 |---|---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed | PASS, 29 checks | `part-signoff-13` |
-| Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns | +0.539 ns | `part-signoff-13` |
-| Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | +0.003 ns | `part-signoff-13` |
-| Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns | 0.169 ns | `part-signoff-13` |
-| Partition edge registers after `clk`, slow and fast | | 2.119, 1.050 ns | 2.105, 0.913 ns | 2.098, 0.912 ns | `part-route-22` views |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed | PASS, 30 checks | `top-signoff-11` |
-| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns | +0.056 ns (-0.036 ns before it) | `top-signoff-11` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | +0.146, +0.087, +0.033 ns | `top-signoff-11` |
-| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | 0.559%, 212.68 mW | `top-signoff-11` |
-| Top clock slew at typ | at most 150 ps | 114.9 ps | not listed here | 112.9 ps | `top-signoff-11` |
-| `shift` with `scan_en` free, top setup at slow | at least 0 ns | not timed | +1.249 ns | +2.256 ns | `top-signoff-11` |
+| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL, 27 passed | PASS, 30 checks | `part-signoff-14` |
+| Partition setup at slow | at least 0 ns | +0.422 ns | -0.119 ns | +0.539 ns | `part-signoff-14` |
+| Partition hold at fast | at least 0 ns | +0.039 ns | +0.111 ns | +0.003 ns | `part-signoff-14` |
+| Partition port skew at slow | at most 0.5 ns | 0.353 ns | 0.578 ns | 0.169 ns | `part-signoff-14` |
+| Partition edge registers after `clk`, slow and fast | | 2.119, 1.050 ns | 2.105, 0.913 ns | 2.098, 0.912 ns | `part-route-23` views |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | FAIL, 29 passed | PASS, 31 checks | `top-signoff-12` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.054 ns | +0.012 ns | +0.056 ns (-0.036 ns before it) | `top-signoff-12` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.116, +0.069, +0.036 ns | +0.115, +0.065, +0.027 ns | +0.146, +0.087, +0.033 ns | `top-signoff-12` |
+| Top static drop, power | 1.04% | 0.554%, 210.79 mW | 0.559%, 212.43 mW | 0.559%, 212.68 mW | `top-signoff-12` |
+| Top clock slew at typ | at most 150 ps | 114.9 ps | not listed here | 112.9 ps | `top-signoff-12` |
+| `shift` with `scan_en` free, top setup at slow | at least 0 ns | not timed | +1.249 ns | +2.256 ns | `top-signoff-12` |
 | Flat timing, boundary skew at slow, typ, fast | 150 ps | -0.268, -0.301, -0.299 ns | 0.168, -0.094, -0.118 ns | 0.110, 0.089, -0.113 ns | `make check-flat` |
 | Flat timing, runs passing | 9 of 9 | 0 of 9 | 6 of 9 | 9 of 9 | `make check-flat` |
 | Clock balance, slow and fast (at each corner's capacitance) | 150 ps | not measured so | not measured so | 0.042, 0.070 ns | `make vtx_top-balance` |
+| Scan chains at the top | 8, equal within 2% | 1,086 to 1,088 flops | not listed here | 1,083 to 1,091 flops | `make check-sim` |
 
-The project's own checks on the same build (`make signoff-checks`)
-pass. Flat timing passes in all nine runs.
-Scan shift passes through all 8 chains (1,083 to 1,091 flops, 108 macro
-enables held low), MBIST of the 20 macros through the TAP (6,084
-cycles), the four-state reset on the RTL and the netlist, the total drop
-of both levels (0.81% of 2%), current density (57% of the derated limit
-in the partition, 42% at the top) and the clock trunks. The stricter
-antenna check lists no item at either level, the pin order, edges and
-taps pass, and the final utilization (65.9% and 65.4%) and chain targets
-are met. The DRC marker check failed on one Metal2 minimum-area marker
-(M2.d, a pad of 0.21 x 0.29 um) that the sign-off's DRC item passed. It
-lies inside partition `u_part1`, not in the strip as first recorded, and
-the kit's full DRC on a window of the whole top GDS does not repeat it:
-in the whole layout the pad ends a Metal2 wire, which the layout that
-the sign-off's DRC of the top reads leaves out. The check now gives such
-a marker that second look, and passes on this build
+The Metal2 area marker that the top's sign-off DRC reported inside
+partition `u_part1` in the builds of 1403a19 and f02583a is a via's pad
+that the layout read by that DRC holds without the wire it ends. The
+kit's full DRC on a window of the whole top GDS does not repeat it, and
+the DRC marker check now takes that second look
 (`runs/vtx_top/drc_3.rst`).
 
 ## Closed and open
 
-Closed at this commit (f02583a and the records after it):
+Closed at this commit (release 1.1, c336287, and the records after it):
 
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section and the pair
@@ -154,40 +134,42 @@ Closed at this commit (f02583a and the records after it):
 - the flow of both levels to GDS (`flow/`), with scan, the partition's
   views one corner a session, the top's abstract and timing views, and
   the fourth clock plan with the ECO's clock steps;
-- both levels of the build of f02583a, which give SIGNOFF PASS with 29
-  and 30 checks (`part-signoff-13`, `top-signoff-11`, recording runs
-  whose figures are in `runs/signoff.csv`);
-- flat timing of both levels, which passes in all nine mode and corner
-  runs, with the boundary skew within 150 ps;
-- release 1.0 (commit f7c9a6b), built from a clean checkout, with its
-  hand-off and the release bars of both levels (`runs/release_1.rst`);
+- release 1.1, built from a clean checkout with `make signoff` and
+  `make handoff`: SIGNOFF PASS at both levels, in the full runs and
+  under the release bars, and every project check passing, flat timing
+  included (`runs/release_1_1.rst`);
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
   shown failing on a bad input;
 - CI: function checks and mutants, the partition flow through placement
   with its gate, the top through placement, the target checks and their
   failing demonstrations, and the early sign-off of both levels.
 
-Open (`signoff/pending` holds no row):
-
-- release 1.1, which is not made: the build of f02583a did not come from
-  a clean checkout, and neither its hand-off nor the release bars have
-  run.
+Open: nothing. `signoff/pending` holds no row.
 
 Noted and left as they are:
 
 - the partition's hold at fast is met by 3 ps only, on
-  `u_time_table/read_data[57]` into `g_lane[7].u_lane/bin[0]`, behind
-  the lanes' clock gate; the flow's hold margin of 0.15 ns did not see
-  that path short, and why was not traced;
+  `u_time_table/read_data[57]` into `g_lane[7].u_lane/bin[0]`. The lanes'
+  clock gate sits behind two buffers that repair put on long clock
+  wires (0.205 and 0.241 ns at fast), so the capture clock reaches the
+  lane 0.37 ns after the launch clock reaches the time table. Hold
+  repair at global route met its 0.15-ns margin on estimated
+  parasitics (0.151 ns), the flow's final report reads -0.03 ns on the
+  routed wires with its corners loaded together, and sign-off +0.003 ns.
+  The partition flow has no hold repair after detailed routing;
+- the top's Liberty views state a `max_clock_tree_path` that ends at the
+  partitions' clock pins (0.661, 0.428 and 0.299 ns at slow, typical and
+  fast), while the top's registers take the clock up to 3.10, 1.94 and
+  1.29 ns after `clk`; the integration notes (section 5.1) give the
+  registers' arrivals, which the chip's tree must use instead;
 - the ECO's swap of the buffer ahead of the top's tree was measured on
   the parasitics of before its own rerouting, and in `top-route-18` it
   did not gain what it had been measured to gain;
-- in release 1.0 the stricter antenna check lists one standard-cell
-  gate of the partition at 201.25 of 200, within the 220 that the
-  sign-off's closing notes let stand. The build of 882cf7c lists none
-  there, but its added repair with a 10% margin after routing found
-  nothing to repair, so the item went with the new routing and not with
-  a diode;
+- the top's tree changes markedly with each new set of partition
+  views, and the ECO trims the clock of 139 registers and changes 174 nets;
+- the locked limits of the top give `scan_en` no port budget, and the
+  top's configuration gives it 40% of the cycle as the specification
+  does for test pins;
 - the FIFO is placed bit by bit, so its entry trees span the strip; the
   FIFO in tiles routed with detours (`runs/vtx_top/fifo_place.rst`);
 - three surviving mutants, each shown to change nothing visible at the
@@ -197,22 +179,40 @@ The peak-scan logic of the partition stays in the east channel, since
 the bands cannot hold it and its outputs would lengthen more than its
 inputs shorten (`runs/vtx_part/peak_scan.rst`).
 
+## Release 1.1
+
+Release 1.1 is commit c336287, built by the release run of
+`runs/release_1_1.rst`: `make signoff` and then `make handoff` in a
+clean checkout of that commit, with an empty build folder. The first
+sign-off run of the partition inside `make signoff` did not start,
+because a sign-off process left over from a stopped build of the
+previous commit had written into its output folder. The two sign-off
+runs and the project's checks were therefore run again by their own
+targets, on the same databases, in the same checkout.
+The release bars (`signoff run --release`) give SIGNOFF PASS at both
+levels (`part-release-4`, `top-release-4`), and `make handoff` wrote
+the views of both levels with a passing manifest. The block is signed
+off.
+
+A chip integrator who used release 1.0 must take every hand-off file
+again: GDS, LEF, Liberty, netlists, parasitics and SDC of both levels,
+and the pin table and supply reports. The pins and the outline are
+unchanged, but the top's clock tree and its insertion delays, the
+partition's boundary insertion delay, the scan chains' lengths and the
+`shift` SDC, which leaves `scan_en` free, have all changed
+(`doc/integration.rst`, section 5.1 and section 7).
+
 ## Release 1.0
 
 Release 1.0 is commit f7c9a6b, built by the release run of
 `runs/release_1.rst`: `make signoff` and then `make handoff` in a clean
 checkout of that commit, with an empty build folder. The release bars
-(`signoff run --release`) give SIGNOFF PASS at both levels
+(`signoff run --release`) gave SIGNOFF PASS at both levels
 (`part-release-3`, `top-release-3`), and `make handoff` wrote the views
-of both levels with a passing manifest. The block is released as not
-signed off, because the project's flat timing check fails on the
-boundary skew, as stated above.
-
-A chip integrator needs first the top's LEF and Liberty views, the pin
-table and supply taps, and the clock insertion delays of
-`doc/integration.rst` (section 5.1), where the typical and fast views'
-own `max_clock_tree_path` must not be used. The boundary skew concerns
-paths inside the block only and changes nothing at its ports.
+of both levels with a passing manifest. It was released as not signed
+off, because the project's flat timing check failed on the boundary
+skew in all nine mode and corner runs (-0.268, -0.301 and -0.299 ns
+against 0.150 ns at slow, typ and fast).
 
 ## Using the repository
 
@@ -233,7 +233,7 @@ at the flow scripts.
 | `make early` | Early sign-off of both levels on their placed databases |
 | `make vtx_part-final`, `make vtx_part-views` | The partition routed to GDS, and its abstract and timing views |
 | `make vtx_top-final`, `make vtx_top-handoff-views` | The top routed to GDS with the partitions merged, and its abstract and timing views |
-| `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (53 min for the release build) |
+| `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (in the release 1.1 build, 35 min to both GDS, 6 and 13 min for the two sign-off runs and 19 min for the checks) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
 | `make check-drc-places-faults` | The DRC marker check failing on a marker in the strip, on a partition marker that the kit's DRC repeats on the window it looks at again, and on a second look that cannot run, and passing on one that the window does not repeat (needs the final DEFs of both levels) |
