@@ -92,8 +92,9 @@ chains start on edge registers (`runs/vtx_part/gate_enables.rst`).
 `scan_en` is free in `shift` and timed at 40% of the cycle at both
 levels. The figures that changed are given below, with those of the
 clean build of 882cf7c, the first to time `scan_en`. Release 1.1 repeats
-the databases of the build of f02583a exactly (the same DEF and view
-checksums at both levels), and its figures are those of that build.
+the databases of the build of f02583a exactly (the same final DEF
+checksums at both levels and the same partition views), and its figures
+are those of that build.
 
 | Figure | Limit | Release 1.0 | Build of 882cf7c | Release 1.1 | Run (release 1.1) |
 |---|---|---|---|---|---|
@@ -114,7 +115,8 @@ checksums at both levels), and its figures are those of that build.
 | Scan chains at the top | 8, equal within 2% | 1,086 to 1,088 flops | not listed here | 1,083 to 1,091 flops | `make check-sim` |
 
 The Metal2 area marker that the top's sign-off DRC reported inside
-partition `u_part1` in the builds of 1403a19 and f02583a is a via's pad
+partition `u_part1` in the builds of 1403a19, f02583a and release 1.1
+is a via's pad
 that the layout read by that DRC holds without the wire it ends. The
 kit's full DRC on a window of the whole top GDS does not repeat it, and
 the DRC marker check now takes that second look
@@ -155,7 +157,7 @@ Noted and left as they are:
   lane 0.37 ns after the launch clock reaches the time table. Hold
   repair at global route met its 0.15-ns margin on estimated
   parasitics (0.151 ns), the flow's final report reads -0.03 ns on the
-  routed wires with its corners loaded together, and sign-off +0.003 ns.
+  routed wires, and sign-off +0.003 ns.
   The partition flow has no hold repair after detailed routing;
 - the top's Liberty views state a `max_clock_tree_path` that ends at the
   partitions' clock pins (0.661, 0.428 and 0.299 ns at slow, typical and
