@@ -171,3 +171,36 @@ what was noted and left: every one of the top's Liberty views states a
 registers take the clock up to 3.10, 1.94 and 1.29 ns after ``clk``.
 In release 1.0 only the typical and fast views stopped there. The
 partition's hold at fast is met by 3 ps.
+
+4. Worst setup path of the top
+------------------------------
+
+The top's worst setup path in ``top-signoff-12`` is again the merge's
+compare, from a register of the running best's peak to a register of
+the stage sum, as listed below (slow corner, ``func``, read from the
+run's setup report).
+
+.. table:: Worst setup path of the top, release 1.1
+
+   ================  ==========================================
+   Figure            Release 1.1 (top-signoff-12)
+   ================  ==========================================
+   Path              ``u_merge.peak[90]`` to
+                     ``u_merge.stage_sum[16]``
+   Slack             +0.056 ns
+   Cells, Q to D     43 (32 gates, 11 repeaters)
+   Launch clock      3.292 ns
+   Capture clock     2.534 ns
+   Data, Q to D      7.04 ns
+   ================  ==========================================
+
+The launch register is one of the merge's first-stage registers, which
+meet the partitions and take the clock at the partitions' edge latency
+(the ECO's trim target is 3.005 ns at slow), while the capture register
+stays on the merge's own branch. The skew against the path is 0.758 ns,
+against 0.552 ns in release 1.0, so the fourth plan does cost this path
+setup through the clock. The ECO's capture trims took back part of it:
+``u_merge.stage_sum[16]`` got an ``sg13g2_buf_2`` on its clock pin
+(``FLW-0976``, setup +0.028 ns and hold +0.763 ns by the ECO's own
+estimate). The path meets setup, so its logic was not changed. It stays
+the top's smallest margin.

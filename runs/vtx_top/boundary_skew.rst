@@ -295,9 +295,12 @@ that skew takes about a third of a nanosecond from it, as listed below
    Data, Q to D      6.83 ns                                     7.48 ns
    ================  ==========================================  ==========================================
 
-The fourth plan did not cost this path setup through the clock (the skew
-against it fell from 0.552 to 0.365 ns), so no change to its logic was
-made. Its margin stays the smallest of the top.
+The fourth plan did not cost this path setup through the clock in the
+build of 882cf7c (the skew against it fell from 0.552 to 0.365 ns), so
+no change to its logic was made. Its margin stays the smallest of the
+top. In release 1.1 the worst path runs from ``u_merge.peak[90]`` to
+``u_merge.stage_sum[16]`` with 0.758 ns of skew against it and +0.056
+ns of slack after the ECO's capture trims (``release_1_1``, section 4).
 
 7. Where it stands
 ------------------
