@@ -164,6 +164,10 @@ Noted and left as they are:
   fast), while the top's registers take the clock up to 3.10, 1.94 and
   1.29 ns after `clk`; the integration notes (section 5.1) give the
   registers' arrivals, which the chip's tree must use instead;
+- the top's smallest setup margin, +0.056 ns, is on the merge's compare
+  from `u_merge.peak[90]` to `u_merge.stage_sum[16]`, whose launch
+  register takes the clock at the partitions' edge latency and 0.758 ns
+  after its capture register (`runs/release_1_1.rst`, section 4);
 - the ECO's swap of the buffer ahead of the top's tree was measured on
   the parasitics of before its own rerouting, and in `top-route-18` it
   did not gain what it had been measured to gain;
