@@ -43,8 +43,30 @@ if {[info exists ::env(GATE_SDC)]} {
     gate_fail "$sdc: $line"
   }
 
+  # A spare flop's clock pin is tied low until an ECO puts it on the
+  # tree, so an unclocked clock pin passes only when a tie cell drives it
   utl::teeStringBegin
-  check_setup -verbose
+  check_setup -verbose -no_clock
+  set log [utl::teeStringEnd]
+  set tied 0
+  foreach line [split $log "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set driver {}
+    if {[llength $pin]} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ni {sg13g2_tielo sg13g2_tiehi}} {
+      gate_fail "$sdc: check_setup: unclocked register pin $name"
+    } else {
+      incr tied
+    }
+  }
+  puts "GATE NOTE: $tied register clock pins tied by a tie cell, as spare flops are"
+  utl::teeStringBegin
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
   set log [utl::teeStringEnd]
   foreach line [warnings_in $log] {
     gate_fail "$sdc: check_setup: $line"

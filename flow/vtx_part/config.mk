@@ -87,6 +87,12 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(VTX_ROOT)/flow/vtx_part/global_place.tcl
 export VTX_EDGE_REACH        = 200
 export POST_RESIZE_TCL       = $(VTX_ROOT)/flow/common/connect_supplies.tcl
+
+# Spare groups for metal-only ECOs, about 1.5% of the final cell area
+# of release 1.1 (251,800 um2) at 225 um2 a group, and at least enough
+# that every placement area lies within 135 um of a group
+export VTX_SPARE_GROUPS      = 17
+export VTX_SPARE_AIM         = 135
 export SCAN_CHAINS           = 2
 export SCAN_BUFFER           = sg13g2_buf_2
 

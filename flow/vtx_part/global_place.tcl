@@ -76,4 +76,5 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     [concat $chain_firsts $chain_lasts]]
 }
 source [file join $common scan_stitch.tcl]
+source [file join $common spares.tcl]
 source [file join $common connect_supplies.tcl]

@@ -154,6 +154,11 @@ export TIE_SHARE_BIN    = 20
 export TIE_SHARE_FANOUT = 8
 export TIE_SHARE_CELLS  = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 
+# Spare groups for metal-only ECOs, about 1.5% of the final cell area
+# of release 1.1 (286,700 um2) at 225 um2 a group
+export VTX_SPARE_GROUPS = 19
+export VTX_SPARE_AIM    = 135
+
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------

@@ -1,6 +1,7 @@
 # =====================================================================
-# pre_resize.tcl: scan chains and shared ties after global placement
+# pre_resize.tcl: scan chains, shared ties and spares after placement
 # =====================================================================
 
 source [file join $::env(VTX_TOP_FLOW) scan.tcl]
 source [file join $::env(VTX_ROOT) flow common tie_share.tcl]
+source [file join $::env(VTX_ROOT) flow common spares.tcl]
