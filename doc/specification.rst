@@ -497,6 +497,102 @@ TopMetal2. The macros block Metal1 to Metal4 over their full area, so
 Metal5 and TopMetal1 carry the supply, the broadcast and the peak merge
 across the partitions.
 
+7.5 Spare cells
+~~~~~~~~~~~~~~~
+
+Both levels hold groups of spare cells, so that a logic fix found after
+tape-out can be made by changing metal and vias only. One group holds
+the cells below, chosen for the fixes that this block is most likely to
+need: a compare or tie-break in the merge, a bound in a lane, an enable
+in the decoder or a register bit, and an off-by-one in the peak scan.
+
+========================  =================  ======  =========
+Instance suffix           Master             Count   Area um2
+========================  =================  ======  =========
+``inv0``, ``inv1``        sg13g2_inv_1       2       10.89
+``buf0``, ``buf1``        sg13g2_buf_2       2       18.14
+``nand2``                 sg13g2_nand2_1     1       7.26
+``nor2``                  sg13g2_nor2_1      1       7.26
+``and2``                  sg13g2_and2_1      1       9.07
+``or2``                   sg13g2_or2_1       1       9.07
+``xor2``                  sg13g2_xor2_1      1       14.52
+``xnor2``                 sg13g2_xnor2_1     1       14.52
+``mux2``                  sg13g2_mux2_1      1       18.14
+``aoi21``                 sg13g2_a21oi_1     1       9.07
+``oai21``                 sg13g2_o21ai_1     1       9.07
+``flop``                  sg13g2_sdfrbp_1    1       68.95
+``tie0`` to ``tie3``      sg13g2_tielo       4       29.03
+Group                                        18      224.98
+========================  =================  ======  =========
+
+Group g is named ``spare_gg`` (two digits), so the cells are
+``spare_03_nand2`` and so on, and the tie nets ``spare_03_low0`` to
+``spare_03_low3``. Every input, the flop's included, is tied low by one
+of the group's four tie cells, each of which feeds at most 8 inputs
+because of the library's fanout limit. The outputs are left open. The
+flop is therefore held in reset with its clock low.
+
+The number of groups follows from about 1.5% of each level's final
+standard-cell area in release 1.1. The partition holds 17 groups
+(3,825 um2, 1.52% of 251,821 um2) and the top 19 (4,275 um2, 1.49% of
+286,675 um2). No placed standard cell may lie farther than 150 um from
+the centre of the nearest group. The project's target check lists every
+spare with its master and place, and measures that distance on the
+placed and the final database of each level.
+
+The groups are placed by the flow after global placement, before
+repair and legalization. The placeable rows less the hard blockages over
+them form rectangles: in the partition the logic band, the two bank
+bands and the east column beside each macro pair and the time table,
+and at the top the logic strip. Each rectangle gets groups at equal steps
+along its centre line, enough that every point of it lies within 135 um
+of one, which leaves 15 um for legalization. The groups left over go one
+at a time to the rectangle with the most area a group. The partition's
+placement is given below.
+
+========================================  ======
+Rectangle                                 Groups
+========================================  ======
+Logic band                                4
+Band of banks 0 and 1                     4
+Band of banks 2 and 3                     4
+East column beside the time table         1
+East column beside bank 0                 1
+East column beside banks 1 and 2          2
+East column beside bank 3                 1
+========================================  ======
+
+At the top the 19 groups stand about 197 um apart along the strip, so
+the decoder, FIFO and merge at its centre and the TAP at its west end
+are all within reach.
+
+The gates, the tie cells and the tie nets are marked dont_touch, so that
+no repair step resizes, buffers or removes them. The flop is not,
+because the clock tree builder stops on a dont_touch flop. It stays off
+the clock tree, since its clock pin is tied, and off the scan chains,
+since the flow stitches the chains before the spares are added. The
+target check exempts the spare flops from the chain count, so chain
+balance is still judged on the functional flops.
+
+A metal-only ECO may change Metal1 to TopMetal1 and their vias in the
+partition, and TopMetal2 and TopVia2 too at the top. Every other layer,
+from the wells to the contacts, must stay as it is. The ECO script
+therefore moves, adds and removes no cell, filler cells included. It
+only disconnects spare inputs from their tie nets, connects them and
+the spare outputs to the nets of the fix, and routes the changed nets
+incrementally. Its own sign-off configuration holds it to that with the
+``frozen`` check keeping ``base_layers``.
+
+A spare flop that is used is brought onto the clock tree by joining its
+clock pin to the nearest leaf net of the tree, or through a spare
+buffer of its group where that net has no fanout to spare. Its reset
+pin joins the reset net of its neighbours. It joins a scan chain
+between two neighbouring flops of one chain: its ``SCE`` pin joins the
+scan enable net, the predecessor's output drives its ``SCD`` pin, and
+its ``Q`` drives the successor's ``SCD`` pin. That chain grows by one
+flop, well inside the 2% balance of section 6, and the scan shift
+simulation and the chain count follow the new netlist.
+
 8. Power
 --------
 

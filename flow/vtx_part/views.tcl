@@ -25,9 +25,10 @@ report_clock_latency -clocks clk
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Registers alone, since the macros and clock gates are clocked early
+# Registers alone, since the macros and clock gates are clocked early,
+# and the spare flops have no clock
 set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property [get_lib_cells -of_objects $cell] is_memory] || [string match *slgcp* [get_property $cell ref_name]]} {
     continue
