@@ -142,12 +142,15 @@ lane logic. Down its length the channel runs from 0.389 beside bank 3 to
 5. Picture
 ----------
 
-``runs/pictures/vtx_part_routed.png`` (640 by 780 pixels) shows the four
-bank macros and the time table clear of cells. The two bands and the
-north band are filled and densely routed. The east column beside the
-macros is filled with cells over its full height, from bank 3 to the
-north band, and carries a heavy vertical routing pattern. At this scale
-the picture does not separate the scans from other cells.
+The picture of ``part-route-6`` that this section described is no
+longer in the repository. ``runs/pictures/vtx_part_routed.png`` has since
+been replaced by the picture of a later run, and no picture of
+``part-route-6`` was kept. As recorded at the time, it showed the four
+bank macros and the time table clear of cells, the two bands and the
+north band filled and densely routed, and the east column beside the
+macros filled with cells over its full height, from bank 3 to the north
+band, with a heavy vertical routing pattern. At that scale it did not
+separate the scans from other cells.
 
 6. Estimate of the move
 -----------------------

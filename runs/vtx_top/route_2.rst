@@ -46,9 +46,11 @@ Layout
 The final database holds the top's cells at 58.8% of the strip's
 placeable area (``make vtx_top-check-final``, target at most 70%), with
 the eight chains of 1,087 to 1,090 flops (0.28%). The GDS has the four
-partitions merged. The picture ``runs/pictures/vtx_top_routed.png`` is
-drawn from it at one level of hierarchy, so the partitions show as their
-outlines under the top's TopMetal2 straps.
+partitions merged. The picture of ``top-route-2``, drawn from it at one
+level of hierarchy with the partitions as outlines under the top's
+TopMetal2 straps, is no longer in the repository.
+``runs/pictures/vtx_top_routed.png`` now shows a later run, as the
+README says.
 
 Timing in the flow
 ------------------
