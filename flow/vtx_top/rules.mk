@@ -100,18 +100,65 @@ vtx_top-final: vtx_top-views
 # ---------------------------------------------------------------------
 # Hand-off views of the top
 # ---------------------------------------------------------------------
-# Abstract and one timing view a corner, each corner in a session of
+# Abstract and one timing model a corner, each corner in a session of
 # its own.
-VTX_TOP_HANDOFF_VIEWS = $(addprefix $(VTX_TOP_VIEWS)/,vtx_top.lef vtx_top_slow.lib vtx_top_typ.lib vtx_top_fast.lib)
+VTX_TOP_VIEW_CORNERS  = slow typ fast
+VTX_TOP_HANDOFF_VIEWS = $(VTX_TOP_VIEWS)/vtx_top.lef $(foreach corner,$(VTX_TOP_VIEW_CORNERS),$(VTX_TOP_VIEWS)/vtx_top_$(corner).lib)
 
-$(VTX_TOP_VIEWS)/vtx_top_%.lib: $(VTX_TOP_FINAL)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
-                                $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
+$(VTX_TOP_VIEWS)/vtx_top_%.model.lib: $(VTX_TOP_FINAL)/6_final.odb $(VTX_TOP_FLOW)/views.tcl \
+                                      $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
 	mkdir -p $(VTX_TOP_VIEWS)
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_FLOW)/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
 	  VIEW_CORNER=$* VIEW_DIR=$(VTX_TOP_VIEWS)
 
-$(VTX_TOP_VIEWS)/vtx_top.lef: $(VTX_TOP_VIEWS)/vtx_top_slow.lib
+$(VTX_TOP_VIEWS)/vtx_top.lef: $(VTX_TOP_VIEWS)/vtx_top_slow.model.lib
+
+# ---------------------------------------------------------------------
+# Clock insertion delay of the views
+# ---------------------------------------------------------------------
+# The model sees each partition as its view, so its clock tree paths
+# of clk end at the partitions' clk pins. They are set instead to the
+# earliest and latest arrival at the block's sinks, the partitions'
+# registers and SRAMs included, timed flat on both levels' sign-off
+# netlists and parasitics as the flat check reads them. The sign-off
+# runs therefore come before the views.
+VTX_VIEWS_TOP_RUN  ?= $(VTX_TOP_ROOT)/build/signoff/vtx_top.full
+VTX_VIEWS_PART_RUN ?= $(VTX_TOP_ROOT)/build/signoff/vtx_part.full
+VTX_VIEWS_FLAT      = $(VTX_TOP_VIEWS)/flat
+VTX_VIEWS_PARTS     = u_part0 u_part1 u_part2 u_part3
+VTX_VIEW_CORNER_slow = slow_1p08V_125C
+VTX_VIEW_CORNER_typ  = typ_1p20V_25C
+VTX_VIEW_CORNER_fast = fast_1p32V_m40C
+
+# Short corner, full corner. The Liberty of a corner is the flat
+# check's (signoff/checks/power.mk).
+define vtx_view_clock_tree
+$(VTX_VIEWS_FLAT)/$(2)/top.spef: $(VTX_VIEWS_TOP_RUN)/parasitics/$(2).spef $(VTX_VIEWS_PART_RUN)/parasitics/$(2).spef \
+                                 $(VTX_TOP_ROOT)/signoff/checks/flat_timing.py
+	mkdir -p $(VTX_VIEWS_FLAT)/$(2)
+	rm -f $(VTX_VIEWS_FLAT)/$(2)/*.spef
+	python3 $(VTX_TOP_ROOT)/signoff/checks/flat_timing.py --top $(VTX_VIEWS_TOP_RUN)/parasitics/$(2).spef \
+	  --partition $(VTX_VIEWS_PART_RUN)/parasitics/$(2).spef --instances $(VTX_VIEWS_PARTS) \
+	  --out $(VTX_VIEWS_FLAT)/$(2)
+
+$(VTX_TOP_VIEWS)/vtx_top_$(1).clock_tree: $(VTX_VIEWS_FLAT)/$(2)/top.spef \
+                                          $(VTX_VIEWS_TOP_RUN)/layout/final.v $(VTX_VIEWS_PART_RUN)/layout/final.v \
+                                          $(VTX_TOP_FLOW)/clock_tree.tcl $(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc
+	TREE_CORNER=$(2) TREE_LIBS="$$(CORNER_LIBS_$(2))" TREE_SPEF_DIR=$(VTX_VIEWS_FLAT)/$(2) \
+	  TREE_TOP_NETLIST=$(VTX_VIEWS_TOP_RUN)/layout/final.v TREE_PART_NETLIST=$(VTX_VIEWS_PART_RUN)/layout/final.v \
+	  TREE_PARTITIONS="$(VTX_VIEWS_PARTS)" TREE_SDC=$(VTX_TOP_ROOT)/constraints/vtx_top/views.sdc TREE_OUT=$$@.new \
+	  sta -no_init -threads 1 -exit $(VTX_TOP_FLOW)/clock_tree.tcl > $(VTX_TOP_VIEWS)/clock_tree_$(1).log 2>&1 \
+	  || { tail -5 $(VTX_TOP_VIEWS)/clock_tree_$(1).log ; exit 1 ; }
+	mv $$@.new $$@
+	@cat $$@
+
+$(VTX_TOP_VIEWS)/vtx_top_$(1).lib: $(VTX_TOP_VIEWS)/vtx_top_$(1).model.lib $(VTX_TOP_VIEWS)/vtx_top_$(1).clock_tree \
+                                   $(VTX_TOP_FLOW)/clock_tree_view.py
+	python3 $(VTX_TOP_FLOW)/clock_tree_view.py --model $(VTX_TOP_VIEWS)/vtx_top_$(1).model.lib \
+	  --table $(VTX_TOP_VIEWS)/vtx_top_$(1).clock_tree --out $$@
+endef
+$(foreach corner,$(VTX_TOP_VIEW_CORNERS),$(eval $(call vtx_view_clock_tree,$(corner),$(VTX_VIEW_CORNER_$(corner)))))
 
 $(VTX_TOP_FINAL)/6_final.odb: $(VTX_PART_VIEW_FILES) $(VTX_PART_GDS)
 	$(VTX_TOP_ORFS) finish

@@ -20,9 +20,11 @@ set_propagated_clock [all_clocks]
 
 report_clock_latency -clocks clk
 
-# write_timing_model adds any source latency to the arcs
+# write_timing_model adds any source latency to the arcs. The model
+# cannot see through the partitions' views, so its clock tree paths of
+# clk are set afterwards from the flat block (clock_tree_view.py).
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name vtx_top_$corner -cell_name vtx_top $out/vtx_top_$corner.lib
+write_timing_model -library_name vtx_top_$corner -cell_name vtx_top $out/vtx_top_$corner.model.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/vtx_top.lef
