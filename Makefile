@@ -10,6 +10,7 @@ include flow/vtx_part/rules.mk
 include flow/vtx_top/rules.mk
 include signoff/checks/sim.mk
 include signoff/checks/power.mk
+include signoff/checks/views.mk
 
 .PHONY: test cases cases-check bench mutants early faults-demo ci
 .PHONY: signoff signoff-part signoff-top signoff-checks handoff
@@ -72,7 +73,7 @@ signoff-top: $(VTX_TOP_FINAL)/6_final.odb
 
 signoff-checks:
 	@status=0 ; \
-	for target in check-sim check-power check-antenna check-drc-places check-pins vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
+	for target in check-sim check-power check-views check-antenna check-drc-places check-pins vtx_top-balance vtx_part-check-final vtx_top-check-final ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
