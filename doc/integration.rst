@@ -126,7 +126,8 @@ that loads one corner alone, from the views' own constraints, which
 hold the clocks, the crossing groups and the derates but no driving
 cell, load or uncertainty, because the view would count them into every
 arc. ``scan_en`` and ``test_mode`` are left free in the views, so the
-shift paths keep their arcs.
+shift paths keep their arcs. The ``clk`` clock tree paths of the top's
+views are then set from flat timing of both levels (section 5.1).
 
 The manifest is written by ``make handoff``. It names the sign-off run
 of each file's level, and the commit of the checkout that wrote the
@@ -272,24 +273,74 @@ Pin         Requirement
 ==========  ============================================================================
 
 The Liberty views state the insertion delay of each clock from its pin
-to the block's registers as ``min_clock_tree_path`` and
-``max_clock_tree_path``. The chip's tree takes the latter as the pin's
-insertion delay and balances the block's ``clk`` pin against the chip's
-own registers with it. The values are given below.
+to the block's sinks as ``min_clock_tree_path`` (earliest sink) and
+``max_clock_tree_path`` (latest sink), each for the rising and the
+falling edge. The chip's tree takes the latter as the pin's insertion
+delay and balances the block's ``clk`` pin against the chip's own
+registers with it.
 
-=====  ==============  ==============  ==============  ==================
-Clock  Slow (ns)       Typical (ns)    Fast (ns)       Run
-=====  ==============  ==============  ==============  ==================
-clk    0.636 to 0.661  0.407 to 0.428  0.281 to 0.299  ``top-route-21``
-tck    0.432 to 0.508  0.275 to 0.325  0.187 to 0.218  ``top-route-21``
-=====  ==============  ==============  ==============  ==================
+The sinks of ``clk`` are the top's registers, the partitions' registers
+and the clock pins of the 20 SRAM macros. The model writer sees each
+partition as its timing view and stops at its ``clk`` pin, so the
+``clk`` figures are set by a step of ``make vtx_top-handoff-views``
+that times both levels flat. It reads the netlists of both sign-off
+runs with their extracted parasitics, as the flat timing check reads
+them, under the views' own clocks, and writes the earliest and latest
+arrival into each view. The view's header names the step. The figures
+carry no derates, like the model writer's own figures for ``tck``.
+``make check-views`` times the same netlists and parasitics again and
+fails if a view's figure is more than 0.005 ns from the flat latency.
 
-The register arrivals behind the ``clk`` figures are given below,
-measured from the ``clk`` pin with extracted parasitics. The top's
-registers are the 481 that meet a partition. The partitions' registers
-are counted at their clock pin's arrival plus the boundary insertion
-delay of the partition's view, which is 2.098 ns at slow, 1.327 ns at
-typical and 0.912 ns at fast (``part-route-23``).
+The SRAM clock pins are included, because the macros launch and capture
+data at them as registers do, and the partition's own views count them
+in the same way. They are the earliest sinks at every corner. Without
+them the slow ``min_clock_tree_path`` would be 2.159 ns, a partition
+register, instead of 1.515 ns. The latest sink at every corner is an
+MBIST register of a partition.
+
+The figures of the views are given below. They were measured on the
+release 1.1 databases (``part-route-23`` and ``top-route-21``, through
+the netlists and parasitics of ``part-signoff-14`` and
+``top-signoff-12``) and hold for that build alone. The views handed
+off with release 1.1 state 0.636 to 0.661 ns for ``clk`` at slow, the
+arrival at the partitions' ``clk`` pins, and must not be used for
+``clk``.
+
+=====  ===========  ============  ============  ============  ======================
+Clock  Figure       Slow (ns)     Typical (ns)  Fast (ns)     Run
+=====  ===========  ============  ============  ============  ======================
+clk    Min, rise    1.515         0.973         0.674         ``make check-views``
+clk    Min, fall    1.542         1.005         0.694         ``make check-views``
+clk    Max, rise    3.225         2.123         1.488         ``make check-views``
+clk    Max, fall    3.237         2.150         1.506         ``make check-views``
+tck    Min to max   0.432 to      0.275 to      0.187 to      ``top-route-21``
+                    0.508         0.325         0.218
+=====  ===========  ============  ============  ============  ======================
+
+The sinks that set the ``clk`` figures are listed below by kind, as
+the rising edge's earliest to latest arrival.
+
+========================  =====  ==============  ==============  ==============
+Sinks                     Count  Slow (ns)       Typical (ns)    Fast (ns)
+========================  =====  ==============  ==============  ==============
+Top registers             2,328  2.242 to 3.036  1.397 to 1.874  0.920 to 1.223
+Partition registers       6,368  2.159 to 3.225  1.390 to 2.123  0.959 to 1.488
+SRAM clock pins           36     1.515 to 2.277  0.973 to 1.461  0.674 to 1.008
+========================  =====  ==============  ==============  ==============
+
+The earliest sink is ``B_CLK`` of the SRAM in bank 1 of ``u_part3``
+(``u_part3/g_bank[1].u_bank/u_sram/u_macro``), and the latest the
+MBIST register ``u_part1/u_mbist/table_element[2]``. Each partition
+contains one single-port and four two-port macros, and a two-port macro
+has two clock pins, so the 20 macros give 36 clock pins.
+
+The registers that time the ports, and their balance across the
+partition edge, are given below, measured from the ``clk`` pin with
+extracted parasitics. The top's registers are the 481 that meet a
+partition. The partitions' registers are counted at their clock pin's
+arrival plus the boundary insertion delay of the partition's view,
+which is 2.098 ns at slow, 1.327 ns at typical and 0.912 ns at fast
+(``part-route-23``).
 
 =======================  ====================  ====================  =======================
 Registers                Slow (ns)             Fast (ns)             Run
@@ -301,12 +352,7 @@ Partitions               3.026 to 3.050        1.295 to 1.313        ``make vtx_
 
 The top's registers take the clock at most 0.042 ns after the
 partitions' boundary registers at the slow corner and 0.070 ns before
-them at the fast corner, within the limit of 150 ps. The three views
-state a ``max_clock_tree_path`` of 0.661, 0.428 and 0.299 ns, the trunk
-to the partitions' clock pins, where the sessions that wrote them
-reported the top's registers at up to 3.10, 1.94 and 1.29 ns (slow,
-typical and fast). The chip's tree must take the registers' arrival
-from the table above, not from the views.
+them at the fast corner, within the limit of 150 ps.
 
 5.2 Resets
 ~~~~~~~~~~

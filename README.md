@@ -159,11 +159,13 @@ Noted and left as they are:
   parasitics (0.151 ns), the flow's final report reads -0.03 ns on the
   routed wires, and sign-off +0.003 ns.
   The partition flow has no hold repair after detailed routing;
-- the top's Liberty views state a `max_clock_tree_path` that ends at the
-  partitions' clock pins (0.661, 0.428 and 0.299 ns at slow, typical and
-  fast), while the top's registers take the clock up to 3.10, 1.94 and
-  1.29 ns after `clk`; the integration notes (section 5.1) give the
-  registers' arrivals, which the chip's tree must use instead;
+- the top's Liberty views of release 1.1 state a `max_clock_tree_path`
+  that ends at the partitions' clock pins (0.661, 0.428 and 0.299 ns at
+  slow, typical and fast), while the block's latest sinks take the clock
+  3.225, 2.123 and 1.488 ns after `clk`. Views written from this
+  checkout carry the flat figures, and `make check-views` holds them to
+  flat timing (integration notes, section 5.1), so the views must be
+  handed off again;
 - the top's smallest setup margin, +0.056 ns, is on the merge's compare
   from `u_merge.peak[90]` to `u_merge.stage_sum[16]`, whose launch
   register takes the clock at the partitions' edge latency and 0.758 ns
@@ -238,11 +240,13 @@ at the flow scripts.
 | `make vtx_top-ir` | Grid-only IR estimate of the top |
 | `make early` | Early sign-off of both levels on their placed databases |
 | `make vtx_part-final`, `make vtx_part-views` | The partition routed to GDS, and its abstract and timing views |
-| `make vtx_top-final`, `make vtx_top-handoff-views` | The top routed to GDS with the partitions merged, and its abstract and timing views |
+| `make vtx_top-final`, `make vtx_top-handoff-views` | The top routed to GDS with the partitions merged, and its abstract and timing views, whose `clk` clock tree paths come from flat timing of both sign-off runs |
 | `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (in the release 1.1 build, 35 min to both GDS, 6 and 13 min for the two sign-off runs and 19 min for the checks) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
 | `make check-drc-places-faults` | The DRC marker check failing on a marker in the strip, on a partition marker that the kit's DRC repeats on the window it looks at again, and on a second look that cannot run, and passing on one that the window does not repeat (needs the final DEFs of both levels) |
+| `make check-views` | The `clk` clock tree paths of the top's timing views against flat latency of both levels, within 0.005 ns |
+| `make check-views-faults` | The views check failing on a slow view with the release 1.1 figures, on one without its `max_clock_tree_path` and on a missing view (needs the top's views and both sign-off runs, so not in `make test`) |
 | `make check-pins`, `make doc-pins` | The top's pin order, pin edges and supply taps on its final database; the same, writing the pin table of the integration notes |
 | `make check-pins-faults` | The pin check failing on a DEF of the top's ports with two north pins swapped, and passing once they are swapped back (needs no routed database, runs in `make test`) |
 | `make handoff-manifest-faults` | The handoff manifest failing on a view whose checksum differs from the one its run recorded, and passing on one that matches (runs in `make test`) |
