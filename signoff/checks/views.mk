@@ -15,17 +15,25 @@ VIEWS_OUT     ?= $(CHECKS_ROOT)/build/checks_views
 # ---------------------------------------------------------------------
 # Each corner's view
 # ---------------------------------------------------------------------
+# The build's own views are made first if they are missing or older
+# than the sign-off runs. Views from elsewhere are judged as they are.
+views_file = $(VIEWS_DIR)/vtx_top_$(firstword $(subst _, ,$(1))).lib
+views_made = $(if $(filter $(VTX_TOP_VIEWS),$(abspath $(VIEWS_DIR))),$(call views_file,$(1)))
+
 # The latency report is written first and the view judged against it
 # even when sta failed, so that a report without latency fails.
-$(VIEWS_OUT)/%.rpt: $(FLAT_OUT)/%/top.spef checks-power-force
+define views_session
+$(VIEWS_OUT)/$(1).rpt: $(FLAT_OUT)/$(1)/top.spef $(call views_made,$(1)) checks-power-force
 	mkdir -p $(VIEWS_OUT)
 	{ cd $(CHECKS_ROOT) && \
-	  VIEWS_CORNER=$* VIEWS_LIBS="$(CORNER_LIBS_$*)" VIEWS_SPEF_DIR=$(FLAT_OUT)/$* \
+	  VIEWS_CORNER=$(1) VIEWS_LIBS="$(CORNER_LIBS_$(1))" VIEWS_SPEF_DIR=$(FLAT_OUT)/$(1) \
 	  VIEWS_TOP_NETLIST=$(TOP_NETLIST) VIEWS_PART_NETLIST=$(PART_NETLIST) \
 	  VIEWS_PARTITIONS="$(PARTITIONS)" VIEWS_SDC=$(VIEWS_SDC) \
-	  sta -no_init -threads 1 -exit $(CHECKS_DIR)/clock_views.tcl > $(VIEWS_OUT)/$*.latency 2>&1 ; \
-	  python3 $(CHECKS_DIR)/clock_views.py --corner $(firstword $(subst _, ,$*)) \
-	    --view $(VIEWS_DIR)/vtx_top_$(firstword $(subst _, ,$*)).lib --latency $(VIEWS_OUT)/$*.latency ; } > $@ 2>&1 || true
+	  sta -no_init -threads 1 -exit $(CHECKS_DIR)/clock_views.tcl > $(VIEWS_OUT)/$(1).latency 2>&1 ; \
+	  python3 $(CHECKS_DIR)/clock_views.py --corner $(firstword $(subst _, ,$(1))) \
+	    --view $(call views_file,$(1)) --latency $(VIEWS_OUT)/$(1).latency ; } > $$@ 2>&1 || true
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_session,$(corner))))
 
 check-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(corner).rpt)
 	@sed -s -n '/^figure/,/^$$/p' $^
