@@ -1,5 +1,5 @@
 # =====================================================================
-# check_floorplan.tcl: placed design against floorplan and scan targets
+# check_floorplan.tcl: placed design against floorplan, scan and spare targets
 # =====================================================================
 
 read_db $::env(CHECK_ODB)
@@ -32,6 +32,11 @@ proc overlaps {a b} {
 
 proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 # Merges x intervals {x0 x1} into disjoint ones
@@ -437,6 +442,270 @@ foreach target $targets {
           target_pass $text
         }
       }
+    }
+
+    spares {
+      lassign $arguments reach lowest highest
+      set name [$block getName]
+      if {![string is double -strict $reach] || ![string is double -strict $lowest] || ![string is double -strict $highest]} {
+        puts "CHECK FAIL spares $name: the target wants a reach in um and two percentages, not '$arguments'"
+        incr failures
+        continue
+      }
+      if {![info exists ::env(SPARES_LIST)] || $::env(SPARES_LIST) eq ""} {
+        puts "CHECK FAIL spares $name: SPARES_LIST names no file for the list"
+        incr failures
+        continue
+      }
+
+      # Mix of every group
+      set mix {
+        inv0  sg13g2_inv_1    inv1  sg13g2_inv_1
+        buf0  sg13g2_buf_2    buf1  sg13g2_buf_2
+        nand2 sg13g2_nand2_1  nor2  sg13g2_nor2_1
+        and2  sg13g2_and2_1   or2   sg13g2_or2_1
+        xor2  sg13g2_xor2_1   xnor2 sg13g2_xnor2_1
+        mux2  sg13g2_mux2_1   aoi21 sg13g2_a21oi_1
+        oai21 sg13g2_o21ai_1  flop  sg13g2_sdfrbp_*
+      }
+      set tie_master sg13g2_tielo
+      set tie_fanout 8
+      set mix_inputs 0
+      foreach {suffix pattern} $mix {
+        set master [[ord::get_db] findMaster [string map {* 1} $pattern]]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+            incr mix_inputs
+          }
+        }
+      }
+      set tie_count [expr {($mix_inputs + $tie_fanout - 1) / $tie_fanout}]
+      for {set k 0} {$k < $tie_count} {incr k} {
+        lappend mix tie$k $tie_master
+      }
+
+      # Spares by group
+      set groups {}
+      set spare_area 0.0
+      foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d\d)_(\w+)$} [$inst getName] -> group suffix]} {
+          dict lappend groups $group $inst
+          set master [$inst getMaster]
+          set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+      }
+      if {[dict size $groups] == 0} {
+        puts "CHECK FAIL spares $name: no spare cells (spare_NN_*) in the database"
+        incr failures
+        continue
+      }
+
+      # List for ECOs
+      set list_file $::env(SPARES_LIST)
+      file mkdir [file dirname $list_file]
+      set list [open $list_file w]
+      puts $list "instance\tmaster\tx_um\ty_um\torientation"
+      foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat {*}[dict values $groups]]] {
+        lassign [$inst getLocation] x y
+        puts $list [format "%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [[$inst getMaster] getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+      }
+      close $list
+
+      # Group contents, ties, loads and dont_touch
+      set problems {}
+      set centres {}
+      dict for {group insts} $groups {
+        set label spare_$group
+        set by_suffix {}
+        foreach inst $insts {
+          regexp {^spare_\d\d_(\w+)$} [$inst getName] -> suffix
+          dict set by_suffix $suffix $inst
+        }
+        foreach {suffix pattern} $mix {
+          if {![dict exists $by_suffix $suffix]} {
+            lappend problems "incomplete: ${label}_$suffix is missing"
+          } elseif {![string match $pattern [[[dict get $by_suffix $suffix] getMaster] getName]]} {
+            lappend problems "incomplete: ${label}_$suffix is [[[dict get $by_suffix $suffix] getMaster] getName], not $pattern"
+          }
+        }
+        dict for {suffix inst} $by_suffix {
+          if {![dict exists $mix $suffix]} {
+            lappend problems "incomplete: ${label}_$suffix is no cell of the mix"
+          }
+          if {![$inst isPlaced]} {
+            lappend problems "incomplete: ${label}_$suffix is not placed"
+          }
+        }
+
+        foreach inst $insts {
+          set inst_name [$inst getName]
+          set is_tie [string match ${label}_tie* $inst_name]
+          set is_flop [string equal ${label}_flop $inst_name]
+          if {$is_flop && [$inst isDoNotTouch]} {
+            lappend problems "dont_touch: $inst_name is dont_touch and stops the clock tree builder"
+          } elseif {!$is_flop && ![$inst isDoNotTouch]} {
+            lappend problems "dont_touch: $inst_name is not dont_touch"
+          }
+          # The flop's clock pin is of use CLOCK, so only supply pins
+          # are skipped
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+              continue
+            }
+            set pin_name "$inst_name/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            set kind [expr {$is_flop && [[$iterm getMTerm] getName] eq "CLK" ? "clock" : "untied"}]
+            if {$is_flop && [[$iterm getMTerm] getName] in {SCD SCE}} {
+              set kind scan
+            }
+
+            # Tie outputs
+            if {$is_tie} {
+              if {$net eq "NULL"} {
+                lappend problems "untied: $pin_name drives nothing"
+                continue
+              }
+              if {![$net isDoNotTouch]} {
+                lappend problems "dont_touch: tie net [$net getName] is not dont_touch"
+              }
+              set loads 0
+              foreach load [$net getITerms] {
+                if {$load eq $iterm} {
+                  continue
+                }
+                set load_inst [[$load getInst] getName]
+                if {![string match ${label}_* $load_inst] || [string match ${label}_tie* $load_inst]} {
+                  lappend problems "driving: tie net [$net getName] reaches $load_inst/[[$load getMTerm] getName]"
+                }
+                incr loads
+              }
+              if {[llength [$net getBTerms]]} {
+                lappend problems "driving: tie net [$net getName] reaches a port"
+              }
+              if {$loads > $tie_fanout} {
+                lappend problems "untied: tie net [$net getName] feeds $loads inputs, over $tie_fanout"
+              }
+              continue
+            }
+
+            # Gate and flop inputs
+            if {[$iterm isInputSignal]} {
+              if {$net eq "NULL"} {
+                lappend problems "$kind: $pin_name is unconnected"
+                continue
+              }
+              set drivers {}
+              foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                  lappend drivers $other
+                }
+              }
+              set driver [lindex $drivers 0]
+              if {[llength $drivers] != 1 || [llength [$net getBTerms]]
+                  || ![string match ${label}_tie* [[$driver getInst] getName]]
+                  || [[[$driver getInst] getMaster] getName] ne $tie_master} {
+                lappend problems "$kind: $pin_name is on [$net getName], not on a tie of $label"
+              }
+              continue
+            }
+
+            # Outputs
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+              lappend problems "[expr {$is_flop ? "scan" : "driving"}]: $pin_name drives [$net getName]"
+            }
+          }
+        }
+
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+          lassign [centre_of $inst] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        dict set centres $group [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+      }
+
+      # Area against the other standard cells
+      set other_area [expr {$cell_area - $spare_area}]
+      set percent [expr {$other_area > 0 ? 100.0 * $spare_area / $other_area : 100.0}]
+      if {$percent < $lowest || $percent > $highest} {
+        lappend problems [format "area: %.2f%% of the other cells, outside %s%% to %s%%" $percent $lowest $highest]
+      }
+
+      # Distance of every other placed cell to its nearest group
+      set worst -1.0
+      set worst_cell ""
+      set beyond 0
+      set far_x {}
+      set far_y {}
+      set limit [expr {$reach * $dbu}]
+      foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}
+            || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
+          continue
+        }
+        lassign [centre_of $inst] x y
+        set nearest ""
+        dict for {group centre} $centres {
+          set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set nearest_group $group
+          }
+        }
+        if {$nearest > $limit} {
+          incr beyond
+          lappend far_x $x
+          lappend far_y $y
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+          set worst_cell [format "%s at (%.1f, %.1f), nearest group %s" [$inst getName] \
+            [expr {$x / $dbu}] [expr {$y / $dbu}] $nearest_group]
+        }
+      }
+      if {$worst < 0} {
+        lappend problems "coverage: no placed standard cells to cover"
+        set coverage "no cells"
+      } else {
+        set coverage [format "worst distance %.1f um, %s" [expr {$worst / $dbu}] $worst_cell]
+        if {$beyond} {
+          lappend problems [format "coverage: %d cells farther than %s um from every group, within (%.1f, %.1f) to (%.1f, %.1f), worst %.1f um at %s" \
+            $beyond $reach [expr {[tcl::mathfunc::min {*}$far_x] / $dbu}] [expr {[tcl::mathfunc::min {*}$far_y] / $dbu}] \
+            [expr {[tcl::mathfunc::max {*}$far_x] / $dbu}] [expr {[tcl::mathfunc::max {*}$far_y] / $dbu}] \
+            [expr {$worst / $dbu}] $worst_cell]
+        }
+      }
+
+      set text [format "%d groups, %d cells, %.0f um2 (%.2f%% of %.0f um2 of other cells, fill excluded), %s, reach %s um" \
+        [dict size $groups] [llength [concat {*}[dict values $groups]]] [expr {$spare_area / $dbu / $dbu}] \
+        $percent [expr {$other_area / $dbu / $dbu}] $coverage $reach]
+      set lines {}
+      if {[llength $problems]} {
+        set kinds [lsort -unique [lmap problem $problems {lindex [split $problem :] 0}]]
+        lappend lines "CHECK FAIL spares $name: [llength $problems] problems ([join $kinds {, }]), $text"
+        foreach problem [lrange $problems 0 29] {
+          lappend lines "  $problem"
+        }
+        if {[llength $problems] > 30} {
+          lappend lines "  and [expr {[llength $problems] - 30}] more"
+        }
+        incr failures
+      } else {
+        lappend lines "CHECK PASS spares $name: $text"
+      }
+      foreach group [lsort [dict keys $centres]] {
+        set centre [dict get $centres $group]
+        lappend lines [format "  group %s at (%.1f, %.1f)" $group [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]]
+      }
+      lappend lines "  list of [llength [concat {*}[dict values $groups]]] spares in $list_file"
+      set report [open [file rootname $list_file].rpt w]
+      puts $report [join $lines "\n"]
+      close $report
+      puts [join $lines "\n"]
     }
 
     routing_layers {

@@ -86,12 +86,14 @@ vtx_part-gate: vtx_part-global-place
 	  GATE_ODB=$(or $(GATE_ODB),$(VTX_PART_RESULTS)/3_3_place_gp.odb) \
 	  GATE_SDCS="$(or $(GATE_SDCS),$(VTX_PART_SDCS))"
 
-# Floorplan and scan targets on the placed database
+# Floorplan, scan and spare targets on the placed database. The spare
+# list, with a report beside it, goes to build/vtx_part/spares.
 vtx_part-check: vtx_part-place
 	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(or $(CHECK_ODB),$(VTX_PART_RESULTS)/3_place.odb) \
-	  CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_PART_FLOW)/targets.cfg)
+	  CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_PART_FLOW)/targets.cfg) \
+	  SPARES_LIST=$(or $(SPARES_LIST),$(VTX_PART_BUILD)/spares/vtx_part_placed.tsv)
 
 # The same on the final database, where utilization has grown by the
 # tree and the repairs. It needs the database only: running the flow's
@@ -100,7 +102,8 @@ vtx_part-check: vtx_part-place
 vtx_part-check-final: $(VTX_PART_RESULTS)/6_final.odb
 	$(VTX_PART_ORFS) run RUN_SCRIPT=$(VTX_PART_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_final \
-	  CHECK_ODB=$(VTX_PART_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_PART_FLOW)/targets_final.cfg
+	  CHECK_ODB=$(VTX_PART_RESULTS)/6_final.odb CHECK_TARGETS=$(VTX_PART_FLOW)/targets_final.cfg \
+	  SPARES_LIST=$(VTX_PART_BUILD)/spares/vtx_part_final.tsv
 
 # Sign-off's early checks of constraints on the placed database
 vtx_part-early: vtx_part-place

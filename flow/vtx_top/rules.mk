@@ -196,18 +196,21 @@ $(VTX_TOP_WORK)/timing_%.rpt: $(VTX_TOP_PLACED)
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  $(VTX_TOP_OPENROAD) $(VTX_TOP_FLOW)/placed_timing.tcl > $@ 2>&1
 
-# Floorplan and scan targets, by the common check script
+# Floorplan, scan and spare targets, by the common check script, with
+# the spare list and its report in build/vtx_top/spares
 vtx_top-check: $(VTX_TOP_PLACED)
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_TOP_FLOW)/targets.cfg)
+	  CHECK_ODB=$(VTX_TOP_PLACED) CHECK_TARGETS=$(or $(CHECK_TARGETS),$(VTX_TOP_FLOW)/targets.cfg) \
+	  SPARES_LIST=$(or $(SPARES_LIST),$(VTX_TOP_WORK)/spares/vtx_top_placed.tsv)
 
 # The same on the final database, where the chains and pins must still
 # stand and utilization has grown by the tree and the repairs
 vtx_top-check-final: $(VTX_TOP_FINAL)/6_final.odb
 	$(VTX_TOP_ORFS) run RUN_SCRIPT=$(VTX_TOP_ROOT)/flow/common/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_final \
-	  CHECK_ODB=$(VTX_TOP_FINAL)/6_final.odb CHECK_TARGETS=$(VTX_TOP_FLOW)/targets_final.cfg
+	  CHECK_ODB=$(VTX_TOP_FINAL)/6_final.odb CHECK_TARGETS=$(VTX_TOP_FLOW)/targets_final.cfg \
+	  SPARES_LIST=$(VTX_TOP_WORK)/spares/vtx_top_final.tsv
 
 # ---------------------------------------------------------------------
 # Grid-only IR estimate
