@@ -458,6 +458,11 @@ foreach target $targets {
         continue
       }
 
+      # A list left from an earlier run must never pass for this one
+      set list_file $::env(SPARES_LIST)
+      file mkdir [file dirname $list_file]
+      file delete -force $list_file [file rootname $list_file].rpt
+
       # Mix of every group
       set mix {
         inv0  sg13g2_inv_1    inv1  sg13g2_inv_1
@@ -495,14 +500,16 @@ foreach target $targets {
         }
       }
       if {[dict size $groups] == 0} {
-        puts "CHECK FAIL spares $name: no spare cells (spare_NN_*) in the database"
+        set line "CHECK FAIL spares $name: no spare cells (spare_NN_*) in the database"
+        set report [open [file rootname $list_file].rpt w]
+        puts $report $line
+        close $report
+        puts $line
         incr failures
         continue
       }
 
       # List for ECOs
-      set list_file $::env(SPARES_LIST)
-      file mkdir [file dirname $list_file]
       set list [open $list_file w]
       puts $list "instance\tmaster\tx_um\ty_um\torientation"
       foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat {*}[dict values $groups]]] {
