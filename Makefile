@@ -44,11 +44,24 @@ early: vtx_part-early vtx_top-early
 # ---------------------------------------------------------------------
 # The project's own flow checks, each shown failing on a bad input
 # ---------------------------------------------------------------------
+# The spare case is the placed partition less the groups in the band
+# between its two lowest banks, written by tests/cases/flow/spares_drop_band.tcl
+SPARES_FAULTS = $(CURDIR)/build/checks_spares
+
 faults-demo: vtx_part-place vtx_top-place
 	! $(MAKE) --no-print-directory vtx_part-gate GATE_SDCS=$(CURDIR)/tests/cases/flow/vtx_part_misspelt_port.sdc
 	! $(MAKE) --no-print-directory vtx_part-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_part_bad_targets.cfg
 	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_no_block_targets.cfg
 	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_one_chain_length_targets.cfg
+	rm -rf $(SPARES_FAULTS) && mkdir -p $(SPARES_FAULTS)
+	SPARES_CASE_ODB=$(VTX_PART_RESULTS)/3_place.odb SPARES_CASE_OUT=$(SPARES_FAULTS)/no_band.odb \
+	  openroad -no_init -no_splash -exit tests/cases/flow/spares_drop_band.tcl > $(SPARES_FAULTS)/no_band_case.log 2>&1 \
+	  || { tail -5 $(SPARES_FAULTS)/no_band_case.log ; exit 1 ; }
+	! $(MAKE) --no-print-directory vtx_part-check CHECK_ODB=$(SPARES_FAULTS)/no_band.odb \
+	  SPARES_LIST=$(SPARES_FAULTS)/no_band.tsv > $(SPARES_FAULTS)/no_band.log 2>&1
+	grep -q '^CHECK FAIL spares vtx_part: 1 problems (coverage), ' $(SPARES_FAULTS)/no_band.log
+	grep -q '^  coverage: [0-9]* cells farther than 150 um from every group, within ([0-9.]*, 1[45][0-9].[0-9]) to ([0-9.]*, 2[56][0-9].[0-9]), ' \
+	  $(SPARES_FAULTS)/no_band.log
 
 # ---------------------------------------------------------------------
 # Sign-off of both levels
