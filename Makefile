@@ -241,11 +241,11 @@ define handoff_sdc
 
 endef
 
-.PHONY: handoff-views handoff-reports
+.PHONY: handoff-views handoff-reports handoff-spares
 
 handoff:
 	@status=0 ; \
-	for target in vtx_top-handoff-views handoff-views handoff-reports ; do \
+	for target in vtx_top-handoff-views handoff-views handoff-reports handoff-spares ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	python3 flow/common/handoff_manifest.py --handoff $(HANDOFF) --sources $(HANDOFF_SOURCES) \
@@ -291,6 +291,20 @@ handoff-reports:
 	$(call handoff_copy,$(CHECKS_OUT)/em/vtx_part.rpt,vtx_part_supply/current_density.rpt,vtx_part) || status=1 ; \
 	$(call handoff_copy,$(CHECKS_OUT)/trunk/vtx_top.rpt,vtx_top_supply/clock_trunk.rpt,vtx_top) || status=1 ; \
 	$(call handoff_copy,$(CHECKS_OUT)/drop/vtx_top_drop.png,vtx_top_supply/drop_map.png,vtx_top) || status=1 ; \
+	exit $$status
+
+# Spare list of each final database, for ECOs after release, with the
+# report of its spare target. The list is written before the target is
+# judged, so a failing check still hands off the spares that are there.
+handoff-spares:
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@status=0 ; \
+	for level in vtx_part vtx_top ; do \
+	  $(MAKE) --no-print-directory $$level-check-final > $(HANDOFF_LOGS)/$$level-check-final.log 2>&1 \
+	    || { echo "FAILED $$level-check-final, see $(HANDOFF_LOGS)/$$level-check-final.log" ; status=1 ; } ; \
+	  $(call handoff_copy,build/$$level/spares/$${level}_final.tsv,$${level}_spares.tsv,$$level) || status=1 ; \
+	  $(call handoff_copy,build/$$level/spares/$${level}_final.rpt,$${level}_spares.rpt,$$level) || status=1 ; \
+	done ; \
 	exit $$status
 
 # A view whose checksum differs from the one its run recorded must fail
