@@ -116,6 +116,8 @@ SDC                ``vtx_top_func.sdc``, ``vtx_top_bist.sdc``,       Constraints
                    ``vtx_top_shift.sdc``
 Pin table          ``vtx_top_pins.inc``, ``vtx_top_pins.tsv``        Chip floorplan (section 3)
 Supply reports     ``vtx_top_supply/``, ``vtx_part_supply/``         Chip grid (section 4)
+Spare lists        ``vtx_top_spares.tsv``, ``vtx_part_spares.tsv``,  Metal-only ECOs (section 10)
+                   ``vtx_top_spares.rpt``, ``vtx_part_spares.rpt``
 Manifest           ``MANIFEST``                                      Size, SHA-256, run and commit of
                                                                      every file
 =================  ================================================  ==================================
@@ -567,3 +569,31 @@ the following:
 ``tdo`` is driven at all times, low outside Shift-IR and Shift-DR, and
 has no tristate enable, so a chip-level TAP chain must select it. The
 manufacturer code of ``IDCODE`` is zero.
+
+10. Spare cells
+---------------
+
+Both levels carry groups of spare cells for metal-only ECOs after
+release, 17 in each partition and 19 at the top, as laid out in the
+Penkridge-VTX specification, section 7.5. Every placed standard cell
+lies within 150 um of a group. The spare list of each level names every
+spare of its final database, one a line, with the columns below.
+
+===============  ========================================================
+Column           Contents
+===============  ========================================================
+``instance``     Instance name at the level's top (``spare_NN_<cell>``)
+``master``       Cell master
+``x_um``         x of the placed cell's origin, lower left, in um
+``y_um``         y of the placed cell's origin, lower left, in um
+``orientation``  Placement orientation (``R0``, ``MX`` and so on)
+===============  ========================================================
+
+Every input of a spare is tied low by a tie cell of its group, so an
+ECO must disconnect an input from its tie net before connecting it. The
+gates, the tie cells and the tie nets are dont_touch in the database,
+and an ECO that uses them must clear the flag first. The
+flop's clock pin is on a tie net as well, and joining it to the clock
+changes the clock tree's load. The report beside each list gives the
+verdict of the spare check on that database, with its worst distance
+and spare area.

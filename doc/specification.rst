@@ -497,6 +497,67 @@ TopMetal2. The macros block Metal1 to Metal4 over their full area, so
 Metal5 and TopMetal1 carry the supply, the broadcast and the peak merge
 across the partitions.
 
+7.5 Spare cells
+~~~~~~~~~~~~~~~
+
+Groups of spare cells are placed at both levels for metal-only ECOs,
+17 in the partition and 19 at the top. They are inserted after global
+placement and legalized with the logic. Every group holds the cells
+below, named ``spare_NN_<cell>`` with ``NN`` the group number from 00,
+at the level's top.
+
+==========================  ====================  =====
+Cells                       Master                Count
+==========================  ====================  =====
+``inv0``, ``inv1``          ``sg13g2_inv_1``          2
+``buf0``, ``buf1``          ``sg13g2_buf_2``          2
+``nand2``, ``nor2``         ``sg13g2_nand2_1``,       2
+                            ``sg13g2_nor2_1``
+``and2``, ``or2``           ``sg13g2_and2_1``,        2
+                            ``sg13g2_or2_1``
+``xor2``, ``xnor2``         ``sg13g2_xor2_1``,        2
+                            ``sg13g2_xnor2_1``
+``mux2``                    ``sg13g2_mux2_1``         1
+``aoi21``, ``oai21``        ``sg13g2_a21oi_1``,       2
+                            ``sg13g2_o21ai_1``
+``flop``                    ``sg13g2_sdfrbp_1``       1
+``tie0`` to ``tie3``        ``sg13g2_tielo``          4
+==========================  ====================  =====
+
+Every input of a group, the flop's ``D``, ``SCD``, ``SCE``, ``CLK`` and
+``RESET_B`` included, is tied low by one of the group's tie cells, each
+driving at most 8 inputs on a net ``spare_NN_low0`` to ``spare_NN_low3``.
+Outputs are left open. The gates, the tie cells and the tie nets are
+dont_touch, so that repair neither buffers nor removes them. The flop is
+not, because the clock tree builder stops at a dont_touch flop, and it
+can be resized to another ``sg13g2_sdfrbp`` size. It stays off every
+clock net and every scan chain until an ECO takes it.
+
+A group takes 225 um2. The counts give about 1.5% of each level's final
+cell area of release 1.1 (17 groups over 251,800 um2 in the partition,
+19 over 286,700 um2 at the top). Each placement area gets groups at equal
+steps on its centre line, enough that its farthest point lies within
+135 um of one. The margin to the 150-um reach below is left for
+legalization.
+
+The project's target check judges the spares of a placed or final
+database against the following rules:
+
+- every group is complete, with the flop of any ``sg13g2_sdfrbp`` size
+- every spare input is on a tie net of its group, and no spare output
+  drives a net
+- the dont_touch flags are as stated above
+- the spare area is 1.2% to 2.0% of the other standard-cell area, which
+  excludes fill and the spares themselves, so that the figure is
+  measured against the logic that the groups were sized for
+- every other placed standard cell lies within 150 um of a group's
+  centre, the mean of its cells' centres (Euclidean, cell centre to
+  group centre)
+
+The check writes the list of every spare (instance, master, x and y of
+the cell's origin in um, orientation) beside its report, and the
+hand-off carries the list of each final database.
+
 8. Power
 --------
 

@@ -234,7 +234,7 @@ at the flow scripts.
 | `make cases` | Writes the bench's stimulus and expected primitives from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make vtx_part-place`, `make vtx_top-place` | Each level through placement |
-| `make vtx_part-check`, `make vtx_top-check` | Floorplan and scan targets on the placed database |
+| `make vtx_part-check`, `make vtx_top-check` | Floorplan, scan and spare targets on the placed database, with the spare list and its report in `build/LEVEL/spares/` |
 | `make vtx_top-ir` | Grid-only IR estimate of the top |
 | `make early` | Early sign-off of both levels on their placed databases |
 | `make vtx_part-final`, `make vtx_part-views` | The partition routed to GDS, and its abstract and timing views |
@@ -247,9 +247,9 @@ at the flow scripts.
 | `make check-pins-faults` | The pin check failing on a DEF of the top's ports with two north pins swapped, and passing once they are swapped back (needs no routed database, runs in `make test`) |
 | `make handoff-manifest-faults` | The handoff manifest failing on a view whose checksum differs from the one its run recorded, and passing on one that matches (runs in `make test`) |
 | `make drop-map` | The picture of the top's static drop, from the voltages of its sign-off run |
-| `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan and scan targets, and the clock balance, on the final databases |
+| `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan, scan and spare targets, and the clock balance, on the final databases |
 | `make cell-count` | Synthesized, placed and final cell counts of both levels, against the size estimate |
-| `make handoff` | The top's abstract and timing views if they are missing, then the views, netlists, parasitics, resolved constraints, pin table, supply reports and manifest of both levels in `build/handoff/`, from the sign-off runs' databases |
+| `make handoff` | The top's abstract and timing views if they are missing, then the views, netlists, parasitics, resolved constraints, pin table, supply reports, spare lists and manifest of both levels in `build/handoff/`, from the sign-off runs' databases |
 
 `build/` holds every generated file; make it a link to a folder outside
 the checkout if the checkout is small.
