@@ -522,6 +522,7 @@ foreach target $targets {
       # Group contents, ties, loads and dont_touch
       set problems {}
       set centres {}
+      set spreads {}
       dict for {group insts} $groups {
         set label spare_$group
         set by_suffix {}
@@ -631,7 +632,15 @@ foreach target $targets {
           set sum_x [expr {$sum_x + $x}]
           set sum_y [expr {$sum_y + $y}]
         }
-        dict set centres $group [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+        set centre_x [expr {$sum_x / [llength $insts]}]
+        set centre_y [expr {$sum_y / [llength $insts]}]
+        dict set centres $group [list $centre_x $centre_y]
+        set spread 0.0
+        foreach inst $insts {
+          lassign [centre_of $inst] x y
+          set spread [expr {max($spread, hypot($x - $centre_x, $y - $centre_y))}]
+        }
+        dict set spreads $group $spread
       }
 
       # Area against the other standard cells
@@ -706,7 +715,8 @@ foreach target $targets {
       }
       foreach group [lsort [dict keys $centres]] {
         set centre [dict get $centres $group]
-        lappend lines [format "  group %s at (%.1f, %.1f)" $group [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]]
+        lappend lines [format "  group %s at (%.1f, %.1f), cells within %.1f um of it" $group \
+          [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}] [expr {[dict get $spreads $group] / $dbu}]]
       }
       lappend lines "  list of [llength [concat {*}[dict values $groups]]] spares in $list_file"
       set report [open [file rootname $list_file].rpt w]
