@@ -589,6 +589,12 @@ Column           Contents
 ``orientation``  Placement orientation (``R0``, ``MX`` and so on)
 ===============  ========================================================
 
+The partition's list gives places in the partition's own frame. Its
+spares appear in each of the four instances ``u_part0`` to ``u_part3``,
+which stand R0 with their origins at x = 23.52, 957.60, 1,891.68 and
+2,825.76 um and y = 41.58 um of the top, so a spare's place at the top
+is its listed place plus its instance's origin.
+
 Every input of a spare is tied low by a tie cell of its group, so an
 ECO must disconnect an input from its tie net before connecting it. The
 gates, the tie cells and the tie nets are dont_touch in the database,
