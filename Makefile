@@ -206,11 +206,12 @@ check-drc-places-faults:
 # ---------------------------------------------------------------------
 # GDS, abstract, timing views, netlist, parasitics by corner and the
 # constraints of each mode for both levels, with the pin table, the
-# supply reports and a manifest. Everything comes from the databases
-# that each level's sign-off run judged, and the handoff never rebuilds
-# one, so a missing view stops it (make vtx_part-views,
-# make vtx_top-handoff-views). The pin check, the supply reports and
-# the manifest all run, and the target fails if any of them failed.
+# supply reports, the spare lists and a manifest. Everything comes from
+# the databases that each level's sign-off run judged, and the handoff
+# never rebuilds one, so a missing view stops it (make vtx_part-views,
+# make vtx_top-handoff-views). The pin check, the supply reports, the
+# spare check and the manifest all run, and the target fails if any of
+# them failed.
 HANDOFF              = build/handoff
 HANDOFF_SOURCES      = build/handoff.sources
 HANDOFF_LOGS         = build/handoff.logs
