@@ -297,11 +297,14 @@ handoff-reports:
 # Spare list of each final database, for ECOs after release, with the
 # report of its spare target. The list is written before the target is
 # judged, so a failing check still hands off the spares that are there.
+# The database is marked old (-o) to keep the check from rebuilding it.
 handoff-spares:
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	@status=0 ; \
 	for level in vtx_part vtx_top ; do \
-	  $(MAKE) --no-print-directory $$level-check-final > $(HANDOFF_LOGS)/$$level-check-final.log 2>&1 \
+	  final=$(CURDIR)/build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb ; \
+	  test -f $$final || { echo "FAILED $$level-check-final: no final database $$final" ; status=1 ; continue ; } ; \
+	  $(MAKE) --no-print-directory -o $$final $$level-check-final > $(HANDOFF_LOGS)/$$level-check-final.log 2>&1 \
 	    || { echo "FAILED $$level-check-final, see $(HANDOFF_LOGS)/$$level-check-final.log" ; status=1 ; } ; \
 	  $(call handoff_copy,build/$$level/spares/$${level}_final.tsv,$${level}_spares.tsv,$$level) || status=1 ; \
 	  $(call handoff_copy,build/$$level/spares/$${level}_final.rpt,$${level}_spares.rpt,$$level) || status=1 ; \
