@@ -558,6 +558,20 @@ The check writes the list of every spare (instance, master, x and y of
 the cell's origin in um, orientation) beside its report, and the
 hand-off carries the list of each final database.
 
+The first build with spares measured the figures below. The farthest
+cell of a group lay at most 49.5 um from its centre in the final
+partition and 72.7 um in the final top, where group 06 had spread from
+31.7 um when placed. The cause of that spread has not been traced.
+
+==================  ======  =========  ========  =========  ================================
+Database            Groups  Area um2   Percent   Worst um   Cell that sets it
+==================  ======  =========  ========  =========  ================================
+Partition, placed       17      3,825      1.84      126.1  ``g_bank[1].u_bank/u_sram/place4011``
+Partition, final        17      3,825      1.52      126.2  ``g_bank[1].u_bank/u_sram/place4011``
+Top, placed             19      4,275      1.82      113.9  ``u_merge.peak[273]$_DFF_P__1904``
+Top, final              19      4,275      1.49      119.1  ``_08986_``
+==================  ======  =========  ========  =========  ================================
+
 8. Power
 --------
 
