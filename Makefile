@@ -45,11 +45,24 @@ early: vtx_part-early vtx_top-early
 # ---------------------------------------------------------------------
 # The project's own flow checks, each shown failing on a bad input
 # ---------------------------------------------------------------------
+# The spare case is the placed partition less the groups in the band
+# between its two lowest banks, written by tests/cases/flow/spares_drop_band.tcl
+SPARES_FAULTS = $(CURDIR)/build/checks_spares
+
 faults-demo: vtx_part-place vtx_top-place
 	! $(MAKE) --no-print-directory vtx_part-gate GATE_SDCS=$(CURDIR)/tests/cases/flow/vtx_part_misspelt_port.sdc
 	! $(MAKE) --no-print-directory vtx_part-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_part_bad_targets.cfg
 	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_no_block_targets.cfg
 	! $(MAKE) --no-print-directory vtx_top-check CHECK_TARGETS=$(CURDIR)/tests/cases/flow/vtx_top_one_chain_length_targets.cfg
+	rm -rf $(SPARES_FAULTS) && mkdir -p $(SPARES_FAULTS)
+	SPARES_CASE_ODB=$(VTX_PART_RESULTS)/3_place.odb SPARES_CASE_OUT=$(SPARES_FAULTS)/no_band.odb \
+	  openroad -no_init -no_splash -exit tests/cases/flow/spares_drop_band.tcl > $(SPARES_FAULTS)/no_band_case.log 2>&1 \
+	  || { tail -5 $(SPARES_FAULTS)/no_band_case.log ; exit 1 ; }
+	! $(MAKE) --no-print-directory vtx_part-check CHECK_ODB=$(SPARES_FAULTS)/no_band.odb \
+	  SPARES_LIST=$(SPARES_FAULTS)/no_band.tsv > $(SPARES_FAULTS)/no_band.log 2>&1
+	grep -q '^CHECK FAIL spares vtx_part: 1 problems (coverage), ' $(SPARES_FAULTS)/no_band.log
+	grep -q '^  coverage: [0-9]* cells farther than 150 um from every group, within ([0-9.]*, 1[45][0-9].[0-9]) to ([0-9.]*, 2[56][0-9].[0-9]), ' \
+	  $(SPARES_FAULTS)/no_band.log
 
 # ---------------------------------------------------------------------
 # Sign-off of both levels
@@ -194,11 +207,12 @@ check-drc-places-faults:
 # ---------------------------------------------------------------------
 # GDS, abstract, timing views, netlist, parasitics by corner and the
 # constraints of each mode for both levels, with the pin table, the
-# supply reports and a manifest. Everything comes from the databases
-# that each level's sign-off run judged, and the handoff never rebuilds
-# one, so a missing view stops it (make vtx_part-views,
-# make vtx_top-handoff-views). The pin check, the supply reports and
-# the manifest all run, and the target fails if any of them failed.
+# supply reports, the spare lists and a manifest. Everything comes from
+# the databases that each level's sign-off run judged, and the handoff
+# never rebuilds one, so a missing view stops it (make vtx_part-views,
+# make vtx_top-handoff-views). The pin check, the supply reports, the
+# spare check and the manifest all run, and the target fails if any of
+# them failed.
 HANDOFF              = build/handoff
 HANDOFF_SOURCES      = build/handoff.sources
 HANDOFF_LOGS         = build/handoff.logs
@@ -229,11 +243,11 @@ define handoff_sdc
 
 endef
 
-.PHONY: handoff-views handoff-reports
+.PHONY: handoff-views handoff-reports handoff-spares
 
 handoff:
 	@status=0 ; \
-	for target in vtx_top-handoff-views handoff-views handoff-reports ; do \
+	for target in vtx_top-handoff-views handoff-views handoff-reports handoff-spares ; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED $$target" ; status=1 ; } ; \
 	done ; \
 	python3 flow/common/handoff_manifest.py --handoff $(HANDOFF) --sources $(HANDOFF_SOURCES) \
@@ -279,6 +293,23 @@ handoff-reports:
 	$(call handoff_copy,$(CHECKS_OUT)/em/vtx_part.rpt,vtx_part_supply/current_density.rpt,vtx_part) || status=1 ; \
 	$(call handoff_copy,$(CHECKS_OUT)/trunk/vtx_top.rpt,vtx_top_supply/clock_trunk.rpt,vtx_top) || status=1 ; \
 	$(call handoff_copy,$(CHECKS_OUT)/drop/vtx_top_drop.png,vtx_top_supply/drop_map.png,vtx_top) || status=1 ; \
+	exit $$status
+
+# Spare list of each final database, for ECOs after release, with the
+# report of its spare target. The list is written before the target is
+# judged, so a failing check still hands off the spares that are there.
+# The database is marked old (-o) to keep the check from rebuilding it.
+handoff-spares:
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@status=0 ; \
+	for level in vtx_part vtx_top ; do \
+	  final=$(CURDIR)/build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb ; \
+	  test -f $$final || { echo "FAILED $$level-check-final: no final database $$final" ; status=1 ; continue ; } ; \
+	  $(MAKE) --no-print-directory -o $$final $$level-check-final > $(HANDOFF_LOGS)/$$level-check-final.log 2>&1 \
+	    || { echo "FAILED $$level-check-final, see $(HANDOFF_LOGS)/$$level-check-final.log" ; status=1 ; } ; \
+	  $(call handoff_copy,build/$$level/spares/$${level}_final.tsv,$${level}_spares.tsv,$$level) || status=1 ; \
+	  $(call handoff_copy,build/$$level/spares/$${level}_final.rpt,$${level}_spares.rpt,$$level) || status=1 ; \
+	done ; \
 	exit $$status
 
 # A view whose checksum differs from the one its run recorded must fail

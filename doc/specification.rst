@@ -536,9 +536,7 @@ The number of groups follows from about 1.5% of each level's final
 standard-cell area in release 1.1. The partition holds 17 groups
 (3,825 um2, 1.52% of 251,821 um2) and the top 19 (4,275 um2, 1.49% of
 286,675 um2). No placed standard cell may lie farther than 150 um from
-the centre of the nearest group. The project's target check lists every
-spare with its master and place, and measures that distance on the
-placed and the final database of each level.
+the centre of the nearest group.
 
 The groups are placed by the flow after global placement, before
 repair and legalization. The placeable rows less the hard blockages over
@@ -573,6 +571,38 @@ the clock tree, since its clock pin is tied, and off the scan chains,
 since the flow stitches the chains before the spares are added. The
 target check exempts the spare flops from the chain count, so chain
 balance is still judged on the functional flops.
+
+The project's target check judges the spares of a placed or final
+database against the following rules:
+
+- every group is complete, with the flop of any ``sg13g2_sdfrbp`` size
+- every spare input is on a tie net of its group, and no spare output
+  drives a net
+- the dont_touch flags are as stated above
+- the spare area is 1.2% to 2.0% of the other standard-cell area, which
+  excludes fill and the spares themselves, so that the figure is
+  measured against the logic that the groups were sized for
+- every other placed standard cell lies within 150 um of a group's
+  centre, the mean of its cells' centres (Euclidean, cell centre to
+  group centre)
+
+The check writes the list of every spare (instance, master, x and y of
+the cell's origin in um, orientation) beside its report, and the
+hand-off carries the list of each final database.
+
+The first build with spares measured the figures below. The farthest
+cell of a group lay at most 49.5 um from its centre in the final
+partition and 72.7 um in the final top, where group 06 had spread from
+31.7 um when placed. The cause of that spread has not been traced.
+
+==================  ======  =========  ========  =========  ================================
+Database            Groups  Area um2   Percent   Worst um   Cell that sets it
+==================  ======  =========  ========  =========  ================================
+Partition, placed       17      3,825      1.84      126.1  ``g_bank[1].u_bank/u_sram/place4011``
+Partition, final        17      3,825      1.52      126.2  ``g_bank[1].u_bank/u_sram/place4011``
+Top, placed             19      4,275      1.82      113.9  ``u_merge.peak[273]$_DFF_P__1904``
+Top, final              19      4,275      1.49      119.1  ``_08986_``
+==================  ======  =========  ========  =========  ================================
 
 A metal-only ECO may change Metal1 to TopMetal1 and their vias in the
 partition, and TopMetal2 and TopVia2 too at the top. Every other layer,
