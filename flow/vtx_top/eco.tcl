@@ -27,7 +27,7 @@ proc eco_timing {label stem} {
   orfs_write_db $stem.odb
   set ::env(VTX_ECO_ODB)  $stem.odb
   set ::env(VTX_ECO_SPEF) $stem.spef
-  exec [info nameofexecutable] -no_init -exit [file join $::env(VTX_TOP_FLOW) eco_extract.tcl] >& $stem.extract.log
+  exec [info nameofexecutable] -no_init -exit [file join $::env(VTX_ROOT) flow common eco_extract.tcl] >& $stem.extract.log
   foreach name $::env(CORNERS) {
     read_spef -corner $name [corner_spef $stem.spef $name ${stem}_$name.spef]
   }

@@ -1,5 +1,5 @@
 # =====================================================================
-# eco_extract.tcl: extraction of a saved copy of the routed top
+# eco_extract.tcl: extraction of a saved routed database
 # =====================================================================
 
 read_db $::env(VTX_ECO_ODB)
