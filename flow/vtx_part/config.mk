@@ -135,8 +135,22 @@ export LAYER_PARASITICS_FILE = $(VTX_ROOT)/flow/vtx_part/layer_rc.tcl
 # Diodes beside the SRAM inputs that carry an antenna ratio of over 20
 # inside the macro
 export PRE_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/macro_diodes.tcl
-export POST_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/antenna_margin.tcl
 export VTX_MACRO_DIODE_CAR  = 20
+
+# Hold is repaired once more on the extracted wires, because the repair
+# at global route met its margin on estimates only and release 1.1 kept
+# 3 ps at fast. The repair aims 20 ps above the target, for the nets
+# that are routed again after it. VTX_PART_HOLD = 0 leaves the antenna
+# margin alone after routing.
+VTX_PART_HOLD ?= 1
+export VTX_ROUTED_HOLD_TARGET  = 0.02
+export VTX_ROUTED_HOLD_MARGIN  = 0.04
+export VTX_ROUTED_SETUP_MARGIN = 0.03
+ifeq ($(VTX_PART_HOLD),1)
+  export POST_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/routed_hold.tcl
+else
+  export POST_DETAIL_ROUTE_TCL = $(VTX_ROOT)/flow/vtx_part/antenna_margin.tcl
+endif
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
