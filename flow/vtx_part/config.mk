@@ -140,8 +140,8 @@ export VTX_MACRO_DIODE_CAR  = 20
 # Hold is repaired once more on the extracted wires, because the repair
 # at global route met its margin on estimates only and release 1.1 kept
 # 3 ps at fast. The repair aims 20 ps above the target, for the nets
-# that are routed again after it. VTX_PART_HOLD = 0 leaves the antenna
-# margin alone after routing.
+# that are routed again after it. With VTX_PART_HOLD = 0 only the
+# antenna margin runs after routing.
 VTX_PART_HOLD ?= 1
 export VTX_ROUTED_HOLD_TARGET  = 0.02
 export VTX_ROUTED_HOLD_MARGIN  = 0.04
@@ -154,3 +154,7 @@ endif
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# The stock final report reads the nominal extraction at both corners,
+# so it is followed by the timing that the sign-off reads
+export POST_FINAL_REPORT_TCL = $(VTX_ROOT)/flow/vtx_part/final_timing.tcl

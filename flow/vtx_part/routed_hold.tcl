@@ -10,7 +10,7 @@ set stage_start [clock seconds]
 source [file join $::env(VTX_ROOT) flow vtx_part antenna_margin.tcl]
 
 set block [ord::get_db_block]
-source [file join $::env(VTX_ROOT) flow common corner_rc.tcl]
+source [file join $::env(VTX_ROOT) flow vtx_part routed_timing.tcl]
 # The enable-net procedures come with the global-route hook, which the
 # macro diodes ahead of routing have sourced already
 if {[info commands enable_nets] eq ""} {
@@ -21,50 +21,14 @@ if {[info commands enable_nets] eq ""} {
 # Timing on the routed wires
 # ---------------------------------------------------------------------
 # The extractor drops the router's patch shapes from any database it
-# reads, so a saved copy is extracted in a session of its own. This
-# session then reads the parasitics at each corner's capacitance, as the
-# sign-off does. The SDC asks for the registers' mean clock arrival, so
-# it is read again between two reads of the parasitics. The typical
-# corner is not loaded in the flow and is timed in a third session.
+# reads, so a saved copy is extracted in a session of its own.
 proc routed_timing {label stem} {
   orfs_write_db $stem.odb
   set ::env(VTX_ECO_ODB)  $stem.odb
   set ::env(VTX_ECO_SPEF) $stem.spef
   exec [info nameofexecutable] -no_init -exit \
     [file join $::env(VTX_ROOT) flow common eco_extract.tcl] >& $stem.extract.log
-
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [corner_spef $stem.spef $corner ${stem}_$corner.spef]
-  }
-  set ::clock_tree_built 1
-  source [file join $::env(VTX_PART_SDC_DIR) flow.sdc]
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
-
-  set slacks [dict create]
-  foreach corner $::env(CORNERS) {
-    dict set slacks $corner [list [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-  }
-
-  set ::env(VTX_HOLD_CORNER) typ
-  set ::env(VTX_HOLD_STEM)   $stem
-  exec [info nameofexecutable] -no_init -exit \
-    [file join $::env(VTX_ROOT) flow vtx_part corner_timing.tcl] >& ${stem}_typ.log
-  set log [open ${stem}_typ.log r]
-  set text [read $log]
-  close $log
-  if {![regexp {FLW-1101\] typ: setup (\S+) ns, hold (\S+) ns} $text -> setup hold]} {
-    utl::error FLW 1102 "no typical timing in ${stem}_typ.log"
-  }
-  dict set slacks typ [list $setup $hold]
-
-  dict for {corner pair} $slacks {
-    lassign $pair setup hold
-    utl::info FLW 1103 [format "%s, %s: setup %.3f ns, hold %.3f ns" $label $corner $setup $hold]
-  }
-  return $slacks
+  return [corner_slacks $label $stem]
 }
 
 proc worst_hold {slacks} {
