@@ -128,6 +128,11 @@ Path into ``g_lane[7]`` bin[0]     +0.003 ns        +0.201 ns
 The worst hold path is now ``u_time_table/read_data[12]`` into
 ``g_lane[1].u_lane/bin[3]`` at +0.0416 ns. All 8 timing checks passed.
 
+Run ``part-hold-dev-2`` repeated the route and finish stages with
+commit 0eb6857 throughout. It gave the same 8 cells and the same
+sign-off figures to the femtosecond. Its hook took 380 s of a route
+stage of 18 min 20 s.
+
 4. Not checked
 --------------
 
