@@ -10,6 +10,7 @@ include flow/vtx_part/rules.mk
 include flow/vtx_top/rules.mk
 include signoff/checks/sim.mk
 include signoff/checks/power.mk
+include eco/spare_dry_run/rules.mk
 
 .PHONY: test cases cases-check bench mutants early faults-demo ci
 .PHONY: signoff signoff-part signoff-top signoff-checks handoff
