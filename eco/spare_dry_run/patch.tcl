@@ -124,6 +124,15 @@ foreach candidate [lrange $candidates 0 4] {
     $setup $hold $distance $group]
 }
 lassign [lindex $candidates 0] load group setup hold distance
+
+# A run can name another group in VTX_SPARE_GROUP, so that the patch
+# must cross a macro strip
+if {[info exists ::env(VTX_SPARE_GROUP)] && $::env(VTX_SPARE_GROUP) ne ""} {
+  set group $::env(VTX_SPARE_GROUP)
+  lassign [dict get $groups $group] group_x group_y
+  lassign [[$load getInst] getLocation] x y
+  set distance [expr {hypot($x - $group_x, $y - $group_y) / $dbu}]
+}
 set net [$load getNet]
 set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
 utl::info FLW 1003 [format "load %s on %s (%d pins), setup %.3f ns, hold %.3f ns, group %s %.1f um away" \

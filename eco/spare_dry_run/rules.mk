@@ -4,7 +4,8 @@
 
 SPARE_DRY_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SPARE_DRY_ROOT    := $(abspath $(SPARE_DRY_FLOW)/../..)
-SPARE_DRY_VARIANT  = spare_dry
+SPARE_DRY_VARIANT ?= spare_dry
+SPARE_DRY_GROUP   ?=
 SPARE_DRY_RESULTS  = $(VTX_PART_BUILD)/results/ihp-sg13g2/vtx_part/$(SPARE_DRY_VARIANT)
 SPARE_DRY_OUT     ?= build/signoff/spare-dry-1
 
@@ -14,7 +15,7 @@ SPARE_DRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Load pin: within 40 um of a band group, 3 ns of setup and 0.3 ns of hold
 SPARE_DRY_PICK = VTX_SPARE_BASE=$(VTX_PART_RESULTS) \
-  VTX_SPARE_REACH=40 VTX_SPARE_SETUP=3.0 VTX_SPARE_HOLD=0.3
+  VTX_SPARE_REACH=40 VTX_SPARE_SETUP=3.0 VTX_SPARE_HOLD=0.3 VTX_SPARE_GROUP=$(SPARE_DRY_GROUP)
 
 .PHONY: spare-dry-run spare-dry-run-clean
 
@@ -37,8 +38,11 @@ spare-dry-run: $(VTX_PART_RESULTS)/6_final.odb
 	time $(SPARE_DRY_ORFS) do-gds
 	set -o pipefail ; python3 $(SPARE_DRY_FLOW)/route_diff.py $(VTX_PART_RESULTS)/6_final.def $(SPARE_DRY_RESULTS)/6_final.def \
 	  | tee $(SPARE_DRY_RESULTS)/route_diff.txt
+	set -o pipefail ; klayout -b -r $(SPARE_DRY_FLOW)/gds_layers.py \
+	  -rd before=$(VTX_PART_RESULTS)/6_final.gds -rd after=$(SPARE_DRY_RESULTS)/6_final.gds \
+	  | tee $(SPARE_DRY_RESULTS)/gds_layers.txt
 	cd $(SPARE_DRY_ROOT) && time $(or $(SIGNOFF),signoff) run eco/spare_dry_run/vtx_part_spare.toml \
-	  -j 4 --only frozen,routing,drc --out $(SPARE_DRY_OUT)
+	  -D variant=$(SPARE_DRY_VARIANT) -j 4 --only frozen,routing,drc --out $(SPARE_DRY_OUT)
 
 spare-dry-run-clean:
 	rm -rf $(SPARE_DRY_RESULTS) \

@@ -5,6 +5,9 @@
 include = "signoff/vtx_part.limits.toml"
 design  = "designs/vtx_part.json"
 
+[vars]
+variant = "spare_dry"
+
 # ---------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------
@@ -12,8 +15,8 @@ design  = "designs/vtx_part.json"
 # patched variant's, which no release target reads.
 [files]
 synth = "build/vtx_part/results/ihp-sg13g2/vtx_part/base/1_2_yosys.v"
-odb   = "build/vtx_part/results/ihp-sg13g2/vtx_part/spare_dry/6_final.odb"
-gds   = "build/vtx_part/results/ihp-sg13g2/vtx_part/spare_dry/6_final.gds"
+odb   = "build/vtx_part/results/ihp-sg13g2/vtx_part/$variant/6_final.odb"
+gds   = "build/vtx_part/results/ihp-sg13g2/vtx_part/$variant/6_final.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
