@@ -185,11 +185,30 @@ set routed [clock milliseconds]
 # ---------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------
+# A fresh router session holds the existing wires of the clock nets to
+# their non-default spacing, which the routed partition keeps only to
+# the LEF's in about a hundred places. It then rerouted 48 untouched
+# nets across the partition, and one of them broke an antenna rule
+# (spare-dry-1). The rules of untouched nets are therefore lifted for
+# this route and put back before the database is written.
+set lifted {}
+foreach held [$block getNets] {
+  set rule [$held getNonDefaultRule]
+  if {$rule ne "NULL" && [lsearch -exact $touched $held] < 0} {
+    lappend lifted $held $rule
+    $held setNonDefaultRule NULL
+  }
+}
+utl::info FLW 1008 "[expr {[llength $lifted] / 2}] non-default rules lifted for the route"
+
 # Same switches as the flow's route step
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 set detailed [clock milliseconds]
+foreach {held rule} $lifted {
+  $held setNonDefaultRule $rule
+}
 
 utl::info FLW 1006 [format "global route %.1f s, detailed route %.1f s" \
   [expr {($routed - $start) / 1000.0}] [expr {($detailed - $routed) / 1000.0}]]

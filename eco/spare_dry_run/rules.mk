@@ -43,6 +43,8 @@ spare-dry-run: $(VTX_PART_RESULTS)/6_final.odb
 	  | tee $(SPARE_DRY_RESULTS)/gds_layers.txt
 	cd $(SPARE_DRY_ROOT) && time $(or $(SIGNOFF),signoff) run eco/spare_dry_run/vtx_part_spare.toml \
 	  -D variant=$(SPARE_DRY_VARIANT) -j 4 --only frozen,routing,drc --out $(SPARE_DRY_OUT)
+	cd $(SPARE_DRY_ROOT) && $(or $(SIGNOFF),signoff) run eco/spare_dry_run/vtx_part_spare.toml \
+	  -D variant=$(SPARE_DRY_VARIANT) -j 4 --only antenna --out $(SPARE_DRY_OUT)-antenna
 
 spare-dry-run-clean:
 	rm -rf $(SPARE_DRY_RESULTS) \
