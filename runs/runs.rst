@@ -110,6 +110,10 @@ part-signoff-14  c336287  sign-off PASS    +0.539    0         +0.003     \-    
 top-signoff-12   c336287  sign-off PASS    +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
 part-release-4   c336287  release PASS     +0.539    0         +0.003     \-        0      251,821     ``release_1_1``
 top-release-4    c336287  release PASS     +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
+spare-dry-1      f1329da  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
+spare-dry-2      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
+spare-dry-3      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
+spare-dry-4      2642a1d  dry run, 4 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -200,3 +204,7 @@ was stopped. The runs named ``-ci`` are the clean-checkout run of the CI target
 ``make vtx_top-timing`` on that database, in the ``func`` mode; the
 ``shift`` mode gave +0.10 ns. Hold at the top before the clock tree is
 reported at the slow corner by that script.
+
+The ``spare-dry`` runs patched a copy of one routed partition with its
+spare groups, and were discarded. Their stage column counts
+the sign-off checks that passed of frozen, routing, drc and antenna.

@@ -7,7 +7,7 @@ SPARE_DRY_ROOT    := $(abspath $(SPARE_DRY_FLOW)/../..)
 SPARE_DRY_VARIANT ?= spare_dry
 SPARE_DRY_GROUP   ?=
 SPARE_DRY_RESULTS  = $(VTX_PART_BUILD)/results/ihp-sg13g2/vtx_part/$(SPARE_DRY_VARIANT)
-SPARE_DRY_OUT     ?= build/signoff/spare-dry-1
+SPARE_DRY_OUT     ?= build/signoff/spare-dry
 
 SPARE_DRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(VTX_PART_FLOW)/config.mk \

@@ -248,7 +248,7 @@ at the flow scripts.
 | `make handoff-manifest-faults` | The handoff manifest failing on a view whose checksum differs from the one its run recorded, and passing on one that matches (runs in `make test`) |
 | `make drop-map` | The picture of the top's static drop, from the voltages of its sign-off run |
 | `make vtx_part-check-final`, `make vtx_top-check-final`, `make vtx_top-balance` | Utilization, floorplan and scan targets, and the clock balance, on the final databases |
-| `make spare-dry-run` | A metal-only patch of two spare inverters into one net of the routed partition, in a variant of its own, then its report, GDS and `signoff run --only frozen,routing,drc` (not part of `make signoff` or CI) |
+| `make spare-dry-run` | A metal-only patch of two spare inverters into one net of the routed partition, in a variant of its own, then its report, GDS, `signoff run --only frozen,routing,drc` and the antenna check, into `SPARE_DRY_OUT` (not part of `make signoff` or CI) |
 | `make cell-count` | Synthesized, placed and final cell counts of both levels, against the size estimate |
 | `make handoff` | The top's abstract and timing views if they are missing, then the views, netlists, parasitics, resolved constraints, pin table, supply reports and manifest of both levels in `build/handoff/`, from the sign-off runs' databases |
 
