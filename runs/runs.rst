@@ -110,6 +110,14 @@ part-signoff-14  c336287  sign-off PASS    +0.539    0         +0.003     \-    
 top-signoff-12   c336287  sign-off PASS    +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
 part-release-4   c336287  release PASS     +0.539    0         +0.003     \-        0      251,821     ``release_1_1``
 top-release-4    c336287  release PASS     +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
+part-route-24    5405b09  GDS, views       +0.073    0         +0.090     0         0      255,364     ``release_1_2``
+top-route-22     5405b09  GDS (ECO)        +0.091    0         +0.033     0         0      290,810     ``release_1_2``
+part-signoff-15  5405b09  sign-off FAIL    +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
+top-signoff-13   5405b09  sign-off FAIL    +0.091    0         +0.033     \-        1      290,810     ``release_1_2``
+part-signoff-16  38a28c2  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
+top-signoff-14   38a28c2  sign-off FAIL    +0.091    0         +0.033     \-        1      290,810     ``release_1_2``
+part-hold-dev-1  \-       sign-off timing  +0.539    0         +0.042     0         0      \-          ``vtx_part/hold_stage``
+part-hold-dev-2  b948d82  sign-off timing  +0.539    0         +0.042     0         0      \-          ``vtx_part/hold_stage``
 spare-dry-1      f1329da  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-2      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-3      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
@@ -205,6 +213,15 @@ was stopped. The runs named ``-ci`` are the clean-checkout run of the CI target
 ``shift`` mode gave +0.10 ns. Hold at the top before the clock tree is
 reported at the slow corner by that script.
 
-The ``spare-dry`` runs patched a copy of one routed partition with its
-spare groups, and were discarded. Their stage column counts
+The runs at 5405b09 built both levels with their spare groups in one
+checkout (``make signoff``), before the partition's routed hold stage
+was added. Both sign-off runs failed only their ``record`` check,
+because the spares moved the recorded figures, and the top's ``levels``
+check with it. ``part-signoff-16`` and ``top-signoff-14`` judged the same
+databases with ``--record`` and wrote the figures of release 1.2 into
+``runs/signoff.csv``. ``top-signoff-14`` still failed ``levels``, because
+that check reads the partition's run of ``make signoff``.
+
+The ``spare-dry`` runs patched a copy of the routed partition of
+``part-route-24``, and were discarded. Their stage column counts
 the sign-off checks that passed of frozen, routing, drc and antenna.
