@@ -111,13 +111,19 @@ top-signoff-12   c336287  sign-off PASS    +0.056    0         +0.033     \-    
 part-release-4   c336287  release PASS     +0.539    0         +0.003     \-        0      251,821     ``release_1_1``
 top-release-4    c336287  release PASS     +0.056    0         +0.033     \-        1      286,675     ``release_1_1``
 part-route-24    5405b09  GDS, views       +0.073    0         +0.090     0         0      255,364     ``release_1_2``
-top-route-22     5405b09  GDS (ECO)        +0.091    0         +0.033     0         0      290,810     ``release_1_2``
+top-route-22     5405b09  GDS (ECO)        +0.091    0         +0.033     0         0      290,812     ``release_1_2``
 part-signoff-15  5405b09  sign-off FAIL    +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
-top-signoff-13   5405b09  sign-off FAIL    +0.091    0         +0.033     \-        1      290,810     ``release_1_2``
+top-signoff-13   5405b09  sign-off FAIL    +0.091    0         +0.033     \-        0      290,812     ``release_1_2``
 part-signoff-16  38a28c2  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
-top-signoff-14   38a28c2  sign-off FAIL    +0.091    0         +0.033     \-        1      290,810     ``release_1_2``
+top-signoff-14   38a28c2  sign-off FAIL    +0.091    0         +0.033     \-        0      290,812     ``release_1_2``
 part-hold-dev-1  \-       sign-off timing  +0.539    0         +0.042     0         0      \-          ``vtx_part/hold_stage``
 part-hold-dev-2  b948d82  sign-off timing  +0.539    0         +0.042     0         0      \-          ``vtx_part/hold_stage``
+part-route-25    ad79f53  GDS, views       +0.073    0         +0.090     0         0      255,364     ``release_1_2``
+top-route-23     ad79f53  GDS (ECO)        +0.091    0         +0.033     0         0      290,812     ``release_1_2``
+part-signoff-17  ad79f53  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
+top-signoff-15   ad79f53  sign-off PASS    +0.091    0         +0.033     \-        0      290,812     ``release_1_2``
+part-release-5   ad79f53  release PASS     +0.073    0         +0.090     \-        0      255,364     ``release_1_2``
+top-release-5    ad79f53  release PASS     +0.091    0         +0.033     \-        0      290,812     ``release_1_2``
 spare-dry-1      f1329da  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-2      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-3      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
@@ -221,6 +227,9 @@ check with it. ``part-signoff-16`` and ``top-signoff-14`` judged the same
 databases with ``--record`` and wrote the figures of release 1.2 into
 ``runs/signoff.csv``. ``top-signoff-14`` still failed ``levels``, because
 that check reads the partition's run of ``make signoff``.
+
+The release runs at ad79f53 are described in ``release_1_2``. Their
+final DEFs equal those of the build of 5405b09.
 
 The ``spare-dry`` runs patched a copy of the routed partition of
 ``part-route-24``, and were discarded. Their stage column counts
