@@ -15,11 +15,11 @@ The covering runs are runs of the top-level testbench unless another
 check is named. A status of passed means that the covering run or check
 passed at the commit that the README names for its figures, and planned
 means that it has not run yet, and failed that it ran and failed. The
-statuses are those of release 1.1 (commit c336287), the build that the
-README names, whose databases equal those of the build of f02583a
-(``runs/vtx_top/boundary_skew.rst``, section 8) and where flat timing
-passes in all nine mode and corner runs with a boundary skew of at most
-0.113 ns. The IR estimate of B2 rests
+statuses are those of release 1.2 (commit ad79f53), the build that the
+README names (``runs/release_1_2.rst``), where flat timing passes in all
+nine mode and corner runs with a boundary skew of at most 0.133 ns. The
+spare cells of release 1.2 add no logic to the RTL or its function and
+were not reviewed as an architecture change. The IR estimate of B2 rests
 on planned currents, and B4 is judged on the routed partition, where
 hold is met at every corner. E7 was found after the RTL freeze. Its
 check failed on the final netlists built before the fix, where all 27

@@ -12,47 +12,44 @@ interface, and its floorplan, supply and timing budgets in the
 Penkridge-VTX specification. The partition ``vtx_part`` and the top are
 each signed off by the sign-off command. The block as a whole is signed
 off only if the project's own checks of the same build pass as well,
-flat timing of the two levels included. In release 1.1 both levels give
-SIGNOFF PASS (``part-signoff-14``, ``top-signoff-12``), also under the
-release bars (``part-release-4``, ``top-release-4``), and the project's
-own checks pass on the same databases. Runs are
-named as in the Penkridge-VTX runs.
+flat timing of the two levels included. In release 1.2 both levels give
+SIGNOFF PASS (``part-signoff-17``, ``top-signoff-15``), also under the
+release bars (``part-release-5``, ``top-release-5``), and the project's
+own checks pass on the same databases. Runs are named as in the
+Penkridge-VTX runs.
 
 Every figure names the run that made it. The databases are those of
-release 1.1, ``part-route-23`` and ``top-route-21``, judged by
-``part-signoff-14`` and ``top-signoff-12``. A make target in the run
+release 1.2, ``part-route-25`` and ``top-route-23``, judged by
+``part-signoff-17`` and ``top-signoff-15``. A make target in the run
 column ran on those databases or on those runs' outputs. Figures marked
 as estimates are derived from measured ones by the stated rule and were
 not measured themselves.
 
-Release 1.1 replaces release 1.0 as a whole. A chip that used release
-1.0 must take every view and hand-off file of section 2.1 again (GDS,
-LEF, Liberty, netlists, SPEF and SDC), because the partition's boundary
-insertion delay, the top's clock tree and its insertion delays, the
-lengths of the scan chains and the ``shift`` SDC, which now leaves
-``scan_en`` free, have all changed. The figures that changed are listed
+Release 1.2 replaces release 1.1 as a whole. Both levels now hold spare
+cells for metal-only ECOs (section 10), which changed the placement and
+routing of both, so a chip that used release 1.1 must take every view
+and hand-off file of section 2.1 again. The top's timing views of
+release 1.1 state ``clk`` clock tree paths that end at the partitions'
+``clk`` pins, and must not be used. The pins, the outline, the modes
+and the scan chains are unchanged. The figures that changed are listed
 below.
 
-=================================================  ====================  ==========================
-Figure                                             Release 1.0           Release 1.1
-=================================================  ====================  ==========================
-``clk`` insertion delay, slow                      0.639 to 3.149 ns     0.636 to 0.661 ns
-``clk`` insertion delay, typical                   0.409 to 0.418 ns     0.407 to 0.428 ns
-``clk`` insertion delay, fast                      0.282 to 0.290 ns     0.281 to 0.299 ns
-``tck`` insertion delay, slow                      0.430 to 0.517 ns     0.432 to 0.508 ns
-``tck`` insertion delay, typical                   0.271 to 0.328 ns     0.275 to 0.325 ns
-``tck`` insertion delay, fast                      0.183 to 0.220 ns     0.187 to 0.218 ns
-Partition view, boundary insertion, slow and fast  2.119 and 1.050 ns    2.098 and 0.912 ns
-Top registers at a partition, mean, slow and fast  3.127 and 1.331 ns    3.068 and 1.243 ns
-Partition boundary registers, slow                 3.019 to 3.029 ns     3.026 to 3.050 ns
-Partition boundary registers, fast                 1.387 to 1.396 ns     1.295 to 1.313 ns
-Scan chains                                        1,086 to 1,088 flops  1,083 to 1,091 flops
-Partition chains                                   796 flops each        794 and 798 flops
-Shifts for a full load                             1,090                 1,091
-``scan_en`` in the ``shift`` SDC                   Held at 1             Free, input delay 16 ns
-Power at the workload                              210.79 mW             212.68 mW
-Current per rail at 1.25 times                     220 mA                222 mA
-=================================================  ====================  ==========================
+=================================================  ======================  ======================
+Figure                                             Release 1.1             Release 1.2
+=================================================  ======================  ======================
+``clk`` insertion delay in the views, slow         0.636 to 0.661 ns       1.614 to 3.334 ns
+``clk`` insertion delay in the views, typical      0.407 to 0.428 ns       1.046 to 2.082 ns
+``clk`` insertion delay in the views, fast         0.281 to 0.299 ns       0.731 to 1.455 ns
+``tck`` insertion delay, slow                      0.432 to 0.508 ns       0.418 to 0.493 ns
+``tck`` insertion delay, typical                   0.275 to 0.325 ns       0.265 to 0.317 ns
+``tck`` insertion delay, fast                      0.187 to 0.218 ns       0.179 to 0.215 ns
+Partition view, boundary insertion, slow and fast  2.098 and 0.912 ns      2.085 and 0.908 ns
+Top registers at a partition, mean, slow and fast  3.068 and 1.243 ns      3.014 and 1.216 ns
+Partition boundary registers, slow                 3.026 to 3.050 ns       2.932 to 2.952 ns
+Partition boundary registers, fast                 1.295 to 1.313 ns       1.259 to 1.271 ns
+Spare groups, partition and top                    none                    17 and 19
+Power at the workload                              212.68 mW               212.38 mW
+=================================================  ======================  ======================
 
 1. Outline and layers
 ---------------------
@@ -66,10 +63,10 @@ outline is given below (Penkridge-VTX specification, section 7.2).
 ==========  ==============================================  ===============
 Item        Value                                           Run
 ==========  ==============================================  ===============
-Die         3,750.24 x 1,262.52 um                          ``top-route-21``
+Die         3,750.24 x 1,262.52 um                          ``top-route-23``
 Origin      (0, 0), the south-west corner of the die
-Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-21``
-Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-21``
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-23``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-23``
             23.52, 957.60, 1,891.68 and 2,825.76 um
 ==========  ==============================================  ===============
 
@@ -162,13 +159,13 @@ not depend on them.
 =======================================  ==========================================  =================
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
-Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-14``
-Partition and top Liberty views          The partition's arcs, which include the     ``part-route-23``,
-                                         macros'                                     ``top-route-21``
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-17``
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-25``,
+                                         macros'                                     ``top-route-23``
 Flat timing of both levels               As the partition                            ``make check-power``
-Partition power (29.74 of 50.99 mW in    Macro internal power tables at the typical  ``part-signoff-14``
+Partition power (29.74 of 50.91 mW in    Macro internal power tables at the typical  ``part-signoff-17``
 the macros)                              corner
-Top power, static drop, current density  The partitions' power                       ``top-signoff-12``
+Top power, static drop, current density  The partitions' power                       ``top-signoff-15``
 =======================================  ==========================================  =================
 
 3. Pins
@@ -179,7 +176,7 @@ are at the centre of the north edge in the event builder's order, the
 test pins on the west edge at the north end, beside the TAP, and the
 supply taps on the south edge on TopMetal2, five per rail. ``make
 check-pins`` compares the final database with that order and these
-edge rules, and passes on the database of ``top-route-21``.
+edge rules, and passes on the database of ``top-route-23``.
 
 The tables below are written by ``make doc-pins``, which runs the same
 check and reads every port shape from the final database.
@@ -206,10 +203,10 @@ test (10,859 to 53,413 ns).
 ==============================================  ==========  =====================
 Item                                            Value       Run or rule
 ==============================================  ==========  =====================
-Power at the workload, whole block              212.68 mW   ``top-signoff-12``
-Of which in the four partitions                 203.94 mW   ``top-signoff-12``
-Power at 1.25 times                             265.85 mW   ``top-signoff-12``
-Current per rail at 1.25 times                  222 mA      ``top-signoff-12``
+Power at the workload, whole block              212.38 mW   ``top-signoff-15``
+Of which in the four partitions                 203.65 mW   ``top-signoff-15``
+Power at 1.25 times                             265.48 mW   ``top-signoff-15``
+Current per rail at 1.25 times                  221 mA      ``top-signoff-15``
 Current per tap at 1.25 times, estimate         44 mA       A fifth of the rail
 Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
 ==============================================  ==========  =====================
@@ -228,21 +225,21 @@ scaled by 1.25, since static drop is proportional to current.
 ==========================================  ====================  ==========  ================================
 Check                                       Result                Limit       Run
 ==========================================  ====================  ==========  ================================
-Static drop, ``VDD``, partition and top     0.124% + 0.640%       2% in all   ``make check-ir``
-                                            = 0.763%
-Static drop, ``VSS``, partition and top     0.115% + 0.699%       2% in all   ``make check-ir``
-                                            = 0.814%
-Current density, top, worst wire or via     42% (Metal1 cell      60% of the  ``make check-em``
+Static drop, ``VDD``, partition and top     0.112% + 0.639%       2% in all   ``make check-ir``
+                                            = 0.751%
+Static drop, ``VSS``, partition and top     0.104% + 0.698%       2% in all   ``make check-ir``
+                                            = 0.802%
+Current density, top, worst wire or via     39% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Current density, top, TopMetal2             14.8%                 60% of the  ``make check-em``
+Current density, top, TopMetal2             14.7%                 60% of the  ``make check-em``
                                                                   LEF limit
-Current density, partition, worst           57% (Metal1 cell      60% of the  ``make check-em``
+Current density, partition, worst           43% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Clock trunks, largest average current       14% of the limit      60% of the  ``make check-trunk``
+Clock trunks, largest average current       13% of the limit      60% of the  ``make check-trunk``
                                                                   LEF limit
 ==========================================  ====================  ==========  ================================
 
-The drop rows read ``top-signoff-12`` and ``part-signoff-14``, and the
+The drop rows read ``top-signoff-15`` and ``part-signoff-17``, and the
 current density rows their solvers' currents. The percentages of
 current density are shares of the derated limit. Every trunk net
 carries the double-width, double-spacing rule to the partition pin.
@@ -250,11 +247,11 @@ Each report names its run, workload window and power, and lists the
 worst 20 wires and vias.
 
 The drop map of the top at the workload is shown below, from the
-voltages of ``top-signoff-12`` (``make drop-map``). ``VDD`` is above
-``VSS``, and the colour runs from 4.28 mV (blue) to 6.71 mV (red). The
+voltages of ``top-signoff-15`` (``make drop-map``). ``VDD`` is above
+``VSS``, and the colour runs from 4.29 mV (blue) to 6.71 mV (red). The
 top's analysis sees each partition as one node, drawn as a square at
-its centre, and the partition's own drop of 0.099% (``VDD``,
-``part-signoff-14``) comes on top of it.
+its centre, and the partition's own drop of 0.090% (``VDD``,
+``part-signoff-17``) comes on top of it.
 
 .. image:: ../runs/pictures/vtx_top_drop.png
    :alt: Static drop of the top's VDD and VSS at the workload
@@ -296,27 +293,26 @@ fails if a view's figure is more than 0.005 ns from the flat latency.
 The SRAM clock pins are included, because the macros launch and capture
 data at them as registers do, and the partition's own views count them
 in the same way. They are the earliest sinks at every corner. Without
-them the slow ``min_clock_tree_path`` would be 2.159 ns, a partition
-register, instead of 1.515 ns. The latest sink at every corner is an
-MBIST register of a partition.
+them the slow ``min_clock_tree_path`` would be 2.189 ns, a partition
+register, instead of 1.614 ns. The latest sink is a register of the
+merge at slow and typical and a lane register of a partition at fast.
 
 The figures of the views are given below. They were measured on the
-release 1.1 databases (``part-route-23`` and ``top-route-21``, through
-the netlists and parasitics of ``part-signoff-14`` and
-``top-signoff-12``) and hold for that build alone. The views handed
+release 1.2 databases (``part-route-25`` and ``top-route-23``, through
+the netlists and parasitics of ``part-signoff-17`` and
+``top-signoff-15``) and hold for that build alone. The views handed
 off with release 1.1 state 0.636 to 0.661 ns for ``clk`` at slow, the
-arrival at the partitions' ``clk`` pins, and must not be used for
-``clk``.
+arrival at the partitions' ``clk`` pins, and must not be used.
 
 =====  ===========  ============  ============  ============  ======================
 Clock  Figure       Slow (ns)     Typical (ns)  Fast (ns)     Run
 =====  ===========  ============  ============  ============  ======================
-clk    Min, rise    1.515         0.973         0.674         ``make check-views``
-clk    Min, fall    1.542         1.005         0.694         ``make check-views``
-clk    Max, rise    3.225         2.123         1.488         ``make check-views``
-clk    Max, fall    3.237         2.150         1.506         ``make check-views``
-tck    Min to max   0.432 to      0.275 to      0.187 to      ``top-route-21``
-                    0.508         0.325         0.218
+clk    Min, rise    1.614         1.046         0.731         ``make check-views``
+clk    Min, fall    1.640         1.078         0.750         ``make check-views``
+clk    Max, rise    3.334         2.074         1.442         ``make check-views``
+clk    Max, fall    3.330         2.082         1.455         ``make check-views``
+tck    Min to max   0.418 to      0.265 to      0.179 to      ``top-route-23``
+                    0.493         0.317         0.215
 =====  ===========  ============  ============  ============  ======================
 
 The sinks that set the ``clk`` figures are listed below by kind, as
@@ -325,14 +321,15 @@ the rising edge's earliest to latest arrival.
 ========================  =====  ==============  ==============  ==============
 Sinks                     Count  Slow (ns)       Typical (ns)    Fast (ns)
 ========================  =====  ==============  ==============  ==============
-Top registers             2,328  2.242 to 3.036  1.397 to 1.874  0.920 to 1.223
-Partition registers       6,368  2.159 to 3.225  1.390 to 2.123  0.959 to 1.488
-SRAM clock pins           36     1.515 to 2.277  0.973 to 1.461  0.674 to 1.008
+Top registers             2,328  2.326 to 3.334  1.439 to 2.074  0.942 to 1.371
+Partition registers       6,368  2.189 to 3.091  1.399 to 2.045  0.977 to 1.442
+SRAM clock pins           36     1.614 to 1.931  1.046 to 1.269  0.731 to 0.897
 ========================  =====  ==============  ==============  ==============
 
 The earliest sink is ``B_CLK`` of the SRAM in bank 1 of ``u_part3``
-(``u_part3/g_bank[1].u_bank/u_sram/u_macro``), and the latest the
-MBIST register ``u_part1/u_mbist/table_element[2]``. Each partition
+(``u_part3/g_bank[1].u_bank/u_sram/u_macro``). The latest is the merge
+register ``u_merge.stage_bin[11]`` at slow and typical and the lane
+register ``u_part1/g_lane[4].u_lane/bin[2]`` at fast. Each partition
 contains one single-port and four two-port macros, and a two-port macro
 has two clock pins, so the 20 macros give 36 clock pins.
 
@@ -341,19 +338,19 @@ partition edge, are given below, measured from the ``clk`` pin with
 extracted parasitics. The top's registers are the 481 that meet a
 partition. The partitions' registers are counted at their clock pin's
 arrival plus the boundary insertion delay of the partition's view,
-which is 2.098 ns at slow, 1.327 ns at typical and 0.912 ns at fast
-(``part-route-23``).
+which is 2.085 ns at slow, 1.320 ns at typical and 0.908 ns at fast
+(``part-route-25``).
 
 =======================  ====================  ====================  =======================
 Registers                Slow (ns)             Fast (ns)             Run
 =======================  ====================  ====================  =======================
-Top, mean                3.068                 1.243                 ``make vtx_top-balance``
-Top, earliest to latest  3.003 to 3.159        1.214 to 1.288        ``make vtx_top-balance``
-Partitions               3.026 to 3.050        1.295 to 1.313        ``make vtx_top-balance``
+Top, mean                3.014                 1.216                 ``make vtx_top-balance``
+Top, earliest to latest  2.931 to 3.092        1.181 to 1.256        ``make vtx_top-balance``
+Partitions               2.932 to 2.952        1.259 to 1.271        ``make vtx_top-balance``
 =======================  ====================  ====================  =======================
 
-The top's registers take the clock at most 0.042 ns after the
-partitions' boundary registers at the slow corner and 0.070 ns before
+The top's registers take the clock at most 0.082 ns after the
+partitions' boundary registers at the slow corner and 0.055 ns before
 them at the fast corner, within the limit of 150 ps.
 
 5.2 Resets
@@ -465,12 +462,12 @@ Pin            State in shift
 ``scan_out``   Sampled 16 ns before the next ``clk`` edge
 =============  ======================================================
 
-In ``top-signoff-12`` the tightest ``scan_en`` path of ``shift`` at the
+In ``top-signoff-15`` the tightest ``scan_en`` path of ``shift`` at the
 slow corner is the one through chain 7's output gate to ``scan_out[7]``,
-with 2.256 ns of slack against the 16-ns budgets of both pins, and the
+with 2.303 ns of slack against the 16-ns budgets of both pins, and the
 tightest to a partition's ``scan_en`` pin is the one to ``u_part3``,
-with 9.467 ns. In the partition (``part-signoff-14``) the worst is the
-test input of bank 1's clock gate, with 13.006 ns. The tester must
+with 10.138 ns. In the partition (``part-signoff-17``) the worst is the
+test input of bank 1's clock gate, with 13.787 ns. The tester must
 therefore hold ``scan_en`` still until the ``clk`` edge has reached the
 block and have it settled within 16 ns after it, as for ``scan_in``.
 
@@ -486,7 +483,7 @@ partition ``u_part`` k/2 (rounded down), and from that partition's
 ``scan_out`` through top segment k to ``scan_out[k]``.
 The lengths are given below, counted by shifting a walking one through
 each chain of the final netlists (``make check-sim`` on the netlists of
-``top-signoff-12`` and ``part-signoff-14``), which also checked that
+``top-signoff-15`` and ``part-signoff-17``), which also checked that
 every pattern bit came out unchanged.
 
 =====  =====  ===========  =========================  =========
@@ -584,8 +581,8 @@ and at one word every two cycles it takes at least 32,768 cycles
 ~~~~~~~~~~~
 
 The results of the procedure on the final netlists are given below
-(``make check-sim`` on the netlists of ``top-signoff-12`` and
-``part-signoff-14``, and ``make check-mbist-faults`` for the failing case).
+(``make check-sim`` on the netlists of ``top-signoff-15`` and
+``part-signoff-17``, and ``make check-mbist-faults`` for the failing case).
 Polls were 47 ``tck`` cycles apart, so a run ends up to 564 ``clk``
 cycles before the poll that shows done.
 

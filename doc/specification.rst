@@ -54,29 +54,31 @@ vtx_part    900.00 x 1,096.20       898.08 x 1,088.64       (0.96, 3.78), (899.0
 vtx_top     3,750.24 x 1,262.52     3,742.56 x 1,258.74     (3.84, 0), (3,746.40, 1,258.74)
 ==========  ======================  ======================  ==================================
 
-The cell counts of release 1.1 (``make cell-count``, runs
-``part-route-23`` and ``top-route-21``) are given below against the
+The cell counts of release 1.2 (``make cell-count``, runs
+``part-route-25`` and ``top-route-23``) are given below against the
 estimate. Synthesis counts the netlist without the buffers of logic
 mapping, placement counts the placed database before the clock tree,
 and the final count adds the tree, the hold and repair buffers and the
-antenna diodes. Fill cells are not counted.
+antenna diodes. Fill cells are not counted, and the spare cells of
+section 7.5 (306 in each partition and 342 at the top) are.
 
 ==========  ========  ===========  ======  =======  =====================
 Level       Estimate  Synthesized  Placed  Final    Final over estimate
 ==========  ========  ===========  ======  =======  =====================
-vtx_part    13,000    10,856       13,996  16,135   +24%
-vtx_top     12,000    8,295        11,124  14,357   +20%
-Block       64,000    51,719       67,108  78,897   +23%
+vtx_part    13,000    10,856       14,302  16,428   +26%
+vtx_top     12,000    8,295        11,505  14,609   +22%
+Block       64,000    51,719       68,713  80,321   +26%
 ==========  ========  ===========  ======  =======  =====================
 
 With ``LANES`` at 8 the logic itself came in below the estimate, and
-placement brought the block to 67,108 cells, 5% over it. The partition's
+placement brought the block to 68,713 cells, 7% over it, of which
+1,566 are spares. The partition's
 logic grew from synthesis to placement by tie cells alone (29 after
 synthesis, 2,313 placed), most of them holding the reset pins of scan
 flops without a reset, and its buffers by the placer's repair. The
 final count adds the clock tree, the hold buffers at the macro inputs
 and the antenna diodes. The planned size of the block is
-therefore corrected to about 67,000 placed and 79,000 final cells, and
+therefore corrected to about 69,000 placed and 80,000 final cells, and
 the block holds 20 macros as planned.
 
 A later change to the RTL needs a reason from a report, a review
