@@ -178,5 +178,10 @@ of the top included.
 
 The spare dry run (``vtx_part/spare_dry_run``) patched the partition of
 ``part-route-24``, whose final DEF equals the release's. It was not
-repeated on the release build. ``make check-drc-places-faults`` and
-``make check-views-faults`` were not run on the release build.
+repeated on the release build. ``make check-views-faults`` and
+``make check-drc-places-faults`` ran on the release build after the
+hand-off and both ended with status 0:
+
+.. code-block:: text
+
+   FAULTS SEEN clock_views: release 1.1 figures, no max_clock_tree_path and no view each fail
