@@ -48,7 +48,9 @@ dont_touch, and only in the scratch copy.
 2. Runs
 -------
 
-Four runs were made, all from the same routed partition. The table
+Four runs were made, all from the same routed partition, that of
+``part-route-24``, whose final DEF equals that of release 1.2
+(``release_1_2``). The table
 lists what each changed.
 
 ============  =======  ==========================================================
