@@ -75,7 +75,7 @@ specification (sections 1 and 7):
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
 | Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 pass; boundary skew 0.133 ns (slow), -0.056 ns (typ), -0.096 ns (fast) against 0.150 ns | `make check-power` | met |
 | Top clock balance against the boundary registers | within 150 ps | 0.082 ns (slow), 0.055 ns (fast) | `make vtx_top-balance` | met |
-| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | within 0.00001 ns at all three corners; 1.614 to 3.334 ns at slow | `make check-views` | met |
+| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | equal to five decimals at all three corners; 1.614 to 3.334 ns at slow | `make check-views` | met |
 | Static drop of both levels at 1.25 times the workload | 2% | 0.80% | `make check-power` | met |
 | Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 39% of that (top), 43% (partition) | `make check-power` | met |
 | Clock trunks, rule and average current | double width and spacing | met on all 10 trunk nets | `make check-power` | met |
