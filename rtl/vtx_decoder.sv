@@ -81,6 +81,7 @@ module vtx_decoder
 
   logic                  request_sync;
   logic                  armed;
+  logic                  start;
   logic                  drained;
   logic                  capture;
   logic                  running_next;
@@ -219,17 +220,23 @@ module vtx_decoder
       armed <= 1'b0;
     else if (!request_sync)
       armed <= 1'b1;
-    else if (state == IDLE)
+    else if (state_next == PENDING)
       armed <= 1'b0;
   end
 
   assign drained = !window_open & !closing & !word_valid & (fifo_count == '0) & !spine_busy & !in_ready;
   assign capture = (state == RUN) & request_sync & (&bist_done);
 
+  // A start seen during a bank clear waits for its end and then goes
+  // straight to PENDING, so in_ready stays low and running reads 1 from
+  // the moment the request is seen
+  assign start = armed & request_sync;
+
   assign running_next = (state_next == PENDING)
                       | (state_next == ENTRY)
                       | (state_next == RUN)
-                      | (state_next == EXIT);
+                      | (state_next == EXIT)
+                      | (((state_next == SETTLE) | (state_next == CLEAR)) & start);
 
   // Partition resets and bist_run arrive through registers, so busy is
   // first awaited high and only then low. bist_run is held until every
@@ -243,9 +250,9 @@ module vtx_decoder
           state_next = CLEAR;
       CLEAR:
         if (!(|bist_busy))
-          state_next = IDLE;
+          state_next = start ? PENDING : IDLE;
       IDLE:
-        if (armed & request_sync)
+        if (start)
           state_next = PENDING;
       PENDING:
         if (!request_sync)
@@ -260,7 +267,7 @@ module vtx_decoder
           state_next = EXIT;
       EXIT:
         if (!(|bist_busy))
-          state_next = IDLE;
+          state_next = start ? PENDING : IDLE;
       default:
         state_next = SETTLE;
     endcase

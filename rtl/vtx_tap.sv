@@ -4,7 +4,10 @@
 
 module vtx_tap
   import vtx_pkg::*;
-(
+#(
+  // MBIST_STATUS keeps five fail bits a partition for any LANES
+  parameter int STATUS_FAILS = PARTS * 5
+) (
   input  logic                    tck,
   input  logic                    trst_n,
   input  logic                    tms,
@@ -15,7 +18,7 @@ module vtx_tap
   output logic                    mbist_request,
   input  logic                    mbist_done,
   input  logic                    mbist_running,
-  input  logic [PARTS*MACROS-1:0] mbist_fail
+  input  logic [STATUS_FAILS-1:0] mbist_fail
 );
 
   // Controller states
@@ -37,7 +40,7 @@ module vtx_tap
   localparam logic [3:0] UPDATE_IR        = 4'd15;
 
   // Instructions and register values
-  localparam int          STATUS_BITS     = 2 + PARTS*MACROS;
+  localparam int          STATUS_BITS     = 2 + STATUS_FAILS;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0100;
@@ -57,7 +60,7 @@ module vtx_tap
   logic                      done_rise;
   logic                      running_sync;
   logic                      done_copy;
-  logic [PARTS*MACROS-1:0]   fail_copy;
+  logic [STATUS_FAILS-1:0]   fail_copy;
 
   // ===================================================================
   // Controller
@@ -102,7 +105,9 @@ module vtx_tap
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Loaded on the falling edge inside Update-IR and Test-Logic-Reset, so
+  // that it holds with tck stopped low after that edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IR_IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -134,17 +139,25 @@ module vtx_tap
     end
   end
 
-  // MBIST request
+  // MBIST request, loaded on the falling edge like the instruction
   assign control_update = (state == UPDATE_DR) & (instruction == IR_MBIST_CTRL);
-  assign request_rise   = control_update & !mbist_request & dr_shift[0];
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_request <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
       mbist_request <= 1'b0;
     else if (control_update)
       mbist_request <= dr_shift[0];
+  end
+
+  // A 0-to-1 update, marked on the same falling edge from the request as
+  // it stood before it, clears the status copies on the next rising edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      request_rise <= 1'b0;
+    else
+      request_rise <= control_update & !mbist_request & dr_shift[0];
   end
 
   // ===================================================================

@@ -62,6 +62,7 @@ module vtx_top
   logic                                  mbist_done;
   logic                                  mbist_running;
   logic [PARTS*MACROS-1:0]               mbist_fail;
+  logic [PARTS*5-1:0]                    status_fail;
   logic                                  bist_run;
   logic [PARTS-1:0]                      bist_busy;
   logic [PARTS-1:0]                      bist_done;
@@ -250,6 +251,14 @@ module vtx_top
   // Test access port
   // ===================================================================
 
+  // Fail bit 5p+m of the status is macro m of partition p, and the bits
+  // of banks that a build with fewer lanes lacks read 0
+  always_comb begin
+    status_fail = '0;
+    for (int part = 0; part < PARTS; part++)
+      status_fail[part*5 +: MACROS] = mbist_fail[part*MACROS +: MACROS];
+  end
+
   vtx_tap u_tap (
     .tck           (tck),
     .trst_n        (trst_n),
@@ -259,7 +268,7 @@ module vtx_top
     .mbist_request (mbist_request),
     .mbist_done    (mbist_done),
     .mbist_running (mbist_running),
-    .mbist_fail    (mbist_fail)
+    .mbist_fail    (status_fail)
   );
 
 endmodule
