@@ -21,33 +21,37 @@ COMMAND   = "python3 model/gen_cases.py"
 # Bench operations (same codes as in vtx_tb.sv)
 # ---------------------------------------------------------------------
 
-OP_WORD      = 0x01
-OP_IDLE      = 0x02
-OP_RESET     = 0x03
-OP_MODE      = 0x04
-OP_SIGNAL    = 0x05
-OP_WAIT      = 0x06
-OP_DRAIN     = 0x07
-OP_LIMIT     = 0x08
-OP_MARK      = 0x09
-OP_LOW_SPAN  = 0x0A
-OP_FAULT     = 0x0B
-OP_END       = 0x0F
+OP_WORD       = 0x01
+OP_IDLE       = 0x02
+OP_RESET      = 0x03
+OP_MODE       = 0x04
+OP_SIGNAL     = 0x05
+OP_WAIT       = 0x06
+OP_DRAIN      = 0x07
+OP_LIMIT      = 0x08
+OP_MARK       = 0x09
+OP_LOW_SPAN   = 0x0A
+OP_FAULT      = 0x0B
+OP_READY_EDGE = 0x0C
+OP_HOLD_WORD  = 0x0D
+OP_END        = 0x0F
 
-OP_TRST      = 0x41
-OP_TLR       = 0x42
-OP_IR        = 0x43
-OP_DR        = 0x44
-OP_POLL      = 0x45
-OP_TIDLE     = 0x46
-OP_TSIGNAL   = 0x47
-OP_TWAIT     = 0x48
-OP_DR_PREP   = 0x49
-OP_DR_UPDATE = 0x4A
-OP_IR_PAUSE  = 0x4B
-OP_DR_PAUSE  = 0x4C
-OP_TAP_WALK  = 0x4D
-OP_TEND      = 0x4F
+OP_TRST       = 0x41
+OP_TLR        = 0x42
+OP_IR         = 0x43
+OP_DR         = 0x44
+OP_POLL       = 0x45
+OP_TIDLE      = 0x46
+OP_TSIGNAL    = 0x47
+OP_TWAIT      = 0x48
+OP_DR_PREP    = 0x49
+OP_DR_UPDATE  = 0x4A
+OP_IR_PAUSE   = 0x4B
+OP_DR_PAUSE   = 0x4C
+OP_TAP_WALK   = 0x4D
+OP_TAP_MOVES  = 0x4E
+OP_TEND       = 0x4F
+OP_DR_LENGTH  = 0x50
 
 IR_IDCODE       = 0b0001
 IR_MBIST_CTRL   = 0b0100
@@ -73,6 +77,15 @@ BYPASS_TIME  = 250
 # steps add a few cycles; an element run twice would add 512 or more.
 MARCH_CYCLES = 10 * 512 + 256
 MARCH_SLACK  = 256
+
+# The request crosses two clk flops and in_ready is a register, so the
+# core answers on the third clk edge after the request moves. Half a tck
+# period is six edges.
+SYNC_EDGES   = 4
+
+# An MBIST exit or a reset clears the banks in at most 300 cycles, and
+# the core sees a withdrawn request a few edges late
+CLEAR_EDGES  = 310
 
 # Fault kinds of the bench's SRAM models (vtx_tb_pkg)
 FAULT_KINDS  = {"flip": 0, "stuck0": 1, "stuck1": 2, "rise_clears_below": 3, "fall_sets_above": 4,
@@ -130,6 +143,19 @@ class Case:
         self.model.core_reset()
         self.cycles += cycles + 320
 
+    # in_ready must move within "most" clk edges of a marked tck edge
+    def ready_edge(self, mark, rise, most, give_up):
+        self.op(OP_READY_EDGE, arg=mark | (int(rise) << 8), data=(most & 0xFFFF) | ((give_up & 0xFFFF) << 16))
+        self.cycles += give_up
+
+    # A word held on the port until taken, between least and most cycles
+    # after a marked tck edge. in_clear puts that edge inside the clear
+    # after rst_n, or after the marked edge "start".
+    def hold_word(self, value, mark, least, most, in_clear=False, start=0):
+        self.op(OP_HOLD_WORD, arg=mark | (int(in_clear) << 8) | (start << 9), data=value, expect=least, mask=most)
+        self.model.accept(value)
+        self.cycles += most
+
     def signal(self, event):
         self.op(OP_SIGNAL, arg=event)
 
@@ -169,8 +195,8 @@ class Case:
     def ir(self, code):
         self.op(OP_IR, arg=code)
 
-    def dr(self, length, value=0, expect=0, mask=0):
-        self.op(OP_DR, arg=length, data=value, expect=expect, mask=mask)
+    def dr(self, length, value=0, expect=0, mask=0, in_clear=False):
+        self.op(OP_DR, arg=length | (int(in_clear) << 8), data=value, expect=expect, mask=mask)
 
     def idcode(self):
         self.dr(32, self.rng.getrandbits(32), IDCODE, 0xFFFFFFFF)
@@ -196,6 +222,15 @@ class Case:
 
     def tap_walk(self):
         self.op(OP_TAP_WALK)
+
+    # tms steps as a string; the falling edge of the last one can be
+    # marked, and tck held low there until the stream posts "release"
+    def moves(self, modes, mark=0, release=0):
+        bits = sum(int(mode) << index for index, mode in enumerate(modes))
+        self.op(OP_TAP_MOVES, arg=len(modes) | (mark << 5) | (release << 13), data=bits)
+
+    def dr_length(self, shifts, want):
+        self.op(OP_DR_LENGTH, arg=shifts, data=want)
 
     def dr_prep(self, length, value=0, expect=0, mask=0):
         self.op(OP_DR_PREP, arg=length, data=value, expect=expect, mask=mask)

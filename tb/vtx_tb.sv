@@ -10,33 +10,37 @@ module vtx_tb;
   // -------------------------------------------------------------------
   // Operations of the stimulus files (codes as in model/gen_cases.py)
   // -------------------------------------------------------------------
-  localparam logic [7:0] OP_WORD      = 8'h01;
-  localparam logic [7:0] OP_IDLE      = 8'h02;
-  localparam logic [7:0] OP_RESET     = 8'h03;
-  localparam logic [7:0] OP_MODE      = 8'h04;
-  localparam logic [7:0] OP_SIGNAL    = 8'h05;
-  localparam logic [7:0] OP_WAIT      = 8'h06;
-  localparam logic [7:0] OP_DRAIN     = 8'h07;
-  localparam logic [7:0] OP_LIMIT     = 8'h08;
-  localparam logic [7:0] OP_MARK      = 8'h09;
-  localparam logic [7:0] OP_LOW_SPAN  = 8'h0A;
-  localparam logic [7:0] OP_FAULT     = 8'h0B;
-  localparam logic [7:0] OP_END       = 8'h0F;
+  localparam logic [7:0] OP_WORD       = 8'h01;
+  localparam logic [7:0] OP_IDLE       = 8'h02;
+  localparam logic [7:0] OP_RESET      = 8'h03;
+  localparam logic [7:0] OP_MODE       = 8'h04;
+  localparam logic [7:0] OP_SIGNAL     = 8'h05;
+  localparam logic [7:0] OP_WAIT       = 8'h06;
+  localparam logic [7:0] OP_DRAIN      = 8'h07;
+  localparam logic [7:0] OP_LIMIT      = 8'h08;
+  localparam logic [7:0] OP_MARK       = 8'h09;
+  localparam logic [7:0] OP_LOW_SPAN   = 8'h0A;
+  localparam logic [7:0] OP_FAULT      = 8'h0B;
+  localparam logic [7:0] OP_READY_EDGE = 8'h0C;
+  localparam logic [7:0] OP_HOLD_WORD  = 8'h0D;
+  localparam logic [7:0] OP_END        = 8'h0F;
 
-  localparam logic [7:0] OP_TRST      = 8'h41;
-  localparam logic [7:0] OP_TLR       = 8'h42;
-  localparam logic [7:0] OP_IR        = 8'h43;
-  localparam logic [7:0] OP_DR        = 8'h44;
-  localparam logic [7:0] OP_POLL      = 8'h45;
-  localparam logic [7:0] OP_TIDLE     = 8'h46;
-  localparam logic [7:0] OP_TSIGNAL   = 8'h47;
-  localparam logic [7:0] OP_TWAIT     = 8'h48;
-  localparam logic [7:0] OP_DR_PREP   = 8'h49;
-  localparam logic [7:0] OP_DR_UPDATE = 8'h4A;
-  localparam logic [7:0] OP_IR_PAUSE  = 8'h4B;
-  localparam logic [7:0] OP_DR_PAUSE  = 8'h4C;
-  localparam logic [7:0] OP_TAP_WALK  = 8'h4D;
-  localparam logic [7:0] OP_TEND      = 8'h4F;
+  localparam logic [7:0] OP_TRST       = 8'h41;
+  localparam logic [7:0] OP_TLR        = 8'h42;
+  localparam logic [7:0] OP_IR         = 8'h43;
+  localparam logic [7:0] OP_DR         = 8'h44;
+  localparam logic [7:0] OP_POLL       = 8'h45;
+  localparam logic [7:0] OP_TIDLE      = 8'h46;
+  localparam logic [7:0] OP_TSIGNAL    = 8'h47;
+  localparam logic [7:0] OP_TWAIT      = 8'h48;
+  localparam logic [7:0] OP_DR_PREP    = 8'h49;
+  localparam logic [7:0] OP_DR_UPDATE  = 8'h4A;
+  localparam logic [7:0] OP_IR_PAUSE   = 8'h4B;
+  localparam logic [7:0] OP_DR_PAUSE   = 8'h4C;
+  localparam logic [7:0] OP_TAP_WALK   = 8'h4D;
+  localparam logic [7:0] OP_TAP_MOVES  = 8'h4E;
+  localparam logic [7:0] OP_TEND       = 8'h4F;
+  localparam logic [7:0] OP_DR_LENGTH  = 8'h50;
 
   localparam int STIM_DEPTH    = 32768;
   localparam int EXPECT_DEPTH  = 4096;
@@ -102,10 +106,13 @@ module vtx_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // tck starts off the clk grid, and its period is no multiple of clk's
+  // tck starts off the clk grid, and its period is no multiple of clk's.
+  // tck_held keeps it low after a falling edge, as a tester may stop it.
+  bit tck_held = 1'b0;
+
   initial begin
     #37.3;
-    forever #(tck_period / 2.0) tck = ~tck;
+    forever #(tck_period / 2.0) tck = tck_held ? 1'b0 : ~tck;
   end
 
   longint cycle = 0;
@@ -127,6 +134,10 @@ module vtx_tb;
   bit           armed     = 1'b0;
   bit           tap_armed = 1'b0;
   bit           posted [0:255];
+
+  // Marked falling edges of tck: clk cycle and in_ready there
+  longint       mark_cycle [0:255];
+  bit           mark_ready [0:255];
 
   function automatic void fail(input string message);
     errors++;
@@ -168,6 +179,8 @@ module vtx_tb;
   int             least_margin     = 1 << 30;
   bit             ready_before     = 1'b0;
   longint         ready_fell       = 0;
+  longint         release_cycle    = 0;
+  int             clear_cycles     = 0;
 
   // Accepted word, at the edge of cycle "when"
   function automatic void note_accept(input logic [31:0] word, input longint when);
@@ -267,6 +280,7 @@ module vtx_tb;
     if (ready_wait && rst_n) begin
       if (in_ready) begin
         ready_wait = 1'b0;
+        if (!ready_exempt) clear_cycles = int'(cycle - release_cycle);
       end else begin
         ready_count++;
         if (ready_count > READY_CYCLES && !ready_exempt) begin
@@ -387,6 +401,7 @@ module vtx_tb;
     in_data  = $urandom;
     #(release_ps * 1ps);
     rst_n         = 1'b1;
+    release_cycle = cycle;
     release_check = 2;
     ready_wait    = 1'b1;
     ready_exempt  = exempt;
@@ -415,9 +430,17 @@ module vtx_tb;
   endtask
 
   // in_ready stays low through MBIST, with junk offered, and rises in
-  // time; the span counts from its fall
+  // time; the span counts from its fall. A fall still on its way is
+  // awaited for up to 100 cycles.
   task automatic hold_low(input int least, input int most);
     longint span;
+    longint entry;
+    entry = cycle;
+    while (in_ready && cycle - entry < 100) begin
+      @(tick);
+      drive_quiet();
+    end
+    if (in_ready) fail("in_ready still high 100 cycles after MBIST was due");
     while (!in_ready) begin
       @(tick);
       in_valid = 1'b1;
@@ -433,6 +456,87 @@ module vtx_tb;
     in_valid = 1'b0;
   endtask
 
+  // in_ready must reach the level within "most" clk edges of the marked
+  // tck edge. The wait gives up after give_up edges.
+  task automatic ready_edge(input int mark, input bit level, input int most, input int give_up);
+    longint edges;
+    string  moved;
+    string  previous;
+    string  held;
+    moved    = "fell";
+    previous = "high";
+    if (level) begin
+      moved    = "rose";
+      previous = "low";
+    end
+    wait_event(mark);
+    if (mark_ready[mark] == level) fail($sformatf("in_ready not %s at tck edge %0d", previous, mark));
+    while (in_ready != level && cycle - mark_cycle[mark] < give_up) begin
+      @(tick);
+      drive_quiet();
+    end
+    edges = cycle - mark_cycle[mark];
+    held  = "";
+    if (tck_held) held = ", tck held low";
+    if (in_ready != level) begin
+      fail($sformatf("in_ready still %s %0d clk edges after tck edge %0d%s", previous, edges, mark, held));
+      return;
+    end
+    $display("run %s: in_ready %s %0d clk edges after tck edge %0d%s", case_name, moved, edges, mark, held);
+    if (level) clear_cycles = int'(edges);
+    if (edges > most) fail($sformatf("in_ready %s %0d clk edges after tck edge %0d, over %0d", moved,
+                                     edges, mark, most));
+  endtask
+
+  // One word held on the port with in_valid high until it is taken, at
+  // least "least" and at most "most" cycles after the marked tck edge.
+  // The marked edge can be required inside the bank clear that follows
+  // rst_n or the edge "start".
+  task automatic hold_word(input logic [31:0] word, input int mark, input bit in_clear, input int start,
+                           input int least, input int most);
+    longint taken;
+    forever begin
+      @(tick);
+      in_valid = 1'b1;
+      in_data  = word;
+      if (in_ready) break;
+      if (posted[mark] && cycle - mark_cycle[mark] > most) begin
+        fail($sformatf("word %08h still waiting %0d cycles after tck edge %0d", word, most, mark));
+        in_valid = 1'b0;
+        return;
+      end
+    end
+    note_accept(word, cycle + 1);
+    if (!posted[mark]) begin
+      fail($sformatf("word %08h taken before tck edge %0d", word, mark));
+      return;
+    end
+    taken = cycle + 1 - mark_cycle[mark];
+    $display("run %s: word %08h taken %0d cycles after tck edge %0d", case_name, word, taken, mark);
+    if (taken < least) fail($sformatf("word %08h taken %0d cycles after tck edge %0d, under %0d", word,
+                                      taken, mark, least));
+    if (in_clear) check_in_clear($sformatf("tck edge %0d", mark), mark_cycle[mark], start);
+  endtask
+
+  // A TAP action that must fall inside the bank clear after rst_n, or
+  // after the marked edge "start" where that is not 0. The clear is taken
+  // to last as long as the last one measured.
+  function automatic void check_in_clear(input string what, input longint when, input int start);
+    longint after;
+    string  from;
+    after = when - release_cycle;
+    from  = "rst_n rose";
+    if (start != 0) begin
+      after = when - mark_cycle[start];
+      from  = $sformatf("tck edge %0d", start);
+    end
+    $display("run %s: %s at cycle %0d, %0d cycles after %s, in a clear of %0d", case_name, what, when, after,
+             from, clear_cycles);
+    if (clear_cycles == 0 || after < 0 || after >= clear_cycles) begin
+      fail($sformatf("%s %0d cycles after %s, outside the clear of %0d", what, after, from, clear_cycles));
+    end
+  endfunction
+
   // Fault word: partition [3:0] (F for none), address [12:4], bit [18:13],
   // kind [21:19], ports [23:22] (0 both, 1 A, 2 B), bank [27:24] (F for every bank)
   task automatic set_fault(input logic [1:0] target, input logic [31:0] data);
@@ -442,7 +546,8 @@ module vtx_tb;
       vtx_tb_pkg::bank_faults.delete();
       return;
     end
-    if (vtx_tb_pkg::sram_models != 20) begin
+    // 20 macros with eight lanes, 16 with six
+    if (vtx_tb_pkg::sram_models != 20 && vtx_tb_pkg::sram_models != 16) begin
       fail($sformatf("fault hook needs the bench's SRAM models, %0d found", vtx_tb_pkg::sram_models));
     end
     fault.partition = data[3:0] == 4'hF ? -1 : int'(data[3:0]);
@@ -461,27 +566,31 @@ module vtx_tb;
       logic [7:0]  code;
       logic [23:0] arg;
       logic [31:0] data;
-      {code, arg, data} = stim[index][127:64];
+      logic [31:0] least;
+      logic [31:0] most;
+      {code, arg, data, least, most} = stim[index];
       case (code)
-        OP_WORD:     offer(data);
-        OP_IDLE:     idle(int'(arg));
-        OP_RESET:    core_reset(int'(arg[15:0]), int'(data[15:0]), int'(data[31:16]), arg[16]);
+        OP_WORD:       offer(data);
+        OP_IDLE:       idle(int'(arg));
+        OP_RESET:      core_reset(int'(arg[15:0]), int'(data[15:0]), int'(data[31:16]), arg[16]);
         OP_MODE: begin
           stall_pct = int'(data[7:0]);
           decoy_pct = int'(data[15:8]);
           measure   = data[16];
         end
-        OP_SIGNAL:   posted[arg[7:0]] = 1'b1;
-        OP_WAIT:     wait_event(int'(arg[7:0]));
-        OP_DRAIN:    drain(int'(data), int'(arg));
+        OP_SIGNAL:     posted[arg[7:0]] = 1'b1;
+        OP_WAIT:       wait_event(int'(arg[7:0]));
+        OP_DRAIN:      drain(int'(data), int'(arg));
         OP_MARK: begin
           if (arg == 0) $display("FIGURE peak_start_ns %0d", longint'($realtime));
           else $display("FIGURE peak_end_ns %0d", longint'($realtime));
         end
-        OP_LOW_SPAN: hold_low(int'(arg), int'(data));
-        OP_FAULT:    set_fault(arg[1:0], data);
-        OP_END:      return;
-        default:     ;
+        OP_LOW_SPAN:   hold_low(int'(arg), int'(data));
+        OP_FAULT:      set_fault(arg[1:0], data);
+        OP_READY_EDGE: ready_edge(int'(arg[7:0]), arg[8], int'(data[15:0]), int'(data[31:16]));
+        OP_HOLD_WORD:  hold_word(data, int'(arg[7:0]), arg[8], int'(arg[16:9]), int'(least), int'(most));
+        OP_END:        return;
+        default:       ;
       endcase
     end
     fail("stimulus has no end");
@@ -523,6 +632,13 @@ module vtx_tb;
       end
       tap_state <= tap_next(tap_state, tms);
     end
+  end
+
+  // Clock cycle of the last Capture-DR
+  longint capture_cycle = 0;
+
+  always @(posedge tck) begin
+    if (tap_state == CAPTURE_DR) capture_cycle = cycle;
   end
 
   // tdo moves only on the falling edge of tck
@@ -618,6 +734,49 @@ module vtx_tb;
     foreach (modes[index]) tap_step(modes[index], 1'b0, unused);
   endtask
 
+  // tms steps, first in bit 0. The falling edge of the last step can be
+  // marked for the stream side, and tck held low after it until the
+  // stream posts the release.
+  task automatic tap_moves(input int count, input logic [31:0] modes, input int mark, input int release_event);
+    logic unused;
+    for (int index = 0; index < count - 1; index++) tap_step(modes[index], 1'b0, unused);
+    @(negedge tck);
+    tms = modes[count - 1];
+    tdi = 1'b0;
+    if (mark != 0) begin
+      mark_cycle[mark] = cycle;
+      mark_ready[mark] = in_ready;
+      posted[mark]     = 1'b1;
+      $display("run %s: tck edge %0d at cycle %0d in %s", case_name, mark, cycle, tap_state.name());
+    end
+    if (release_event != 0) begin
+      tck_held = 1'b1;
+      while (!posted[release_event]) @(tick);
+      tck_held = 1'b0;
+    end
+    @(posedge tck);
+  endtask
+
+  // A one shifted in first, then zeros: it leaves on tdo after as many
+  // shifts as the selected register has bits
+  task automatic dr_length(input int shifts, input int want);
+    logic unused;
+    logic out;
+    int   seen;
+    seen = -1;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int index = 0; index < shifts; index++) begin
+      tap_step(index == shifts - 1, index == 0, out);
+      if (out) seen = index;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    $display("run %s: the one shifted in first left after %0d shifts", case_name, seen);
+    if (seen != want) fail($sformatf("selected data register has %0d bits, expected %0d", seen, want));
+  endtask
+
   task automatic dr_scan(input int length, input logic [31:0] value, input bit pause, output logic [31:0] captured);
     logic unused;
     captured = '0;
@@ -661,6 +820,7 @@ module vtx_tb;
         OP_IR:        ir_scan(arg[3:0]);
         OP_DR: begin
           dr_scan(int'(arg[5:0]), data, 1'b0, captured);
+          if (arg[8]) check_in_clear($sformatf("DR scan %0d capture", index), capture_cycle, 0);
           check_capture($sformatf("DR scan %0d", index), captured, want, mask);
         end
         OP_DR_PREP: begin
@@ -692,6 +852,8 @@ module vtx_tb;
           check_capture($sformatf("paused DR scan %0d", index), captured, want, mask);
         end
         OP_TAP_WALK:  tap_walk();
+        OP_TAP_MOVES: tap_moves(int'(arg[4:0]), data, int'(arg[12:5]), int'(arg[20:13]));
+        OP_DR_LENGTH: dr_length(int'(arg[7:0]), int'(data));
         OP_TIDLE:     tap_idle(int'(arg));
         OP_TSIGNAL:   posted[arg[7:0]] = 1'b1;
         OP_TWAIT: begin
@@ -737,9 +899,10 @@ module vtx_tb;
     armed = 1'b1;
     repeat (8) @(tick);
     #1.7ns;
-    rst_n       = 1'b1;
-    ready_wait  = 1'b1;
-    ready_count = 0;
+    rst_n         = 1'b1;
+    release_cycle = cycle;
+    ready_wait    = 1'b1;
+    ready_count   = 0;
     while (!in_ready) @(tick);
     vtx_tb_pkg::sram_checks = 1'b1;
     core_up = 1'b1;
