@@ -61,7 +61,8 @@
       "+test=mbist",
       "+test=mbist_entry",
       "+test=mbist_abort",
-      "+test=mbist_fail"
+      "+test=mbist_fail",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1388,6 +1388,69 @@ def case_mbist_fail():
 
 
 # ---------------------------------------------------------------------
+# TAP updates on the falling edge of tck
+# ---------------------------------------------------------------------
+
+def case_tap_update():
+    case = Case("tap_update", 91)
+    rng = case.rng
+    case.mode(stall=0, decoy=0)
+    case.set_chip(12)
+    case.set_base(18)
+    patches = rng.sample(range(PATCHES), 4)
+    case.load(patches, random_travel(case))
+    peak_window(case, 0x301, 9, patches, 320, 20)
+    case.drain()
+
+    # Request from Update-DR with tck held low after its falling edge
+    parked, updated, released, finished = case.event(), case.event(), case.event(), case.event()
+    case.signal(parked)
+    case.twait(parked)
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 0, 0, 1)
+    case.dr_prep(1, 1, 0, 1)
+    case.moves("110", mark=updated, release=released)
+    case.mbist_wait_done()
+    case.mbist_idle_status(True)
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 0, 1, 1)
+    case.tsignal(finished)
+    case.ready_edge(updated, False, SYNC_EDGES, 200)
+    case.signal(released)
+    case.low_span(MARCH_CYCLES, MARCH_CYCLES + MARCH_SLACK)
+    case.wait(finished)
+    case.model.mbist(True)
+
+    # Request with tck running, then Test-Logic-Reset reached from
+    # Shift-DR by five ones and tck held low after the next falling edge
+    updated, running, reset, released, finished = (case.event(), case.event(), case.event(), case.event(),
+                                                   case.event())
+    case.dr_prep(1, 1, 0, 1)
+    case.moves("110", mark=updated)
+    case.ir(IR_MBIST_STATUS)
+    case.poll(STATUS_RUN, STATUS_RUN, STATUS_RUN, STATUS_RUN, polls=40)
+    case.tsignal(running)
+    case.moves("100" + "11111" + "0", mark=reset, release=released)
+    case.idcode()
+    case.mbist_idle_status(False)
+    case.tsignal(finished)
+    case.ready_edge(updated, False, SYNC_EDGES, 200)
+    case.wait(running)
+    case.ready_edge(reset, True, CLEAR_EDGES, 1500)
+    case.signal(released)
+    case.wait(finished)
+    case.model.mbist(False)
+
+    # Traffic again, and the length of MBIST_STATUS
+    case.load(patches, random_travel(case))
+    peak_window(case, 0x302, 22, patches, 320, 20)
+    case.drain()
+    case.ir(IR_MBIST_STATUS)
+    case.dr_length(64, STATUS_BITS)
+    return case
+
+
+# ---------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------
 
@@ -1402,6 +1465,7 @@ BUILDERS = {
     "mbist_entry": case_mbist_entry,
     "mbist_abort": case_mbist_abort,
     "mbist_fail":  case_mbist_fail,
+    "tap_update":  case_tap_update,
 }
 
 
