@@ -62,7 +62,8 @@
       "+test=mbist_entry",
       "+test=mbist_abort",
       "+test=mbist_fail",
-      "+test=tap_update"
+      "+test=tap_update",
+      "+test=mbist_clear"
     ]
   },
   "spec": "doc/specification.rst",

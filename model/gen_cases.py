@@ -1451,6 +1451,111 @@ def case_tap_update():
 
 
 # ---------------------------------------------------------------------
+# MBIST requests that meet a bank clear
+# ---------------------------------------------------------------------
+
+def case_mbist_clear():
+    case = Case("mbist_clear", 93)
+    rng = case.rng
+    case.mode(stall=0, decoy=30)
+    case.set_chip(8)
+    case.set_base(20)
+    patches = rng.sample(range(PATCHES), 4)
+    case.load(patches, random_travel(case))
+    peak_window(case, 0x401, 14, patches, 310, 20)
+    case.drain()
+
+    # A plain reset sets the length of the clear that the TAP must hit
+    case.reset(cycles=4)
+    case.set_chip(8)
+
+    # Request raised early and late in the clear after rst_n, with a
+    # register word held at the port
+    for delay, chip in ((0, 3), (3, 9)):
+        prepared, released, updated, finished = case.event(), case.event(), case.event(), case.event()
+        case.ir(IR_MBIST_CTRL)
+        case.dr(1, 0)
+        case.dr_prep(1, 1, 0, 1)
+        case.tsignal(prepared)
+        case.twait(released)
+        case.tidle(delay)
+        case.moves("110", mark=updated)
+        case.ir(IR_MBIST_STATUS)
+        case.dr(STATUS_BITS, 0, STATUS_RUN, STATUS_ALL, in_clear=True)
+        case.mbist_wait_done()
+        case.mbist_idle_status(True)
+        case.tsignal(finished)
+        case.wait(prepared)
+        case.reset(cycles=4, mbist_follows=True)
+        case.signal(released)
+        case.hold_word(reg_word(REG_CHIP_INDEX, chip), updated, MARCH_CYCLES, MBIST_CYCLES, in_clear=True)
+        case.wait(finished)
+        case.model.mbist(True)
+        case.end(0x402 + delay)
+        case.drain()
+
+    # Request withdrawn in the March, which sets the length of the exit
+    # clear
+    withdrawn, finished = case.event(), case.event()
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 0, 1, 1)
+    case.dr(1, 1, 0, 1)
+    case.ir(IR_MBIST_STATUS)
+    case.poll(STATUS_RUN, STATUS_RUN, STATUS_RUN, STATUS_RUN, polls=40)
+    case.ir(IR_MBIST_CTRL)
+    case.dr_prep(1, 0, 1, 1)
+    case.moves("110", mark=withdrawn)
+    case.mbist_idle_status(False)
+    case.tsignal(finished)
+    case.ready_edge(withdrawn, True, CLEAR_EDGES, 1500)
+    case.wait(finished)
+    case.model.mbist(False)
+
+    # Withdrawn again and raised inside that exit clear, with a word held
+    running, withdrawn, raised, finished = case.event(), case.event(), case.event(), case.event()
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 1, 0, 1)
+    case.ir(IR_MBIST_STATUS)
+    case.poll(STATUS_RUN, STATUS_RUN, STATUS_RUN, STATUS_RUN, polls=40)
+    case.tsignal(running)
+    case.ir(IR_MBIST_CTRL)
+    case.dr_prep(1, 0, 1, 1)
+    case.moves("110", mark=withdrawn)
+    case.dr_prep(1, 1, 0, 1)
+    case.moves("110", mark=raised)
+    case.ir(IR_MBIST_STATUS)
+    for index in range(3):
+        case.dr(STATUS_BITS, 0, STATUS_RUN, STATUS_ALL)
+    case.mbist_wait_done()
+    case.mbist_idle_status(True)
+    case.tsignal(finished)
+    case.wait(running)
+    case.model.mbist(False)
+    case.hold_word(reg_word(REG_CHIP_INDEX, 5), raised, MARCH_CYCLES, MBIST_CYCLES, in_clear=True,
+                   start=withdrawn)
+    case.wait(finished)
+    case.model.mbist(True)
+    peak_window(case, 0x410, 4, patches, 280, 12)
+    case.drain()
+
+    # rst_n with the request still high starts nothing
+    released = case.event()
+    case.reset(cycles=4)
+    case.signal(released)
+    case.set_chip(8)
+    peak_window(case, 0x411, 19, patches, 280, 12)
+    case.twait(released)
+    case.ir(IR_MBIST_STATUS)
+    for index in range(3):
+        case.dr(STATUS_BITS, 0, STATUS_DONE, STATUS_ALL)
+        case.tidle(30)
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 0, 1, 1)
+    case.drain()
+    return case
+
+
+# ---------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------
 
@@ -1466,6 +1571,7 @@ BUILDERS = {
     "mbist_abort": case_mbist_abort,
     "mbist_fail":  case_mbist_fail,
     "tap_update":  case_tap_update,
+    "mbist_clear": case_mbist_clear,
 }
 
 
