@@ -13,7 +13,7 @@ include signoff/checks/power.mk
 include signoff/checks/views.mk
 include eco/spare_dry_run/rules.mk
 
-.PHONY: test cases cases-check bench mutants early faults-demo ci
+.PHONY: test cases cases-check bench bench-lanes6 mutants early faults-demo ci
 .PHONY: signoff signoff-part signoff-top signoff-checks handoff
 
 # ---------------------------------------------------------------------
@@ -37,6 +37,33 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/vtx_top.toml -j $(JOBS) --only mutants --out build/signoff/vtx_top.mutants
+
+# ---------------------------------------------------------------------
+# Bench of a six-lane build
+# ---------------------------------------------------------------------
+# The design also accepts LANES = 6, set in vtx_pkg.sv. The bench is
+# built on a copy of the package with six lanes and runs the lanes6 case
+# alone: the length of MBIST_STATUS and its fail map. The reference
+# model has eight lanes, so the traffic cases do not run here.
+# LANES6_RTL names another folder of the same sources.
+LANES6_OUT  = $(CURDIR)/build/bench_lanes6
+LANES6_RTL ?= $(CURDIR)/rtl
+LANES6_SRC  = $(filter-out %/vtx_pkg.sv,$(addprefix $(abspath $(LANES6_RTL))/,$(notdir $(SIM_RTL))))
+LANES6_TB   = tb/vtx_tb_pkg.sv tb/sram_1p_512x64_model.sv tb/sram_2p_256x32_model.sv
+
+bench-lanes6: $(SIM_WORK)/cells.v
+	rm -rf $(LANES6_OUT) && mkdir -p $(LANES6_OUT)
+	sed 's/^\(  localparam int LANES *= *\)8;/\16;/' $(LANES6_RTL)/vtx_pkg.sv > $(LANES6_OUT)/vtx_pkg.sv
+	grep -q '^  localparam int LANES *= *6;' $(LANES6_OUT)/vtx_pkg.sv
+	$(call sim_verilate,vtx_tb,$(LANES6_OUT)/obj,--timescale 1ns/1ps $< $(LANES6_OUT)/vtx_pkg.sv \
+	  $(LANES6_TB) $(LANES6_SRC) tb/vtx_tb.sv)
+	@$(LANES6_OUT)/obj/vtx_tb +test=lanes6 +period_ns=8.333 > $(LANES6_OUT)/run.log 2>&1 ; \
+	grep -E '^(run |BENCH )' $(LANES6_OUT)/run.log ; \
+	if grep -q '^BENCH PASS$$' $(LANES6_OUT)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(LANES6_OUT)/run.log ; then \
+	  echo "CHECK PASS bench-lanes6: MBIST_STATUS length and fail map with LANES = 6" ; \
+	else \
+	  echo "CHECK FAIL bench-lanes6: see $(LANES6_OUT)/run.log" ; exit 1 ; \
+	fi
 
 # ---------------------------------------------------------------------
 # Constraints of both levels before routing
@@ -340,6 +367,7 @@ handoff-manifest-faults:
 # The function checks and the flow run side by side
 test:
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory bench-lanes6
 	$(MAKE) --no-print-directory antenna-faults
 	$(MAKE) --no-print-directory check-pins-faults
 	$(MAKE) --no-print-directory handoff-manifest-faults

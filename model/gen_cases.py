@@ -1556,6 +1556,52 @@ def case_mbist_clear():
 
 
 # ---------------------------------------------------------------------
+# MBIST_STATUS with either number of lanes
+# ---------------------------------------------------------------------
+
+# Run by make bench-lanes6 against a six-lane build as well. The model
+# has eight lanes, so the case expects only primitives of windows
+# without hits, which do not depend on the lanes.
+def case_lanes6():
+    case = Case("lanes6", 97)
+    case.mode(stall=0, decoy=30)
+    case.set_chip(6)
+    case.end(0x3A5)
+    case.drain()
+
+    # A single one comes out after the register's 22 bits
+    parked, finished = case.event(), case.event()
+    case.signal(parked)
+    case.twait(parked)
+    case.ir(IR_MBIST_STATUS)
+    case.dr_length(64, STATUS_BITS)
+
+    # Failing macros in partitions 1 to 3, none in the bank that a
+    # six-lane build lacks
+    faults = [("table", 1, 300, 9), ("banks", 1, 17, 4, "flip", "AB", 0), ("banks", 2, 200, 30, "flip", "B", 1),
+              ("banks", 2, 0, 0, "stuck1", "A", 2), ("table", 3, 511, 63, "stuck0"),
+              ("banks", 3, 255, 31, "stuck0", "AB", 0), ("banks", 3, 128, 16, "flip", "A", 2)]
+    fails = 0
+    for fault in faults:
+        partition = fault[1]
+        macro = 0 if fault[0] == "table" else 1 + fault[6]
+        fails |= 1 << (5 * partition + macro)
+        case.fault(*fault)
+    case.mbist_start()
+    case.mbist_wait_done(fails)
+    case.mbist_idle_status(True, fails)
+    case.ir(IR_MBIST_CTRL)
+    case.dr(1, 0, 1, 1)
+    case.tsignal(finished)
+    case.wait(finished)
+    case.clear_faults()
+    case.model.mbist(True)
+    case.end(0x3A6)
+    case.drain()
+    return case
+
+
+# ---------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------
 
@@ -1572,6 +1618,7 @@ BUILDERS = {
     "mbist_fail":  case_mbist_fail,
     "tap_update":  case_tap_update,
     "mbist_clear": case_mbist_clear,
+    "lanes6":      case_lanes6,
 }
 
 

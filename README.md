@@ -253,9 +253,10 @@ at the flow scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: cases, bench, coverage, mutants, both levels through placement, target checks and their failing demonstrations (the pin check's included), early sign-off |
+| `make test` | The CI checks: cases, bench, the six-lane bench, coverage, mutants, both levels through placement, target checks and their failing demonstrations (the pin check's included), early sign-off |
 | `make cases` | Writes the bench's stimulus and expected primitives from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make bench-lanes6` | Builds the bench on a copy of `vtx_pkg.sv` with `LANES` = 6 and runs the `lanes6` case, the length of `MBIST_STATUS` and its fail map (runs in `make test`) |
 | `make vtx_part-place`, `make vtx_top-place` | Each level through placement |
 | `make vtx_part-check`, `make vtx_top-check` | Floorplan, scan and spare targets on the placed database, with the spare list and its report in `build/LEVEL/spares/` |
 | `make vtx_top-ir` | Grid-only IR estimate of the top |
