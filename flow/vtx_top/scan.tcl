@@ -27,8 +27,8 @@ if {$chains != 2 * [llength $partition_names]} {
 # ---------------------------------------------------------------------
 # TAP registers off the chains
 # ---------------------------------------------------------------------
-# They hold the test set-up while the chains shift, so their scan
-# inputs are tied low.
+# The TAP's flops run on tck, and the chains shift on clk, so they stay
+# off the chains with their scan inputs tied low.
 set tie_master [[ord::get_db] findMaster [lindex $::env(SCAN_TIE_LOW) 0]]
 set tie_pin    [lindex $::env(SCAN_TIE_LOW) 1]
 set tie        [odb::dbInst_create $block $tie_master scan_off_tie]
