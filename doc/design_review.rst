@@ -125,8 +125,8 @@ B4   Macro input hold at the slow corner, 0.85 to    minor      Stated with the 
      1.05 ns against a 0.44-ns register                         the area estimate (9.4).
      clock-to-output, needs about 460 hold cells
      per partition that the estimate left out.
-B5   The latency table was two cycles short. It      minor      Table recounted to 2N + 273, 7 cycles inside  bench latency         passed
-     missed one of the three registers between the              the bound (3.5).
+B5   The latency table was two cycles short. It      minor      Table recounted to at most 2N + 276, 4        bench latency         passed
+     missed one of the three registers between the              cycles inside the bound (3.5).
      FIFO and the partition, and the second
      primitive word.
 ===  ==============================================  =========  ============================================  ====================  =======

@@ -267,8 +267,10 @@ The clock pins must be driven as listed below.
 ==========  ============================================================================
 Pin         Requirement
 ==========  ============================================================================
-``clk``     8.333 ns (120 MHz) in functional and BIST use, 40 ns (25 MHz) in scan shift
-``tck``     100 ns (10 MHz), asynchronous to ``clk``
+``clk``     8.333 ns (120 MHz) in functional and BIST use, 40 ns (25 MHz) in scan shift.
+            May be stopped low between cycles while no MBIST runs, and the block
+            resumes where it stopped.
+``tck``     100 ns (10 MHz) or longer, asynchronous to ``clk``, and may be stopped low
 ==========  ============================================================================
 
 The Liberty views state the insertion delay of each clock from its pin
@@ -444,8 +446,11 @@ the block through its Liberty views, which need no SDC of the block.
 ~~~~~~~~~~
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
-which hold every ``clk`` flip-flop outside the TAP. The shift set-up is
-given below.
+which hold every ``clk`` flip-flop. The 85 flip-flops of the TAP run on
+``tck`` and are not on the chains, so scan patterns do not reach the TAP
+controller, its instruction decode, ``MBIST_CTRL``, ``MBIST_STATUS`` or
+the ``tdo`` path. The TAP is exercised only by the sequences of section
+8, which are not fault-graded. The shift set-up is given below.
 
 =============  ======================================================
 Pin            State in shift
@@ -456,8 +461,8 @@ Pin            State in shift
                settled within 16 ns of it
 ``test_mode``  1
 ``rst_n``      Held high, since it drives every reset in test mode
-``trst_n``     Low in the shift check. The TAP is off the chains, so it
-               keeps any state set up before the shift.
+``trst_n``     Low in the shift check, which holds the TAP in
+               Test-Logic-Reset
 ``scan_in``    Driven within 16 ns of the ``clk`` edge
 ``scan_out``   Sampled 16 ns before the next ``clk`` edge
 =============  ======================================================
@@ -562,9 +567,13 @@ The MBIST procedure is given below.
 Step  TAP action                                                       Effect
 ====  ===============================================================  ============================================
 1     Assert ``trst_n``, or the reset sequence                         TAP in Test-Logic-Reset, request 0
-2     IR scan 0100 (``MBIST_CTRL``), DR scan of 1 bit with the value   Request rises at Update-DR, previous result
-      1                                                                cleared
-3     IR scan 0101 (``MBIST_STATUS``), then DR scans of 22 bits        Repeat until done is 1 and running is 0
+2     IR scan 0100 (``MBIST_CTRL``), DR scan of 1 bit with the value   Request rises on the falling ``tck`` edge in
+      1                                                                Update-DR, previous result cleared
+3     IR scan 0101 (``MBIST_STATUS``), then DR scans of 22 bits        Repeat until done is 1 and running is 0.
+                                                                       If done and running both read 0 after
+                                                                       running has read 1, the run was aborted:
+                                                                       lower the request and start again at
+                                                                       step 2.
 4     Compare the status word with 0x000001                            Equal is a pass
 5     IR scan 0100, DR scan of 1 bit with the value 0                  Request falls
 6     Reload the time tables on the input stream                       Block ready for traffic

@@ -174,19 +174,24 @@ Bits   Meaning
 ``in_ready`` is low while ``rst_n`` is low, and rises only once the
 histogram banks have been cleared after reset (at most 300 cycles after
 ``rst_n`` rises). When a window end is accepted, ``in_ready`` is low in
-the next cycle, and stays low until that window's second primitive word
-has left. No word is accepted between a window end and the next rise of
-``in_ready``. ``in_ready`` is also low while the hit queue is nearly full,
-while MBIST waits, runs or ends (section 8), and for at most 300 cycles
-after an MBIST exit while the banks are cleared.
+the next cycle, and stays low through the cycle that carries that
+window's second primitive word. No word is accepted between a window end
+and the next rise of ``in_ready``. ``in_ready`` is also low while the
+hit queue is nearly full, that is once 47 words wait in the input
+register and FIFO inside a window, or two outside one (a word taken in
+that cycle included), so that a window never starts behind a backlog.
+Such a low lasts at most three cycles. ``in_ready`` is low as well while
+MBIST waits, runs or ends (section 8), and for at most 300 cycles after
+an MBIST exit while the banks are cleared.
 
 7.2 Throughput
 ~~~~~~~~~~~~~~
 
 Inside a window the block takes one hit every two cycles on average. The
-figure checked is the largest, over all windows, of the time from the
-first to the last accepted hit word divided by the number of hit words
-less one, with ``in_valid`` held high; it is at most 2.0 cycles.
+figure checked is the largest, over all windows of hit words alone, of
+the time from the first to the last accepted hit word divided by the
+number of hit words less one, with ``in_valid`` held high. It is at most
+2.0 cycles. A table or register word inside a window takes a hit's slot.
 
 7.3 Latency
 ~~~~~~~~~~~
@@ -195,8 +200,9 @@ Latency is counted from the cycle in which the window's first hit is
 accepted (its window end, where no hit is accepted) to the cycle in which
 ``out_valid`` carries word 1. With words offered back to back, a window
 of N words from its first hit up to its window end (hits taken or
-dropped, table and register words) has a latency of at most 2N + 280
-cycles.
+dropped, table and register words, not counting the window end) has a
+latency of at most 2N + 280 cycles, whatever words were accepted before
+its first hit.
 
 8. Test access port and MBIST
 -----------------------------
@@ -206,8 +212,10 @@ cycles.
 
 The TAP follows IEEE 1149.1 with a four-bit instruction register. ``tms``
 and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes
-on the falling edge. The instruction register captures 4'b0101 and is
-set to ``IDCODE`` in Test-Logic-Reset. Data registers shift least
+on the falling edge. The instruction register captures 4'b0101. The
+instruction is loaded on the falling edge of ``tck`` in Update-IR, and
+set to ``IDCODE`` on the falling edge in Test-Logic-Reset, so either
+holds with ``tck`` stopped low after that edge. Data registers shift least
 significant bit first. The instructions are listed below.
 
 =====  ================  =====  ===================================================
@@ -220,8 +228,10 @@ Code   Instruction       Bits   Data register
 other  ``BYPASS``        1      Captures 0
 =====  ================  =====  ===================================================
 
-``MBIST_CTRL`` captures the request as it stands, and Update-DR loads it.
-``MBIST_STATUS`` is read only. Its done and fail bits are copies held on
+``MBIST_CTRL`` captures the request as it stands, and Update-DR loads it
+on the falling edge of ``tck``. Test-Logic-Reset clears it on the falling
+edge. ``MBIST_STATUS`` is read only, and is 22 bits long for either
+value of ``LANES``. Its done and fail bits are copies held on
 ``tck``. They are loaded when the core reports done, and are cleared by
 ``trst_n`` and by any Update-DR that changes the request from 0 to 1. The
 manufacturer code of ``IDCODE`` is zero.
@@ -230,7 +240,8 @@ manufacturer code of ``IDCODE`` is zero.
 ~~~~~~~~~
 
 Fail bit 5 x p + m belongs to partition p, with macro m = 0 for the time
-table and m = 1 to 4 for histogram banks 0 to 3. A macro fails when any
+table and m = 1 to 4 for histogram banks 0 to 3. With ``LANES`` = 6 there
+is no bank 3, and its bits read 0. A macro fails when any
 read of March C- returns a word other than the one expected.
 
 MBIST starts when the core sees the request change from 0 to 1, and is
@@ -259,15 +270,17 @@ cycle after a reset ends is handled as in the last column.
 ==========  ===============================================================  ===========================================
 Reset       Effect                                                           First cycles after it ends
 ==========  ===============================================================  ===========================================
-``rst_n``   ``in_ready`` and ``out_valid`` fall at once. An open window is     ``in_ready`` is low until the banks are
-            discarded with no primitive, the queue is emptied, MBIST is       cleared, so a word offered is not taken.
-            aborted, both registers are cleared. The time tables keep their    A TAP access works as usual.
-            contents; a table write in progress completes whole or not at
-            all, and no other entry changes. The TAP and its MBIST result
-            are unchanged.
+``rst_n``   ``in_ready`` and ``out_valid`` fall at once. An open window is   ``in_ready`` is low until the banks are
+            discarded with no primitive, and a primitive that has not        cleared, so a word offered is not taken. A
+            wholly left is not sent, nor the rest of it. The queue is        TAP access works as usual.
+            emptied, MBIST is aborted, both registers are cleared. The time
+            tables keep their contents; a table write in progress completes
+            whole or not at all, and no other entry changes. The TAP and
+            its MBIST result are unchanged.
 ``trst_n``  The TAP enters Test-Logic-Reset, the request and the status      The TAP is in Test-Logic-Reset and follows
-            copies are cleared. A waiting or running MBIST is aborted.         ``tms`` from the first ``tck`` edge. Traffic
-            Traffic is unaffected when no MBIST is waiting or running.        is unaffected.
+            copies are cleared, and ``tdo`` falls at once. A waiting or      ``tms`` from the first ``tck`` edge.
+            running MBIST is aborted. Traffic is unaffected when no MBIST    Traffic is unaffected.
+            is waiting or running.
 ==========  ===============================================================  ===========================================
 
 ``LANES``, the number of vertices per partition, is 8. The design
@@ -324,4 +337,6 @@ Port                Dir    Width  Function
 ==================  =====  =====  ==============================================================
 
 The first ``pk_valid`` of a window carries lanes 0, 2, 4 and 6 (the first
-vertex of each bank), the second lanes 1, 3, 5 and 7.
+vertex of each bank), the second lanes 1, 3, 5 and 7. The widths are
+those of ``LANES`` = 8. In general ``pk_peak`` has 10 x ``LANES`` bits,
+one peak per bank, and ``bist_fail`` has ``LANES``/2 + 1 bits.

@@ -190,24 +190,29 @@ it, because the peaks do not arrive in vertex order.
 The bound is 2N + 280 cycles from the acceptance of a window's first hit
 to its second primitive word (Penkridge-VTX interface, section 7.3). With
 words offered back to back, the FIFO read of the window's last hit comes
-2N cycles after its first hit is accepted. The stages from that read to
-the second primitive word are counted below.
+2N or 2N + 1 cycles after its first hit is accepted, by the phase of the
+spine's two-cycle slot. The scan starts behind the window end, which
+follows the last hit one slot later. The stages from the last hit's FIFO
+read to the second primitive word are counted below.
 
 ==========================================================  ======
 Stage                                                       Cycles
 ==========================================================  ======
+Window end's slot behind the last hit                            2
 Spine stages 1 and 2, partition input register                   3
-Time-table read register, lane residual register                 2
-Bank reads of both vertices, read registers, writes              4
+Table access, table read, lane and bank registers                4
 Scan of 256 words per bank, four banks in parallel             256
-Scan read register, sliding sum, peak update                     3
-Partition peak register, two merge stages, output register       4
+Scan read register, sliding sum, peak update, peak valid         4
+Partition peak register                                          1
+Merge input register, merge stage, final best                    3
+Output register, first primitive word                            1
 Second primitive word                                            1
-Total                                                          273
+Total                                                          275
 ==========================================================  ======
 
-The latency is therefore at most 2N + 273 cycles, which leaves 7 cycles
-of margin against the bound. A register added between the bands, in the
+The latency is therefore at most 2N + 276 cycles, which leaves 4 cycles
+of margin against the bound. A window with no hit gives 275 or 276
+cycles, by the same phase. A register added between the bands, in the
 spine or in the merge is taken from that margin. The testbench reports
 the least margin over a run as ``latency_margin_cycles``, and the
 largest mean hit interval within a window as ``hit_interval_cycles``.
@@ -270,7 +275,10 @@ low, the controller waits until the input register, FIFO, spine,
 partition pipelines, scan, clear and merge are all idle, holds the memory
 enables low for one cycle and then raises the BIST enables. A request
 that arrives with a window open lets words in until that window's end and
-waits until its primitive has left. On exit, complete or aborted, the
+waits until its primitive has left. A request seen during a bank clear,
+after a reset or an MBIST exit, waits for the clear to end and then goes
+straight to the entry, so ``in_ready`` stays low throughout and running
+reads 1 from the cycle in which the core sees the request. On exit, complete or aborted, the
 memory enables are held low for one cycle, the BIST enables fall, and the
 banks are cleared before ``in_ready`` rises, so no March data is left in
 a histogram.
@@ -295,8 +303,10 @@ MBIST fail (20 bits)  clk to tck  Held stable in the core while done is high, an
                                   synchronized done
 ====================  ==========  ==================================================
 
-The request is a level held in a ``tck`` register and cleared by
-``trst_n``. The core starts MBIST when it sees the level rise and aborts
+The request is a level held in a ``tck`` register, loaded on the
+falling edge in Update-DR and cleared on the falling edge in
+Test-Logic-Reset and by ``trst_n``, so it reaches the core with ``tck``
+stopped low. The core starts MBIST when it sees the level rise and aborts
 it when it sees the level fall. After a core reset the core ignores a
 request of 1 until it has seen 0, so a core reset never starts MBIST. The
 ``tck`` copies of done and fail are loaded when the synchronized done
@@ -364,9 +374,13 @@ each gate stays free for that gate's own hold.
 6. Scan
 -------
 
-Every ``clk`` flip-flop is on a scan chain. The TAP controller and its
-registers stay off the chains, because they hold the test set-up while
-the chains shift. There are eight chains at the top, from ``scan_in[k]``
+Every ``clk`` flip-flop is on a scan chain. The TAP's flip-flops run on
+``tck`` and are not on the chains, which therefore fall short of full
+scan. Putting them on would take a test-mode clock mux on ``tck``, test
+control of ``trst_n``, and the falling-edge flip-flops at the chain
+ends, and this design has none of these. No scan pattern reaches the
+TAP's controller, instruction decode, MBIST registers or ``tdo``, and
+the TAP sequences that exercise them are not fault-graded. There are eight chains at the top, from ``scan_in[k]``
 to ``scan_out[k]``. Chain k runs first through chain k mod 2 of
 partition k/2 (rounded down) and then through top segment k, so chains
 0 and 1 pass through ``u_part0`` and chains 6 and 7 through ``u_part3``.
