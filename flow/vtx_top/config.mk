@@ -221,11 +221,14 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(VTX_TOP_FLOW)/pre_global_route.tcl
 
-# Slew, setup and hold are repaired on global-route parasitics. With
-# the tree balanced to the partitions' boundary registers this converged
-# in one pass on the trial top: 70 slew items in 96 s, then 72 setup
-# endpoints to +0.012 ns with 41 buffers.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Slew, setup and hold are repaired on global-route parasitics in the
+# hook, each repair followed by a full global route, since the flow's
+# incremental route detoured the changed nets out of the strip.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(VTX_TOP_FLOW)/post_global_route.tcl
+
+# Antennas are repaired at the end of that hook, after the last route
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # ---------------------------------------------------------------------
 # Detailed route and finish

@@ -1,0 +1,70 @@
+.. =====================================================================
+.. grt_2.rst: repair at global route with full routes
+.. =====================================================================
+
+Top global route after repair
+=============================
+
+Run that stopped
+----------------
+
+``top-route-24`` built the top from the RTL with the TAP and MBIST
+mends (commit 6d9f809) on the flow of release 1.2. Its first global
+route ended with no overflow after the router had dropped the wide rule
+of four trunk nets, as in every earlier build. The flow then repaired
+slew on the global-route parasitics, legalized, and routed the changed
+nets incrementally. Timing repair started from a far worse slack than
+the first route had given, and could not recover it:
+
+.. code-block:: text
+
+   0* |  0 |  0 |  0 | 0 |  0 | +0.0% | -7.420 | -260.3 | -176.3 | 82 | u_merge.stage_bin\[10\]$_DFF_P_/D
+   final |  5 | 91 | 47 | 0 | 37 | +0.0% | -3.353 | -87.3 | -62.9 | 21 | u_merge.stage_bin\[10\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 409 hold buffers.
+
+The incremental route after the timing repair then ran for 85 minutes,
+dropping the wide rule of five more trunk nets (``clknet_trunk_root``
+among them) without reaching an end, and the run was stopped.
+
+Cause
+-----
+
+The same steps were repeated in a session of their own on the tree's
+database. After the first global route the worst setup slack was
+-1.26 ns on the merge's compare, ``u_merge.peak[91]`` to
+``u_merge.stage_bin[10]``. After the slew repair and its incremental
+route it was -8.33 ns, because one net of that path now carried 0.842 pF:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay   Time
+        1  0.842  7.883   5.037  13.953 v _05954_/Y (sg13g2_nand2_1)
+
+That net, ``_00614_``, joins two cells 150 um apart in the strip, at
+(1459.7, 1186.9) and (1607.5, 1236.1) um. Its route guides spanned x =
+936 to 1,879 um and y = 36 to 1,263 um, so the incremental route had
+taken it down a channel between partitions to the south margin and
+back. The incremental route does not move the nets already routed, and
+the strip had no free track left for it between the two cells. Timing
+repair then worked on detours of this kind, and its 456 new buffers
+overflowed the strip again.
+
+Fix
+---
+
+``flow/vtx_top/post_global_route.tcl`` now runs both repairs in the
+global-route hook, and each is followed by a full global route, which
+may rip up and reroute every net, as the first one does. The flow's own
+incremental repair is off (``SKIP_INCREMENTAL_REPAIR`` = 1). Antennas
+are repaired at the end of the hook, after the last route, since the
+flow's own antenna step runs before the hook. The first form of the
+hook stopped on ``[ERROR EST-0104] inconsistent parasitics state`` at
+its first repair, after the flow's antenna step had inserted a jumper,
+and the hook now repeats that repair after a fresh global route if it
+stops.
+
+The merge's compare is the top's tightest path in every build
+(``runs/vtx_top/boundary_skew.rst``), and in this one its capture
+register took the clock 0.97 ns before its launch register on the first
+global route, against 0.37 to 0.55 ns in earlier builds.
