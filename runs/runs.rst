@@ -128,6 +128,11 @@ spare-dry-1      f1329da  dry run, 3 PASS  \-        \-        \-         \-    
 spare-dry-2      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-3      6751656  dry run, 3 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
 spare-dry-4      2642a1d  dry run, 4 PASS  \-        \-        \-         \-        0      \-          ``vtx_part/spare_dry_run``
+part-route-26    ca65d99  GDS, views       +0.073    0         +0.090     0         0      255,364     ``tap_mbist_build``
+part-signoff-18  6d9f809  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``tap_mbist_build``
+top-route-24     6d9f809  stopped (GRT)    -3.353    -87.3     \-         \-        \-     \-          ``vtx_top/grt_2``
+part-signoff-19  e3805d7  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``tap_mbist_build``
+top-route-25     e3805d7  stopped (GRT)    -0.017    -0.0      \-         27,917    \-     \-          ``vtx_top/grt_2``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and

@@ -50,10 +50,10 @@ the strip had no free track left for it between the two cells. Timing
 repair then worked on detours of this kind, and its 456 new buffers
 overflowed the strip again.
 
-Fix
----
+Full routes after each repair
+-----------------------------
 
-``flow/vtx_top/post_global_route.tcl`` now runs both repairs in the
+``flow/vtx_top/post_global_route.tcl`` runs both repairs in the
 global-route hook, and each is followed by a full global route, which
 may rip up and reroute every net, as the first one does. The flow's own
 incremental repair is off (``SKIP_INCREMENTAL_REPAIR`` = 1). Antennas
@@ -64,7 +64,43 @@ its first repair, after the flow's antenna step had inserted a jumper,
 and the hook now repeats that repair after a fresh global route if it
 stops.
 
-The merge's compare is the top's tightest path in every build
-(``runs/vtx_top/boundary_skew.rst``), and in this one its capture
-register took the clock 0.97 ns before its launch register on the first
-global route, against 0.37 to 0.55 ns in earlier builds.
+In ``top-route-25`` the hook's first full route after the slew repair
+(115 buffers, 64 resized) ended with no overflow, from 50 tracks after
+five passes. The timing repair on it then ended as below, far nearer
+than before:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 51 endpoints with setup violations.
+       final |  8 |  72 |  52 |  0 |  43 | +0.0% | -0.017 | -0.0 | -0.0 |  1 | u_merge.stage_bin\[10\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 230 hold buffers.
+
+The full route after it did not converge. Its overflow stood at 1,580
+tracks after five passes and 1,196 after twenty, nearly all in the strip
+and at the edge of ``u_part1`` between x = 1,250 and 1,750 um, where the
+merge and the FIFO lie. The router then dropped the wide rule of eight
+trunk nets in turn, and after 25 passes of the next round the overflow
+had grown to 27,917 tracks in 20,000 cells, most of them over the
+partitions, where the horizontal capacity is zero. The run was stopped
+after 43 minutes in that route. The layout of main therefore ends at
+the tree (``4_cts.odb``), and neither form of the repair at global route
+converges on it.
+
+Cause of the setup repair
+-------------------------
+
+Nearly all of the setup repair is on the merge's compare, and the cause
+is the clock, not the logic. On the tree's database the launch register
+``u_merge.peak[90]`` takes the clock through two of the clock trim's
+delay cells (``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``,
+0.93 ns at slow), and the capture register ``u_merge.stage_bin[10]``
+through none, so the capture clock is 0.88 ns early on placement
+parasitics, and 0.97 ns on the first global route, against 0.37 to
+0.55 ns in earlier builds (``runs/vtx_top/boundary_skew.rst``). The clock trim moved the registers of the top from 2.130 to
+3.187 ns at slow to 2.389 to 3.114 ns (10% to 90% from 2.937 to
+3.035 ns), and 36 stage registers of the merge stayed from 2.466 ns up.
+The trim places delay only ahead of a whole buffer, so a register left
+early on a leaf with late neighbours stays early, and the routed top's
+ECO trims such capture registers one by one. Trimming them at the tree
+instead would remove most of this repair and its buffers from the
+strip. That change was not made or tried.

@@ -10,19 +10,29 @@ broadcast spine, the merge and a test access port. Four hardened
 partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
-The released block is release 1.2, commit ad79f53, and it is **signed
-off**. Its clean build (`runs/release_1_2.rst`) gives SIGNOFF PASS at
-both levels, with 30 checks for the partition `vtx_part`
-(`part-signoff-17`) and 31 for the top `vtx_top` (`top-signoff-15`),
-`signoff run --release` passes at both levels (`part-release-5`,
-`top-release-5`), and every project check passes on the same databases,
-flat timing of both levels, the spare coverage and the timing views'
-clock insertion included. The figures below are those of that build
-(runs `part-route-25` and `top-route-23`) unless a row names another.
-Release 1.2 adds spare cells for metal-only ECOs at both levels, a hold
-stage on the routed partition, and timing views of the top that state
-the clock insertion delay of the whole block. Releases 1.1 (commit
-c336287) and 1.0 (commit f7c9a6b) are superseded.
+Main carries three mends of the RTL of release 1.2: the TAP loads its
+instruction and the MBIST request on the falling edge of `tck`, an
+MBIST request seen during a bank clear keeps `in_ready` low into the
+run, and `MBIST_STATUS` keeps 22 bits with six lanes
+(`runs/function/tap_mbist_mends.rst`). Both levels were laid out again
+from them with `make signoff` from an empty build folder, the top's
+last run restarting from its clock tree on the flow of commit e3805d7
+(`runs/tap_mbist_build.rst`). The partition repeated
+its release 1.2 layout and signs off (`part-signoff-19`, SIGNOFF PASS,
+30 checks). The top did not get past global routing (`top-route-25`):
+after the timing repair the route no longer converged
+(`runs/vtx_top/grt_2.rst`). **Main is therefore not laid out or signed
+off at the top.**
+
+Release 1.2, commit ad79f53, is the last release, and it is **signed
+off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
+gives SIGNOFF PASS at both levels, with 30 checks for the partition
+`vtx_part` (`part-signoff-17`) and 31 for the top `vtx_top`
+(`top-signoff-15`), `signoff run --release` passes at both levels
+(`part-release-5`, `top-release-5`), and every project check passes on
+the same databases. The figures below are those of that build (runs
+`part-route-25` and `top-route-23`) unless a row names another.
+Releases 1.1 (commit c336287) and 1.0 (commit f7c9a6b) are superseded.
 
 ![Routed top level of release 1.2 (top-route-23) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
@@ -31,7 +41,10 @@ c336287) and 1.0 (commit f7c9a6b) are superseded.
 The RTL was frozen at commit 0c24076. Two changes followed with their
 reasons: the SRAM enables are held off while `scan_en` is high (design
 review finding E7), and the decoder's state keeps its own code, so that
-synthesis no longer kept an unnamed copy beside a one-hot recoding. The
+synthesis no longer kept an unnamed copy beside a one-hot recoding.
+Commit 1f54324 then mended the TAP's update edge, the MBIST start during
+a bank clear and the length of `MBIST_STATUS` with six lanes, against
+the Penkridge-VTX interface (sections 8.1 and 8.2). The
 outlines, fixed at the freeze, are those of the Penkridge-VTX
 specification (sections 1 and 7):
 
@@ -45,8 +58,9 @@ specification (sections 1 and 7):
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-15` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles | `top-signoff-15` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 14 of 14 bench items, 20 of 20 gate-level items | `top-signoff-15` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-15` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 14 of 14 bench items, 20 of 20 gate-level items; on main's RTL 16 of 16 bench items, with the cases `tap_update` and `mbist_clear` | `top-signoff-15`; `make test` on main | met |
+| `MBIST_STATUS` with `LANES` = 6 | 22 bits, fail bit 5p + m | 22 bits, fail bits of partitions 1 to 3 at 5p + m, bank 3 bits 0 | `make bench-lanes6` on main | met |
 | Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-15` | met |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-15` | met |
 | Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `part-signoff-17`, `part-release-5` | met |
@@ -69,6 +83,7 @@ specification (sections 1 and 7):
 | Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-15` | met |
 | Top static drop at the workload | 1.04% | 0.559%, with the partitions' 4 x 50.91 mW (212.38 mW in all) | `top-signoff-15` | met |
 | Top utilization, final | at most 70% | 66.3% | `make vtx_top-check-final` | met |
+| Full scan | every flip-flop on a chain | every `clk` flip-flop; the TAP's 85 `tck` flip-flops are off the chains, so no scan pattern reaches them | synthesized netlist of main | not met |
 | Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,091 flops, 0.73% | `make vtx_top-check-final` | met |
 | Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,091 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
@@ -115,8 +130,16 @@ spares moved placement at both levels, so every figure below changed.
 
 ## Closed and open
 
-Closed at this commit (release 1.2, ad79f53, and the records after it):
+Closed at this commit:
 
+- the three RTL mends of the TAP and the MBIST start, with the bench
+  cases `tap_update` and `mbist_clear` and the six-lane run
+  `make bench-lanes6`, each seen to fail on the RTL of release 1.2
+  (`runs/function/tap_mbist_mends.rst`);
+- the partition laid out again on main (`part-route-26`), SIGNOFF PASS
+  with 30 checks (`part-signoff-18`), with the figures of release 1.2;
+- the top's repair at global route, now followed each time by a full
+  global route (`runs/vtx_top/grt_2.rst`);
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section, the pair budget
   of the boundary skew and the spare cells;
@@ -142,10 +165,31 @@ Closed at this commit (release 1.2, ad79f53, and the records after it):
   spare check and their failing demonstrations, and the early sign-off
   of both levels.
 
-Open: nothing. `signoff/pending` holds no row.
+Open:
+
+- the top's layout of main. Its global route after the timing repair
+  does not converge (`top-route-25`, overflow growing to 27,917 tracks
+  when stopped), so detailed routing, the ECO, the sign-off run of the
+  top and the project's checks of the final top (scan shift, MBIST and
+  four-state reset on the final netlists, flat timing, drop, current
+  density, clock balance and views, antennas, DRC places) were not run
+  on main. The cause found is the clock trim, which left the merge's
+  capture registers up to 0.88 ns ahead of their launch registers, so
+  the timing repair spends its buffers in the fullest part of the strip;
+- full scan: the TAP's 85 flip-flops run on `tck` and are off the
+  chains, so no scan pattern reaches the TAP's controller, instruction
+  decode, MBIST registers or `tdo`, and the TAP sequences that exercise
+  them are not fault-graded (specification, section 6).
+
+`signoff/pending` holds no row.
 
 Noted and left as they are:
 
+- the interface states no limit on the MBIST start latency after the
+  falling edge of Update-DR; the bench allows 4 `clk` edges;
+- the instruction's load on the falling edge is not observable at the
+  ports while `tck` is stopped, and no bench case tells it from a load
+  on the rising edge (`runs/function/tap_mbist_mends.rst`);
 - the partition's setup margin fell from +0.539 ns to +0.073 ns with the
   spares, on the path from the time table's read register
   `u_time_table/read_data[8]` to `u_mbist/fail[0]`, which was not
