@@ -214,6 +214,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # the FIFO band that global routing stopped on congestion (GRT-0232).
 export VTX_CTS_SETUP_MARGIN = 0.15
 
+# Setup margin of the capture trims at the tree, for the merge's
+# compare, whose data path reads 0.8 ns slower at global route
+export VTX_CTS_CAPTURE_MARGIN = 0.8
+
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
 set_propagated_clock [all_clocks]
 source [file join $::env(VTX_ROOT) flow common corner_rc.tcl]
+source [file join $::env(VTX_TOP_FLOW) capture_trim.tcl]
 
 # ---------------------------------------------------------------------
 # Timing on the routed wires
@@ -121,19 +122,6 @@ proc trim_plan {} {
   return [list $trims $worst_left $target_slow $target_fast]
 }
 
-proc apply_trims {trims} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  foreach trim $trims {
-    lassign $trim pin master note
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-    lassign [$inst getLocation] x y
-    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkeco_trim -net_name clknet_eco_trim]
-    [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
-    utl::info FLW 976 "$pin: $master, $note"
-  }
-}
 
 # Each net's pins with their cells and places, to find the nets that change
 proc net_pins {block} {
@@ -266,52 +254,6 @@ utl::info FLW 991 "worst edge register after the trims: $::worst_edge"
 # ---------------------------------------------------------------------
 # Capture trims
 # ---------------------------------------------------------------------
-# The merge's compare runs about 40 gates in one cycle, and its capture
-# registers take the clock 0.3 to 0.55 ns before its launch registers
-# (top-route-16, top-route-17), more than resizing can win back. Each
-# top register that is not an edge register and misses the setup margin
-# at its data pin gets the smallest delay cell ahead of its clock pin
-# that meets the margin, or else the largest that its own launch paths
-# and its hold at fast allow.
-proc capture_trims {setup_margin} {
-  set cells {
-    sg13g2_buf_2         {0.143 0.057}
-    sg13g2_dlygate4sd1_1 {0.215 0.087}
-    sg13g2_dlygate4sd2_1 {0.292 0.124}
-    sg13g2_dlygate4sd3_1 {0.850 0.400}
-  }
-  set trims {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    set data [get_pins -quiet $name/D]
-    if {[llength $data] != 1 || [get_property $cell ref_name] eq "vtx_part"
-        || [dict exists $::top_edge_names [[sta::sta_to_db_inst $cell] getName]]} {
-      continue
-    }
-    set setup [get_property $data slack_max]
-    if {$setup >= $setup_margin} {
-      continue
-    }
-    set hold   [get_property $data slack_min]
-    set launch [get_property [get_pins $name/Q] slack_max]
-    set best ""
-    dict for {master delay} $cells {
-      lassign $delay slow fast
-      if {$launch - 1.05 * $slow < $setup_margin || $hold - 1.05 * $fast < 0.03} {
-        continue
-      }
-      set best $master
-      if {$setup + 0.95 * $slow >= $setup_margin} {
-        break
-      }
-    }
-    if {$best ne ""} {
-      lappend trims [list [get_full_name $pin] $best [format "setup %+.3f ns, hold %+.3f ns" $setup $hold]]
-    }
-  }
-  return $trims
-}
 
 # Rerouting after the ECO moved the compare's paths by up to 40 ps
 # (top-route-19, where stage_bin[17] was left untrimmed and missed by
@@ -338,7 +280,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 proc eco_repair {block setup_margin trims pins_before masters} {
   global_route -start_incremental
 
-  apply_trims $trims
+  apply_trims $trims clkeco_trim clknet_eco_trim
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
 
@@ -346,7 +288,7 @@ proc eco_repair {block setup_margin trims pins_before masters} {
   set again [capture_trims $::capture_margin]
   utl::info FLW 993 "[llength $again] capture registers trimmed again after resizing"
   if {[llength $again] > 0} {
-    apply_trims $again
+    apply_trims $again clkeco_trim clknet_eco_trim
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal -skip_size_down -skip_last_gasp
   }

@@ -301,6 +301,28 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # ---------------------------------------------------------------------
+# Capture trims
+# ---------------------------------------------------------------------
+# The clock trim delays whole branches, so a register left early on a
+# leaf with late neighbours stays early. Where such a register captures
+# the merge's compare from a trimmed one, repair spends its buffers in
+# the fullest part of the strip, so it gets a delay cell of its own
+# first, as in the routed top's ECO. The margin covers the 0.8 ns by
+# which global route read the compare's data path slower than placement
+# did (top-route-25).
+source $::env(VTX_TOP_FLOW)/capture_trim.tcl
+
+set ::top_edge_names {}
+foreach name [top_edge_registers] {
+  dict set ::top_edge_names $name 1
+}
+set capture [capture_trims $::env(VTX_CTS_CAPTURE_MARGIN)]
+utl::info FLW 994 "[llength $capture] capture registers to trim at the tree"
+apply_trims $capture clktrim_capture clknet_trim_capture
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------
 # Setup and hold repair
 # ---------------------------------------------------------------------
 repair_timing_helper -setup_margin $::env(VTX_CTS_SETUP_MARGIN)
