@@ -27,6 +27,8 @@ same partition (34 minutes against 15). The runs are listed below.
                     ``make signoff`` of commit e3805d7
    top-route-25     top from the tree of ``top-route-24`` on the flow of         stopped at global route
                     commit e3805d7
+   top-route-26     top from its placement, with capture trims at the tree       detailed route not finished
+                    (commit c8aef9a)
    ===============  ===========================================================  ========================
 
 2. Partition
@@ -69,12 +71,18 @@ the router had dropped the wide rule of four clock trunk nets
 (GRT-0273). The third, after the timing repair's 282 new buffers,
 dropped the rule of eight and still did not converge, and the run was
 stopped after 43 minutes in it, with the overflow growing
-(``runs/vtx_top/grt_2.rst``). The top of main is therefore not laid out
-past its clock tree, and is not signed off. The cause found is the
-clock trim, which left the merge's capture registers up to 0.88 ns
-ahead of their launch registers, so that the repair at global route
-spends its buffers on the merge's compare in the fullest part of the
-strip.
+(``runs/vtx_top/grt_2.rst``). The cause found is the clock trim,
+which left the merge's capture registers up to 0.88 ns ahead of their
+launch registers, so that the repair at global route spent its buffers
+on the merge's compare in the fullest part of the strip.
+
+``top-route-26`` trims those capture registers at the tree (commit
+c8aef9a). Its repair at global route met setup (+0.015 ns) with 10
+buffers and 70 hold buffers, and its last global route ended with no
+overflow. But the global route then held 44 nets whose guides reach
+more than 300 um beyond their pins, up to 1.93 mm, and the worst setup
+slack at the end of the stage was -11.27 ns on ``u_merge.stage_sum[16]``.
+Its detailed route was started on that database and not finished. The top of main is therefore not signed off.
 
 4. Not run
 ----------

@@ -103,4 +103,41 @@ The trim places delay only ahead of a whole buffer, so a register left
 early on a leaf with late neighbours stays early, and the routed top's
 ECO trims such capture registers one by one. Trimming them at the tree
 instead would remove most of this repair and its buffers from the
-strip. That change was not made or tried.
+strip.
+
+Capture trims at the tree
+-------------------------
+
+Commit c8aef9a runs the ECO's capture trims in the tree's hook as well,
+ahead of the repair there, with a setup margin of 0.8 ns, the amount by
+which global route read the compare's data path slower than placement.
+``top-route-26`` rebuilt the top from its placement with them:
+
+.. table:: Repairs with and without capture trims at the tree
+
+   ===============================================  ==============  ==============
+   Figure                                           top-route-25    top-route-26
+   ===============================================  ==============  ==============
+   Capture registers trimmed at the tree            0               73
+   Tree repair, setup at its end, buffers           +0.090 ns, 59   +0.151 ns, 24
+   Setup endpoints at global route before repair    51              21
+   Global route repair, setup at its end            -0.017 ns       +0.015 ns
+   Buffers for setup, hold at global route          52, 230         10, 70
+   Overflow of the last route, after five passes    1,580           62
+   Last route                                       did not end     no overflow
+   ===============================================  ==============  ==============
+
+The last route ended with no overflow, after dropping the wide rule of
+five trunk nets, and the antenna repair after it found 62 violations and
+left none. Yet the worst setup slack at the end of the stage was
+-11.27 ns, on ``u_merge.stage_sum[16]``, with an arrival of 22.0 ns. A
+scan of the routed guides found 44 nets whose guides reach more than
+300 um beyond their pins' bounding box, up to 1.93 mm
+(``pk_peak[151]``, pins 252 um apart, guides over 2,182 um), clock nets
+of the merge and the FIFO among them. The first global route of the
+same tree (``top-route-25``) already had 19 such nets, up to 1.25 mm,
+so the router settles the strip's overflow by sending nets round
+through the channels, and whether the last route or the antenna repair's
+reroute made the worst detours was not separated. A check of the
+detours after each route, and room for the strip's horizontal wires,
+are the next steps.

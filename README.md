@@ -15,14 +15,16 @@ instruction and the MBIST request on the falling edge of `tck`, an
 MBIST request seen during a bank clear keeps `in_ready` low into the
 run, and `MBIST_STATUS` keeps 22 bits with six lanes
 (`runs/function/tap_mbist_mends.rst`). Both levels were laid out again
-from them with `make signoff` from an empty build folder, the top's
-last run restarting from its clock tree on the flow of commit e3805d7
-(`runs/tap_mbist_build.rst`). The partition repeated
-its release 1.2 layout and signs off (`part-signoff-19`, SIGNOFF PASS,
-30 checks). The top did not get past global routing (`top-route-25`):
-after the timing repair the route no longer converged
-(`runs/vtx_top/grt_2.rst`). **Main is therefore not laid out or signed
-off at the top.**
+from them with `make signoff` from an empty build folder
+(`runs/tap_mbist_build.rst`). The partition repeated its release 1.2
+layout and signs off (`part-signoff-19`, SIGNOFF PASS, 30 checks). The
+top did not close. On the flow of release 1.2 its global route after
+the timing repair did not converge (`top-route-24`, `top-route-25`).
+With the merge's capture registers trimmed at the clock tree (commit
+c8aef9a, `top-route-26`) the route converged and met setup, but 44 nets
+were sent round through the channels, one path then missing setup by
+11.27 ns (`runs/vtx_top/grt_2.rst`). Its detailed route was not finished. **Main is therefore not
+signed off at the top.**
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
 off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
@@ -139,7 +141,9 @@ Closed at this commit:
 - the partition laid out again on main (`part-route-26`), SIGNOFF PASS
   with 30 checks (`part-signoff-18`), with the figures of release 1.2;
 - the top's repair at global route, now followed each time by a full
-  global route (`runs/vtx_top/grt_2.rst`);
+  global route, and capture trims at the clock tree, which took the
+  repair at global route from 52 buffers and 230 hold buffers to 10 and
+  70 (`runs/vtx_top/grt_2.rst`);
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section, the pair budget
   of the boundary skew and the spare cells;
@@ -167,15 +171,14 @@ Closed at this commit:
 
 Open:
 
-- the top's layout of main. Its global route after the timing repair
-  does not converge (`top-route-25`, overflow growing to 27,917 tracks
-  when stopped), so detailed routing, the ECO, the sign-off run of the
-  top and the project's checks of the final top (scan shift, MBIST and
-  four-state reset on the final netlists, flat timing, drop, current
-  density, clock balance and views, antennas, DRC places) were not run
-  on main. The cause found is the clock trim, which left the merge's
-  capture registers up to 0.88 ns ahead of their launch registers, so
-  the timing repair spends its buffers in the fullest part of the strip;
+- the top's layout of main. With capture trims at the tree
+  (`top-route-26`) the global route converges and the repair meets
+  setup, but the strip's overflow is settled by 44 long detours, and
+  one path misses setup by 11.27 ns at global route. The sign-off run of
+  the top and the project's checks of the final top (scan shift, MBIST
+  and four-state reset on the final netlists, flat timing, drop,
+  current density, clock balance and views, antennas, DRC places) were
+  not run on main;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
