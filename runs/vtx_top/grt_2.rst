@@ -137,7 +137,8 @@ scan of the routed guides found 44 nets whose guides reach more than
 of the merge and the FIFO among them. The first global route of the
 same tree (``top-route-25``) already had 19 such nets, up to 1.25 mm,
 so the router settles the strip's overflow by sending nets round
-through the channels, and whether the last route or the antenna repair's
-reroute made the worst detours was not separated. A check of the
-detours after each route, and room for the strip's horizontal wires,
-are the next steps.
+through the channels. The antenna repair placed 12 diodes, and none of
+the six worst detoured nets that were looked up carries one, so the
+detours come from the route itself. Room for the strip's horizontal
+wires, and a check of the detours after each route, are the next
+steps.
