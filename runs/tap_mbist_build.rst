@@ -27,7 +27,7 @@ same partition (34 minutes against 15). The runs are listed below.
                     ``make signoff`` of commit e3805d7
    top-route-25     top from the tree of ``top-route-24`` on the flow of         stopped at global route
                     commit e3805d7
-   top-route-26     top from its placement, with capture trims at the tree       detailed route not finished
+   top-route-26     top from its placement, with capture trims at the tree       stopped in detailed route
                     (commit c8aef9a)
    ===============  ===========================================================  ========================
 
@@ -82,7 +82,10 @@ buffers and 70 hold buffers, and its last global route ended with no
 overflow. But the global route then held 44 nets whose guides reach
 more than 300 um beyond their pins, up to 1.93 mm, and the worst setup
 slack at the end of the stage was -11.27 ns on ``u_merge.stage_sum[16]``.
-Its detailed route was started on that database and not finished. The top of main is therefore not signed off.
+Its detailed route on that database left 15,503 violations after the
+first pass, 3,168 after the second and 3,106 after the third, 30
+minutes in, where release 1.2's top had routed clean in 17 minutes on
+a faster machine, and it was stopped there. The top of main is therefore not signed off.
 
 4. Not run
 ----------

@@ -139,6 +139,7 @@ same tree (``top-route-25``) already had 19 such nets, up to 1.25 mm,
 so the router settles the strip's overflow by sending nets round
 through the channels. The antenna repair placed 12 diodes, and none of
 the six worst detoured nets that were looked up carries one, so the
-detours come from the route itself. Room for the strip's horizontal
-wires, and a check of the detours after each route, are the next
-steps.
+detours come from the route itself. The detailed route that followed
+converged slowly (15,503, 3,168 and 3,106 violations after its first
+three passes) and was stopped. Room for the strip's horizontal wires,
+and a check of the detours after each route, are the next steps.

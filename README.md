@@ -23,7 +23,8 @@ the timing repair did not converge (`top-route-24`, `top-route-25`).
 With the merge's capture registers trimmed at the clock tree (commit
 c8aef9a, `top-route-26`) the route converged and met setup, but 44 nets
 were sent round through the channels, one path then missing setup by
-11.27 ns (`runs/vtx_top/grt_2.rst`). Its detailed route was not finished. **Main is therefore not
+11.27 ns (`runs/vtx_top/grt_2.rst`). Its detailed route still had
+3,106 violations after three passes and was stopped. **Main is therefore not
 signed off at the top.**
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
@@ -151,7 +152,7 @@ Closed at this commit:
 - the RTL of both levels at full size, with `LANES` = 8;
 - constraints by level and mode (`constraints/`), with `scan_en` free in
   `shift` and budgeted at 40% of the cycle by the locked top limits;
-- the flow of both levels to GDS (`flow/`), with scan, spare groups, the
+- the flow of both levels (`flow/`), to GDS at release 1.2, with scan, spare groups, the
   partition's hold stage on the routed wires and its views one corner a
   session, the top's abstract and timing views with the block's `clk`
   insertion delay, and the fourth clock plan with the top's ECO;
@@ -161,7 +162,8 @@ Closed at this commit:
   (`runs/release_1_2.rst`);
 - the spare dry run on the routed partition, a metal-only patch judged
   by its own sign-off configuration and discarded
-  (`runs/vtx_part/spare_dry_run.rst`);
+  (`runs/vtx_part/spare_dry_run.rst`); the partition of main repeats
+  the layout it was made on;
 - the project's own checks (`signoff/checks/`, `flow/common/`), each
   shown failing on a bad input;
 - CI: function checks and mutants, the partition flow through placement
@@ -174,7 +176,9 @@ Open:
 - the top's layout of main. With capture trims at the tree
   (`top-route-26`) the global route converges and the repair meets
   setup, but the strip's overflow is settled by 44 long detours, and
-  one path misses setup by 11.27 ns at global route. The sign-off run of
+  one path misses setup by 11.27 ns at global route. Its detailed
+  route had 3,106 violations after three passes and was stopped. The
+  sign-off run of
   the top and the project's checks of the final top (scan shift, MBIST
   and four-state reset on the final netlists, flat timing, drop,
   current density, clock balance and views, antennas, DRC places) were
