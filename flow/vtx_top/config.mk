@@ -109,16 +109,22 @@ export VTX_RAIL_MIN_WIDTH = 70
 # ---------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
-# With VTX_FIFO_TILES = 1 the FIFO's entries stand in tiles of their
-# own, held while the rest is placed around them and freed after global
-# placement. It fixed the entries' clock slew on the tree, but the
-# routed top detoured clock nets around the tiles (one leaf net to the
-# merge's clock gate carried 0.94 pF) and missed hold by 2.6 ns, so it
-# is off by default.
-VTX_FIFO_TILES ?= 0
+# The FIFO's entries stand in tiles of their own, held while the rest
+# is placed around them and freed after global placement. Left to the
+# placer, each entry's 32 registers spread over most of the strip, and
+# the entries' clock trees alone crossed the strip's middle 130 times.
+# Each tile is two slots wide and 17 rows high, so that every data bit
+# runs along one row, and the tiles stand in one row, spread over
+# 1,300 um on either side of the stream pins, so that the merge and the
+# spine fit between them.
+VTX_FIFO_TILES ?= 1
 ifeq ($(VTX_FIFO_TILES),1)
   export PRE_GLOBAL_PLACE_TCL  = $(VTX_TOP_FLOW)/fifo_place.tcl
   export POST_GLOBAL_PLACE_TCL = $(VTX_TOP_FLOW)/fifo_release.tcl
+  export VTX_FIFO_TILE_SLOTS   = 2
+  export VTX_FIFO_TILE_ROWS    = 17
+  export VTX_FIFO_SLOT_SITES   = 50
+  export VTX_FIFO_SPAN         = 1300
 endif
 
 # A site of padding on each side of every cell, in global and detailed

@@ -14,6 +14,13 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+proc env_default {name value} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $value
+}
+
 # ---------------------------------------------------------------------
 # Entries by query
 # ---------------------------------------------------------------------
@@ -81,15 +88,16 @@ set stream_east [tcl::mathfunc::max {*}$stream_x]
 # the strip are left to the spine's second stage, the merge's peak
 # registers and the partition clock trunks, which serve the partition
 # pins below.
-set slot_sites   54
-set tile_slots   3
-set tile_rows    11
+set slot_sites   [env_default VTX_FIFO_SLOT_SITES 54]
+set tile_slots   [env_default VTX_FIFO_TILE_SLOTS 3]
+set tile_rows    [env_default VTX_FIFO_TILE_ROWS 11]
 set spacer_rows  3
 set free_rows    3
 set gap_margin   40.0
 
 set slot_width   [expr {$slot_sites * $site_width}]
 set tile_width   [expr {$tile_slots * $slot_width}]
+set fifo_span    [env_default VTX_FIFO_SPAN 0]
 set tile_pitch   [expr {$tile_rows + $spacer_rows}]
 set middle_row   [expr {$tile_rows / 2}]
 set middle_slot  [expr {$tile_slots / 2}]
@@ -118,6 +126,18 @@ set gap_west   [expr {$stream_west - round($gap_margin * $dbu)}]
 set gap_east   [expr {$stream_east + round($gap_margin * $dbu)}]
 set gap_west   [expr {$row_origin + ($gap_west - $row_origin) / $site_width * $site_width}]
 set gap_east   [expr {$row_origin + ($gap_east - $row_origin + $site_width - 1) / $site_width * $site_width}]
+
+# Tile columns stand side by side, or spread evenly over VTX_FIFO_SPAN
+# um on either side of the gap, so that other logic can stand between
+# them
+set column_pitch $tile_width
+if {$fifo_span > 0 && $half_columns > 1} {
+  set spread [expr {(round($fifo_span * $dbu) - $tile_width) / ($half_columns - 1)}]
+  set spread [expr {$spread / $site_width * $site_width}]
+  if {$spread > $column_pitch} {
+    set column_pitch $spread
+  }
+}
 
 proc place_fixed {inst row x} {
   $inst setOrient [$row getOrient]
@@ -159,9 +179,9 @@ foreach entry $entries {
   set column   [expr {$position / $tile_stack}]
   set stack    [expr {$position % $tile_stack}]
   if {$half == 0} {
-    set tile_west [expr {$gap_west - ($column + 1) * $tile_width}]
+    set tile_west [expr {$gap_west - $column * $column_pitch - $tile_width}]
   } else {
-    set tile_west [expr {$gap_east + $column * $tile_width}]
+    set tile_west [expr {$gap_east + $column * $column_pitch}]
   }
   set first_row [expr {$free_rows + $stack * $tile_pitch}]
 
@@ -186,8 +206,8 @@ foreach entry $entries {
   incr index
 }
 
-set fifo_west [expr {($gap_west - $half_columns * $tile_width) / double($dbu)}]
-set fifo_east [expr {($gap_east + $half_columns * $tile_width) / double($dbu)}]
+set fifo_west [expr {($gap_west - ($half_columns - 1) * $column_pitch - $tile_width) / double($dbu)}]
+set fifo_east [expr {($gap_east + ($half_columns - 1) * $column_pitch + $tile_width) / double($dbu)}]
 utl::info FLW 984 [format "FIFO: %d entries of %d registers in tiles of %.2f x %.2f um, %d high, from x = %.1f to %.1f um with a gap from %.1f to %.1f um" \
   [llength $entries] $width [expr {$tile_width / double($dbu)}] [expr {$tile_rows * $row_height / double($dbu)}] \
   $tile_stack $fifo_west $fifo_east [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}]]

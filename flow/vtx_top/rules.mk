@@ -8,7 +8,9 @@ VTX_TOP_WORK    := $(VTX_TOP_ROOT)/build/vtx_top
 VTX_TOP_RESULTS := $(VTX_TOP_WORK)/results/ihp-sg13g2/vtx_top/base
 VTX_TOP_FINAL   := $(VTX_TOP_RESULTS)
 VTX_TOP_VIEWS   := $(VTX_TOP_WORK)/views
-VTX_TOP_THREADS ?= 8
+# Pinned, since placement and routing repeat exactly only at one
+# thread count
+VTX_TOP_THREADS ?= 7
 
 VTX_TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(VTX_TOP_FLOW)/config.mk WORK_HOME=$(VTX_TOP_WORK) \
