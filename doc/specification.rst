@@ -475,15 +475,21 @@ x = 23.52, 957.60, 1,891.68 and 2,825.76 um, with their south edges at
 
 The hit FIFO is placed entry by entry, because each entry has a clock
 gate of its own. Each entry's 32 registers and their read-mux gates
-stand in a tile of 3 slots by 11 rows (77.76 x 41.58 um) around the
-entry's clock gate, with every bit in the same slot of every tile. The
-48 tiles form two halves of 24, two tiles high, on either side of the
-stream pins, where the decoder's input register and the spine's first
-stage are placed. The three lowest rows of the strip stay free for the
-spine's second stage, the merge's peak registers and the partition
-clock trunks. The tiles are held during global placement and freed
-before legalization, so that repair and the clock tree treat their
-cells like any other.
+stand in a tile of 2 slots by 17 rows (48.00 x 64.26 um) around the
+entry's clock gate, with every bit in the same slot of every tile, so
+that each data bit runs along one row of the strip. The 48 tiles stand
+in one row, 24 on either side of the stream pins, spread evenly from
+x = 425.3 to 3,325.4 um, and the decoder's input register and the
+spine's first stage are placed in the gap under the pins. The three
+lowest rows of the strip stay free for the spine's second stage, the
+merge's peak registers and the partition clock trunks, and the eleven
+rows above the tiles and the room between them hold the rest of the
+strip's logic. The
+tiles are held during global placement and freed before legalization,
+so that repair and the clock tree treat their cells like any other.
+Placed bit by bit instead, each entry's tree crossed most of the strip,
+and clock nets made up a third of the nets that cross the strip's
+middle.
 
 7.3 Utilization
 ~~~~~~~~~~~~~~~

@@ -134,6 +134,9 @@ top-route-24     6d9f809  stopped (GRT)    -3.353    -87.3     \-         \-    
 part-signoff-19  e3805d7  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``tap_mbist_build``
 top-route-25     e3805d7  stopped (GRT)    -0.017    -0.0      \-         27,917    \-     \-          ``vtx_top/grt_2``
 top-route-26     c8aef9a  stopped (DRT)    -11.27    \-        -1.97      0         3,106  \-          ``vtx_top/grt_2``
+top-grt-5        ec09ec1  stopped (GRT)    \-        \-        \-         overflow  \-     \-          ``vtx_top/grt_3``
+top-grt-6        ec09ec1  stopped (GRT)    +0.015    \-        \-         0         \-     \-          ``vtx_top/grt_3``
+top-grt-7        2afc10b  global route     -0.32     \-        +0.04      0         \-     \-          ``vtx_top/grt_3``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
