@@ -137,6 +137,8 @@ top-route-26     c8aef9a  stopped (DRT)    -11.27    \-        -1.97      0     
 top-grt-5        ec09ec1  stopped (GRT)    \-        \-        \-         overflow  \-     \-          ``vtx_top/grt_3``
 top-grt-6        ec09ec1  stopped (GRT)    +0.015    \-        \-         0         \-     \-          ``vtx_top/grt_3``
 top-grt-7        2afc10b  global route     -0.32     \-        +0.04      0         \-     \-          ``vtx_top/grt_3``
+top-route-27     2afc10b  GDS (ECO)        +0.069    0         +0.020     0         0      272,690     ``vtx_top/grt_3``
+top-signoff-16   2afc10b  sign-off PASS    +0.069    0         +0.020     \-        0      272,690     ``vtx_top/grt_3``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -243,3 +245,11 @@ final DEFs equal those of the build of 5405b09.
 The ``spare-dry`` runs patched a copy of the routed partition of
 ``part-route-24``, and were discarded. Their stage column counts
 the sign-off checks that passed of frozen, routing, drc and antenna.
+
+The runs from ``top-grt-5`` to ``top-route-27`` placed the top of the
+build of ``part-route-26`` again from its synthesis and floorplan, each
+in a build folder of its own on seven threads (``vtx_top/grt_3``).
+``top-route-27`` then went on in ``build/``, and ``top-signoff-16``
+judged it with ``--record`` against ``part-signoff-19``. Its hold is
+the fast corner's. The two project checks that it fails stand in
+``signoff/pending``.

@@ -91,3 +91,72 @@ come from the global-route stage of each run.
 The tree's repair aims at a setup margin of 0.15 ns. Signal nets across the middle rose from about 230 to 330,
 since each data bit now crosses the FIFO, but far less than the clock
 crossings fell.
+
+Route and ECO
+-------------
+
+``top-route-27`` went on from that global route in ``build/`` on seven
+threads. The route stage took 53 min 17 s. Detailed routing reached no
+violation in seven passes (8,250 after the first) in 12 min 18 s, and
+its antenna round another four passes. The ECO then read the routed
+top as below, trimmed the clock of 176 edge registers, changed 219
+nets and routed them in five passes (2,315 violations after the first):
+
+.. code-block:: text
+
+   [INFO FLW-0971] before the ECO: setup 0.187 ns, hold 0.031 ns, 0 slew, 0 capacitance items
+   [INFO FLW-0990] 9 clock buffers ahead of late edge registers, 4 resized, 0.232 ns left
+   [INFO FLW-0991] worst edge register after the trims: u_spine.bc_data\[33\]$_DFFE_PP_ (+0.216 ns slow, +0.072 ns fast before any trim)
+   [INFO FLW-0973] 219 nets changed by the ECO
+   [INFO FLW-0971] after the ECO: setup 0.069 ns, hold 0.020 ns, 0 slew, 0 capacitance items
+
+Sign-off and the project's checks
+---------------------------------
+
+``top-signoff-16`` is the full sign-off of that database, run with
+``--record``, against the partition's ``part-signoff-19``:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 145 s
+   PASS  lvs          10 of 10 items passed, 617 s
+   SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its setup slack is +0.069 ns at slow (``u_merge.peak[99]`` to
+``u_merge.stage_sum[16]``), hold +0.120, +0.072 and +0.020 ns at slow,
+typical and fast, power 213.74 mW and static drop 0.563%. The project's
+checks were run on the same databases. Scan shift, MBIST, four-state
+reset, total drop, current density, trunks, the strict antenna check
+(no item at either level), DRC places, pins, clock balance and the
+final target checks pass. Two do not:
+
+.. code-block:: text
+
+   top      to u_part1    158 pairs  skew  -0.212 to   0.119 ns
+   worst -0.212 ns, u_spine.bc_data[33]$_DFFE_PP_/CLK (3.900 ns) to u_part1/u_time_table/value[1]$_DFF_P_/CLK (3.688 ns)
+   CHECK FAIL flat_timing func slow_1p08V_125C: boundary skew -0.212 ns over 0.150
+   CHECK FAIL flat_timing: 9 of 9 runs fail
+
+   Error: clock_tree.tcl, 68 u_spine.stage_data[12]$_DFF_P_/CLK: clock arrival 4.284388848288019 ns is outside the half period
+
+The top's tree comes later and wider with the tiles: before its trims
+the registers took the clock from 2.692 to 3.840 ns at slow, against
+2.130 to 3.187 ns in ``top-route-26``, and the trunk's delay follows
+it, so the block's registers now sit at about 3.7 ns. The boundary
+pairs at slow then span 0.338 ns, more than the 0.300 ns that the
+0.150-ns bound allows on both sides, so no shift of the partitions'
+clock can meet it. The early capture registers are the merge's
+``u_merge.peak`` registers, which the ECO may not trim, since they
+launch the compare that holds the top's least setup margin. The late
+launch registers are spine registers that the ECO's buffer resizing
+could not bring forward. The view generator's guard takes an arrival
+beyond half the period as a sign of an inverting tree, which a tree of
+this length breaks. Both stand in ``signoff/pending``.
+
+Repeat
+------
+
+``top-route-28`` rebuilt the top from synthesis in a clean clone of
+commit 35561c3, on seven threads, with the partition views of
+``part-route-26``. Its databases up to the tree have the same checksums
+as those of ``top-route-27`` (``4_1_cts`` a5c82b8252a0074f92bb).

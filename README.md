@@ -15,29 +15,28 @@ instruction and the MBIST request on the falling edge of `tck`, an
 MBIST request seen during a bank clear keeps `in_ready` low into the
 run, and `MBIST_STATUS` keeps 22 bits with six lanes
 (`runs/function/tap_mbist_mends.rst`). Both levels were laid out again
-from them with `make signoff` from an empty build folder
-(`runs/tap_mbist_build.rst`). The partition repeated its release 1.2
-layout and signs off (`part-signoff-19`, SIGNOFF PASS, 30 checks). The
-top did not close. On the flow of release 1.2 its global route after
-the timing repair did not converge (`top-route-24`, `top-route-25`).
-With the merge's capture registers trimmed at the clock tree (commit
-c8aef9a, `top-route-26`) the route converged and met setup, but 44 nets
-were sent round through the channels, one path then missing setup by
-11.27 ns (`runs/vtx_top/grt_2.rst`). Its detailed route still had
-3,106 violations after three passes and was stopped. **Main is therefore not
-signed off at the top.**
+from them. The partition repeated its release 1.2 layout
+(`part-route-26`) and gives SIGNOFF PASS with 30 checks
+(`part-signoff-19`). The top now places each FIFO entry in a tile of
+its own (commit 2afc10b), which took the clock trees out of the strip's
+horizontal tracks, and it routed with no violation (`top-route-27`,
+`runs/vtx_top/grt_3.rst`). Its sign-off run gives SIGNOFF PASS with
+30 checks (`top-signoff-16`). Two of the project's own checks fail on
+it: flat timing finds a boundary skew of -0.212 ns at slow against
+0.150 ns, and the generator of the top's view clock figures stops on a
+clock arrival longer than half the period, so the top's timing views
+and the hand-off cannot be made. **Main is therefore not signed off.**
+Both misses stand in `signoff/pending`. The figures below are those of
+main's build at commit 2afc10b unless a row names another run.
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
 off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
-gives SIGNOFF PASS at both levels, with 30 checks for the partition
-`vtx_part` (`part-signoff-17`) and 31 for the top `vtx_top`
-(`top-signoff-15`), `signoff run --release` passes at both levels
-(`part-release-5`, `top-release-5`), and every project check passes on
-the same databases. The figures below are those of that build (runs
-`part-route-25` and `top-route-23`) unless a row names another.
-Releases 1.1 (commit c336287) and 1.0 (commit f7c9a6b) are superseded.
+gives SIGNOFF PASS at both levels, `signoff run --release` passes at
+both levels (`part-release-5`, `top-release-5`), and every project
+check passes on the same databases. Releases 1.1 (commit c336287) and
+1.0 (commit f7c9a6b) are superseded.
 
-![Routed top level of release 1.2 (top-route-23) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
+![Routed top level of main (top-route-27) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -60,76 +59,69 @@ specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-15` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-15` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 14 of 14 bench items, 20 of 20 gate-level items; on main's RTL 16 of 16 bench items, with the cases `tap_update` and `mbist_clear` | `top-signoff-15`; `make test` on main | met |
-| `MBIST_STATUS` with `LANES` = 6 | 22 bits, fail bit 5p + m | 22 bits, fail bits of partitions 1 to 3 at 5p + m, bank 3 bits 0 | `make bench-lanes6` on main | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-15` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-15` | met |
-| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` PASS | `part-signoff-17`, `part-release-5` | met |
-| Partition setup, extracted, slow corner | at least 0 ns | +0.073 ns | `part-signoff-17` | met |
-| Partition hold, extracted, every corner | at least +0.020 ns | +0.207 ns (slow), +0.202 ns (typ), +0.090 ns (fast) | `part-signoff-17` | met |
-| Partition port skew, `func` at slow | at most 0.5 ns | 0.111 ns | `part-signoff-17` | met |
-| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-17` | met |
-| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-17` | met |
-| Partition boundary registers, spread | 60 ps | 22 ps (slow), 17 ps (fast) | `part-route-25` views | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-16` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-16` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 16 of 16 bench items, with the cases `tap_update` and `mbist_clear`, and 24 of 24 gate-level items | `top-signoff-16` | met |
+| `MBIST_STATUS` with `LANES` = 6 | 22 bits, fail bit 5p + m | 22 bits, fail bits of partitions 1 to 3 at 5p + m, bank 3 bits 0 | `make bench-lanes6` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-16` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-16` | met |
+| Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `part-signoff-19` | met |
+| Partition setup, extracted, slow corner | at least 0 ns | +0.073 ns | `part-signoff-19` | met |
+| Partition hold, extracted, every corner | at least +0.020 ns | +0.207 ns (slow), +0.202 ns (typ), +0.090 ns (fast) | `part-signoff-19` | met |
+| Partition port skew, `func` at slow | at most 0.5 ns | 0.111 ns | `part-signoff-19` | met |
+| Partition DRC, LVS, antennas, router violations | none | none | `part-signoff-19` | met |
+| Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-19` | met |
+| Partition boundary registers, spread | 60 ps | 22 ps (slow), 17 ps (fast) | `part-route-25` views, whose layout `part-route-26` repeats | met |
 | Partition utilization, final | at most 70% | 66.8% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS | `top-signoff-15`, `top-release-5` | met |
-| Top detailed route and ECO | 0 violations | 0; the route stage took 16 min 56 s on eight threads, with the ECO trimming the clock of 50 registers and changing 85 nets | `top-route-23` | met |
-| Top setup, extracted, slow corner | at least 0 ns | +0.091 ns (-0.198 ns before the ECO) | `top-signoff-15` | met |
-| Top hold, extracted | at least 0 ns | +0.086 ns (slow), +0.055 ns (typ), +0.033 ns (fast) | `top-signoff-15` | met |
-| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.303 ns (`scan_en` to `scan_out[7]`), +10.138 ns to `u_part3/scan_en` | `top-signoff-15` | met |
-| Top recovery of `rst_n` | at least 0 ns | met | `top-signoff-15` | met |
-| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-15` | met |
-| Top clock slew at typ | at most 150 ps | 126.0 ps, no clock pin over | `top-signoff-15` | met |
-| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-15` | met |
-| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-15` | met |
-| Top static drop at the workload | 1.04% | 0.559%, with the partitions' 4 x 50.91 mW (212.38 mW in all) | `top-signoff-15` | met |
-| Top utilization, final | at most 70% | 66.3% | `make vtx_top-check-final` | met |
-| Full scan | every flip-flop on a chain | every `clk` flip-flop; the TAP's 85 `tck` flip-flops are off the chains, so no scan pattern reaches them | synthesized netlist of main | not met |
-| Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,091 flops, 0.73% | `make vtx_top-check-final` | met |
-| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,091 flops, 108 SRAM enables held low | `make check-sim` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-signoff-16` | met |
+| Top detailed route and ECO | 0 violations | 0; the route stage took 53 min 17 s on seven threads, with the ECO trimming the clock of 176 registers and changing 219 nets | `top-route-27` | met |
+| Top setup, extracted, slow corner | at least 0 ns | +0.069 ns (the ECO read +0.187 ns before its trims) | `top-signoff-16` | met |
+| Top hold, extracted | at least 0 ns | +0.120 ns (slow), +0.072 ns (typ), +0.020 ns (fast) | `top-signoff-16` | met |
+| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.482 ns (`scan_en` to `scan_out[4]`), +11.927 ns to `u_part3/scan_en` | `top-signoff-16` | met |
+| Top recovery of `rst_n` | at least 0 ns | +3.409 ns | `top-signoff-16` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-16` | met |
+| Top clock slew at typ | at most 150 ps | 100.9 ps, no clock pin over | `top-signoff-16` | met |
+| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-16` | met |
+| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-16` | met |
+| Top static drop at the workload | 1.04% | 0.563%, with the partitions' 4 x 50.91 mW (213.74 mW in all) | `top-signoff-16` | met |
+| Top utilization, final | at most 70% | 62.2% | `make vtx_top-check-final` | met |
+| Full scan | every flip-flop on a chain | every `clk` flip-flop; the TAP's 85 `tck` flip-flops are off the chains, so no scan pattern reaches them | synthesized netlist | not met |
+| Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,092 flops, 0.82% | `make vtx_top-check-final` | met |
+| Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,092 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 pass; boundary skew 0.133 ns (slow), -0.056 ns (typ), -0.096 ns (fast) against 0.150 ns | `make check-power` | met |
-| Top clock balance against the boundary registers | within 150 ps | 0.082 ns (slow), 0.055 ns (fast) | `make vtx_top-balance` | met |
-| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | equal to five decimals at all three corners; 1.614 to 3.334 ns at slow | `make check-views` | met |
-| Static drop of both levels at 1.25 times the workload | 2% | 0.80% | `make check-power` | met |
-| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 39% of that (top), 43% (partition) | `make check-power` | met |
-| Clock trunks, rule and average current | double width and spacing | met on all 10 trunk nets | `make check-power` | met |
-| Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | none over; 10 items at 200.92 of 200 at the top (one gate by the test pins) stand | `make check-antenna` | met |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 0 of 9 pass; setup and hold are met, but the boundary skew is -0.212 ns (slow), -0.152 ns (typ), -0.157 ns (fast) against 0.150 ns | `make check-power` | not met |
+| Top clock balance against the boundary registers | within 150 ps | 0.005 ns (slow), 0.078 ns (fast) | `make vtx_top-balance` | met |
+| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | not measured: the views' generator stops on a 4.284-ns arrival at slow, beyond the half period that it accepts | `make check-views` | not met |
+| Static drop of both levels at 1.25 times the workload | 2% | 0.81% | `make check-power` | met |
+| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 35% of that (top), 43% (partition) | `make check-power` | met |
+| Clock trunks, rule and average current | double width and spacing | met on all 11 trunk nets | `make check-power` | met |
+| Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | none over 200 at either level | `make check-antenna` | met |
 | DRC markers of the top outside the kit SRAMs | none that the whole layout repeats | none | `make check-drc-places` | met |
 | Pin order, edges and supply taps | as specified | 69 north pins in order, 23 west, 5 taps a rail | `make check-pins` | met |
-| Spare cells for metal-only ECOs, area | about 1.5% of the cell area (check: 1.2% to 2.0%) | 1.52% (partition, 17 groups), 1.49% (top, 19 groups) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
-| Spare coverage, farthest placed cell from a group | at most 150 um | 126.2 um (partition), 119.1 um (top) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
+| Spare cells for metal-only ECOs, area | about 1.5% of the cell area (check: 1.2% to 2.0%) | 1.52% (partition, 17 groups), 1.59% (top, 19 groups) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
+| Spare coverage, farthest placed cell from a group | at most 150 um | 126.2 um (partition), 123.3 um (top) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
 | Spare dry run: metal-only patch judged by frozen (base layers), routing, DRC and antenna | all pass | all pass; Metal2, Metal3, Via1 and Via2 changed | `spare-dry-4` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
-| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,295, 11,505, 14,609; block 51,719, 68,713, 80,321 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-25`, `top-route-23` | 7% over the estimate placed and 26% final; the specification's size section gives the corrected size |
+| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,879; block 51,784, 68,947, 79,591 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-27` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
 
-## Release 1.2 against release 1.1
+## Main against release 1.2
 
-Release 1.2 adds 17 spare groups to each partition and 19 to the top,
-about 1.5% of each level's cell area, placed after global placement
-along every band, column and strip (specification, section 7.5). The
-partition's route stage ends with a hold stage on the extracted wires
-at each corner's capacitance (`runs/vtx_part/hold_stage.rst`), and the
-top's timing views state the `clk` insertion delay of the block's sinks
-from flat timing of both levels (`runs/vtx_top/views_1.rst`). The
-spares moved placement at both levels, so every figure below changed.
+The partition of main repeats the layout of release 1.2. The top of
+main has the RTL mends and the FIFO in tiles, so its placement, tree
+and routing changed, and with them every top figure below.
 
-| Figure | Limit | Release 1.1 | Release 1.2 | Run (release 1.2) |
+| Figure | Limit | Release 1.2 | Main | Run (main) |
 |---|---|---|---|---|
-| Partition setup at slow | at least 0 ns | +0.539 ns | +0.073 ns | `part-signoff-17` |
-| Partition hold at slow, typ, fast | at least +0.020 ns | +0.228, +0.076, +0.003 ns | +0.207, +0.202, +0.090 ns | `part-signoff-17` |
-| Top setup at slow, after the ECO | at least 0 ns | +0.056 ns (-0.036 ns before) | +0.091 ns (-0.198 ns before) | `top-signoff-15` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.146, +0.087, +0.033 ns | +0.086, +0.055, +0.033 ns | `top-signoff-15` |
-| `clk` in the top's views, `max_clock_tree_path` at slow, typ, fast | the latest sink | 0.661, 0.428, 0.299 ns (the partitions' `clk` pins) | 3.334, 2.074, 1.442 ns | `make check-views` |
-| `clk` in the top's views, `min_clock_tree_path` at slow, typ, fast | the earliest sink | 0.636, 0.407, 0.281 ns | 1.614, 1.046, 0.731 ns | `make check-views` |
-| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.110, 0.089, -0.113 ns | 0.133, -0.056, -0.096 ns | `make check-flat` |
-| Clock balance, slow and fast | 150 ps | 0.042, 0.070 ns | 0.082, 0.055 ns | `make vtx_top-balance` |
-| Utilization, partition and top | at most 70% | 65.9%, 65.4% | 66.8%, 66.3% | `make vtx_*-check-final` |
-| Top power and static drop | 1.04% | 212.68 mW, 0.559% | 212.38 mW, 0.559% | `top-signoff-15` |
-| Spare groups, partition and top | about 1.5% | none | 17 (1.52%), 19 (1.49%) | `make vtx_*-check-final` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.069 ns | `top-signoff-16` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.120, +0.072, +0.020 ns | `top-signoff-16` |
+| Top cell area and wire length | | 290,812 um2, 1.441 m | 272,690 um2, 1.267 m | `top-signoff-16` |
+| Top utilization, final | at most 70% | 66.3% | 62.2% | `make vtx_top-check-final` |
+| Top power and static drop | 1.04% | 212.38 mW, 0.559% | 213.74 mW, 0.563% | `top-signoff-16` |
+| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.133, -0.056, -0.096 ns | -0.212, -0.152, -0.157 ns | `make check-power` |
+| Clock balance, slow and fast | 150 ps | 0.082, 0.055 ns | 0.005, 0.078 ns | `make vtx_top-balance` |
+| ECO clock trims and changed nets | | 50, 85 | 176, 219 | `top-route-27` |
+| Strict antenna check, items at the top | at most 220 of 200 | 10, at 200.92 | none | `make check-antenna` |
 
 ## Closed and open
 
@@ -140,11 +132,16 @@ Closed at this commit:
   `make bench-lanes6`, each seen to fail on the RTL of release 1.2
   (`runs/function/tap_mbist_mends.rst`);
 - the partition laid out again on main (`part-route-26`), SIGNOFF PASS
-  with 30 checks (`part-signoff-18`), with the figures of release 1.2;
-- the top's repair at global route, now followed each time by a full
-  global route, and capture trims at the clock tree, which took the
-  repair at global route from 52 buffers and 230 hold buffers to 10 and
-  70 (`runs/vtx_top/grt_2.rst`);
+  with 30 checks (`part-signoff-19`), with the figures of release 1.2;
+- the top laid out again on main with the FIFO in tiles
+  (`top-route-27`), with no router violation, and SIGNOFF PASS with 30
+  checks (`top-signoff-16`); scan shift, MBIST and four-state reset on
+  its final netlists, drop, current density, trunks, antennas, DRC
+  places, pins, clock balance and the final target checks pass on it
+  (`runs/vtx_top/grt_3.rst`);
+- the top's repair at global route, followed each time by a full
+  global route, and capture trims at the clock tree
+  (`runs/vtx_top/grt_2.rst`);
 - specification, interface specification, design review table and
   integration notes in `doc/`, with the size section, the pair budget
   of the boundary skew and the spare cells;
@@ -152,10 +149,10 @@ Closed at this commit:
 - the RTL of both levels at full size, with `LANES` = 8;
 - constraints by level and mode (`constraints/`), with `scan_en` free in
   `shift` and budgeted at 40% of the cycle by the locked top limits;
-- the flow of both levels (`flow/`), to GDS at release 1.2, with scan, spare groups, the
-  partition's hold stage on the routed wires and its views one corner a
-  session, the top's abstract and timing views with the block's `clk`
-  insertion delay, and the fourth clock plan with the top's ECO;
+- the flow of both levels (`flow/`), to GDS, with scan, spare groups,
+  the partition's hold stage on the routed wires and its views one
+  corner a session, the top's FIFO tiles, abstract and timing views,
+  and the fourth clock plan with the top's ECO;
 - release 1.2, built from a clean checkout with `make signoff` and
   `make handoff`: SIGNOFF PASS at both levels, in the full runs and
   under the release bars, and every project check passing
@@ -173,22 +170,23 @@ Closed at this commit:
 
 Open:
 
-- the top's layout of main. With capture trims at the tree
-  (`top-route-26`) the global route converges and the repair meets
-  setup, but the strip's overflow is settled by 44 long detours, and
-  one path misses setup by 11.27 ns at global route. Its detailed
-  route had 3,106 violations after three passes and was stopped. The
-  sign-off run of
-  the top and the project's checks of the final top (scan shift, MBIST
-  and four-state reset on the final netlists, flat timing, drop,
-  current density, clock balance and views, antennas, DRC places) were
-  not run on main;
+- flat timing of main's layout: the boundary skew is -0.212 ns at slow
+  (`u_spine.bc_data[33]` late against `u_part1`), -0.152 ns at typ and
+  -0.157 ns at fast (`u_merge.peak[292]` early against `u_part3`),
+  against 0.150 ns. The top's tree came 0.56 ns later and wider with
+  the tiles, and the ECO may not trim the merge's peak registers
+  without taking the compare below its setup margin
+  (`runs/vtx_top/grt_3.rst`);
+- the top's timing views and the hand-off of main: the generator of the
+  views' `clk` figures takes an arrival beyond half the period as a
+  sign of an inverting tree, and stops on `u_spine.stage_data[12]` at
+  4.284 ns at slow, so `make check-views` and `make handoff` do not run;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
   them are not fault-graded (specification, section 6).
 
-`signoff/pending` holds no row.
+`signoff/pending` holds the rows `flat_timing` and `clock_views`.
 
 Noted and left as they are:
 
@@ -206,10 +204,9 @@ Noted and left as they are:
   release 1.1 database (`part-hold-dev-1` and `-2`), and it cannot
   repair the typical corner, which the flow does not load, only report
   it;
-- the top's smallest setup margin, +0.091 ns, is again on the merge's
-  compare (`u_merge.peak[250]` to `u_merge.stage_bin[34]`), and before
-  the ECO the top missed by 0.198 ns there. The ECO's clock trims on 50
-  registers recovered it;
+- the top's smallest setup margin, +0.069 ns, is again on the merge's
+  compare (`u_merge.peak[99]` to `u_merge.stage_sum[16]`), and the
+  ECO's edge trims took it from +0.187 ns, as the ECO read it;
 - the views' `clk` figures come from the sign-off runs' netlists and
   parasitics, while the views' arcs come from the flow's database. Make
   rebuilds the views when either changes, but no check holds them to
@@ -221,16 +218,16 @@ Noted and left as they are:
   run's patch lifts those rules for its route and puts them back,
   which leaves 58 clock nets' segments marked as tapered in the
   database (`runs/vtx_part/spare_dry_run.rst`);
-- the stricter antenna check lets one gate of the top by the test pins
-  stand at 200.92 of 200 on five layers; the kit's check passes;
-- in the final top, spare group 06 spread to 72.7 um from its centre,
-  from 31.7 um when placed; the coverage is judged from each group's
-  centre, so a spread group reads nearer than its far cells are;
+- the spare coverage is judged from each group's centre, so a group
+  that legalization spread reads nearer than its far cells are (in
+  release 1.2, group 06 of the top spread to 72.7 um from its centre);
 - the ECO's swap of the buffer ahead of the top's tree was measured on
   the parasitics of before its own rerouting, and in `top-route-18` it
   did not gain what it had been measured to gain;
-- the FIFO is placed bit by bit, so its entry trees span the strip; the
-  FIFO in tiles routed with detours (`runs/vtx_top/fifo_place.rst`);
+- with the FIFO in tiles the hold repair at global route took 104
+  buffers, against 70 in `top-route-26`, and the top's tree before its
+  trims spans 2.692 to 3.840 ns at slow, against 2.130 to 3.187 ns
+  there, which the partitions' trunk delay follows;
 - three surviving mutants, each shown to change nothing visible at the
   ports (`runs/function/mutants_2.rst`).
 
