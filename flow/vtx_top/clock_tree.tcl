@@ -58,10 +58,18 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set fall_late  [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
   set fall_early [expr {[get_property $pin arrival_min_fall] - $fall_edge}]
 
-  # An inverting tree would put the rising pin edge half a period late
+  # An inverting tree puts the pin's rising edge half a period after its
+  # falling one, where a buffered tree keeps the two within tens of ps.
+  # A limit on the arrival itself would also stop a tree longer than
+  # half the period, as the top's is at slow.
   foreach value [list $rise_late $rise_early $fall_late $fall_early] {
-    if {$value < 0.0 || $value >= $fall_edge} {
-      error "$name: clock arrival $value ns is outside the half period"
+    if {$value < 0.0} {
+      error "$name: clock arrival $value ns is negative"
+    }
+  }
+  foreach {rise fall} [list $rise_late $fall_late $rise_early $fall_early] {
+    if {abs($rise - $fall) >= $fall_edge} {
+      error "$name: rising edge at $rise ns and falling edge at $fall ns after their clock edges, so the tree inverts"
     }
   }
   lappend sinks [list "$level $kind" $name $rise_late $rise_early $fall_late $fall_early]

@@ -151,7 +151,25 @@ launch the compare that holds the top's least setup margin. The late
 launch registers are spine registers that the ECO's buffer resizing
 could not bring forward. The view generator's guard takes an arrival
 beyond half the period as a sign of an inverting tree, which a tree of
-this length breaks. Both stand in ``signoff/pending``.
+this length breaks.
+
+The generator's guard now reads its purpose from the edges instead. A
+buffered tree keeps a sink's rising and falling arrivals, each counted
+from its own clock edge, within tens of picoseconds of each other,
+while an inverting tree puts them half a period apart; a negative
+arrival still stops it. With that generator ``make check-views``
+passes (clk from 2.318 to 4.284 ns at slow, within 0.005 ns of flat
+timing at all three corners), and ``make handoff`` wrote the views of
+both levels with a passing manifest of 43 files. On an inverting tree,
+made by adding ``set_clock_sense -negative`` at the output of the
+top's root buffer to a copy of the views' SDC, the generator still
+stops:
+
+.. code-block:: text
+
+   Error: clock_tree.tcl, 76 _11631_/CLK: clock arrival -4.166500151711981 ns is negative
+
+The boundary skew stands in ``signoff/pending``.
 
 Repeat
 ------

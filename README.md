@@ -21,12 +21,11 @@ from them. The partition repeated its release 1.2 layout
 its own (commit 2afc10b), which took the clock trees out of the strip's
 horizontal tracks, and it routed with no violation (`top-route-27`,
 `runs/vtx_top/grt_3.rst`). Its sign-off run gives SIGNOFF PASS with
-30 checks (`top-signoff-16`). Two of the project's own checks fail on
+30 checks (`top-signoff-16`). One of the project's own checks fails on
 it: flat timing finds a boundary skew of -0.212 ns at slow against
-0.150 ns, and the generator of the top's view clock figures stops on a
-clock arrival longer than half the period, so the top's timing views
-and the hand-off cannot be made. **Main is therefore not signed off.**
-Both misses stand in `signoff/pending`. The figures below are those of
+0.150 ns. **Main is therefore not signed off.** The miss stands in
+`signoff/pending`. The views of both levels and the hand-off were made
+from this build (`make handoff`, MANIFEST PASS). The figures below are those of
 main's build at commit 2afc10b unless a row names another run.
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
@@ -92,7 +91,7 @@ specification (sections 1 and 7):
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
 | Flat timing of both levels, 3 modes x 3 corners | all pass | 0 of 9 pass; setup and hold are met, but the boundary skew is -0.212 ns (slow), -0.152 ns (typ), -0.157 ns (fast) against 0.150 ns | `make check-power` | not met |
 | Top clock balance against the boundary registers | within 150 ps | 0.005 ns (slow), 0.078 ns (fast) | `make vtx_top-balance` | met |
-| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | not measured: the views' generator stops on a 4.284-ns arrival at slow, beyond the half period that it accepts | `make check-views` | not met |
+| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | within 0.005 ns at all three corners; 2.318 to 4.284 ns at slow | `make check-views` | met |
 | Static drop of both levels at 1.25 times the workload | 2% | 0.81% | `make check-power` | met |
 | Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 35% of that (top), 43% (partition) | `make check-power` | met |
 | Clock trunks, rule and average current | double width and spacing | met on all 11 trunk nets | `make check-power` | met |
@@ -137,8 +136,9 @@ Closed at this commit:
   (`top-route-27`), with no router violation, and SIGNOFF PASS with 30
   checks (`top-signoff-16`); scan shift, MBIST and four-state reset on
   its final netlists, drop, current density, trunks, antennas, DRC
-  places, pins, clock balance and the final target checks pass on it
-  (`runs/vtx_top/grt_3.rst`);
+  places, pins, clock balance, the views' clock figures and the final
+  target checks pass on it, and `make handoff` wrote its views with a
+  passing manifest of 43 files (`runs/vtx_top/grt_3.rst`);
 - the top's repair at global route, followed each time by a full
   global route, and capture trims at the clock tree
   (`runs/vtx_top/grt_2.rst`);
@@ -177,16 +177,12 @@ Open:
   the tiles, and the ECO may not trim the merge's peak registers
   without taking the compare below its setup margin
   (`runs/vtx_top/grt_3.rst`);
-- the top's timing views and the hand-off of main: the generator of the
-  views' `clk` figures takes an arrival beyond half the period as a
-  sign of an inverting tree, and stops on `u_spine.stage_data[12]` at
-  4.284 ns at slow, so `make check-views` and `make handoff` do not run;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
   them are not fault-graded (specification, section 6).
 
-`signoff/pending` holds the rows `flat_timing` and `clock_views`.
+`signoff/pending` holds the row `flat_timing`.
 
 Noted and left as they are:
 
