@@ -56,13 +56,18 @@ proc capture_trims {setup_margin} {
 proc apply_trims {trims buffer_name net_name} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach trim $trims {
-    lassign $trim pin master note
+    lassign $trim pin masters note
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
     lassign [$inst getLocation] x y
-    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $buffer_name -net_name $net_name]
-    [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
-    utl::info FLW 976 "$pin: $master, $note"
+
+    # A pair of cells goes in one after the other, the second between
+    # the first and the pin
+    foreach master $masters {
+      set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer_name -net_name $net_name]
+      [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+    }
+    utl::info FLW 976 "$pin: [join $masters { and }], $note"
   }
 }

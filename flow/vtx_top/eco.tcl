@@ -75,10 +75,19 @@ proc trim_plan {} {
       dict set ::top_edge_names $name 1
     }
   }
+  # Pairs fill the gap up to sg13g2_dlygate4sd3_1, whose 0.85 ns is too
+  # much for any edge register. The merge's peak registers of
+  # top-route-27 came 0.46 ns early at slow, and a single cell left
+  # them 0.17 ns early.
   set cells {
-    sg13g2_buf_2         {0.143 0.057}
-    sg13g2_dlygate4sd1_1 {0.215 0.087}
-    sg13g2_dlygate4sd2_1 {0.292 0.124}
+    sg13g2_buf_2                                 {0.143 0.057}
+    sg13g2_dlygate4sd1_1                         {0.215 0.087}
+    {sg13g2_buf_2 sg13g2_buf_2}                  {0.286 0.114}
+    sg13g2_dlygate4sd2_1                         {0.292 0.124}
+    {sg13g2_dlygate4sd1_1 sg13g2_buf_2}          {0.358 0.144}
+    {sg13g2_dlygate4sd2_1 sg13g2_buf_2}          {0.435 0.181}
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}  {0.507 0.211}
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1}  {0.584 0.248}
   }
   set trims {}
   set worst_left 0.0
@@ -158,6 +167,52 @@ foreach inst [$block getInsts] {
 # most lowers the worst offset left after the trims.
 set db [ord::get_db]
 lassign [trim_plan] trims worst_left
+
+# A late edge register behind a chain of two or more of those slew
+# buffers, each driving only the next, is joined to the first buffer of
+# its chain, and the rest go. The tree step adds them one round at a
+# time beside the register, so the first one already drives it over a
+# short wire: u_spine.bc_data[33] of top-route-27 came 0.21 ns late at
+# slow behind three of them.
+set collapsed 0
+dict for {name errors} $::edge_errors {
+  if {[lindex $errors 0] < 0.08} {
+    continue
+  }
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set chain {}
+  set nets  {}
+  set net   [$clock_pin getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkslew* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    lappend nets $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $chain] < 2} {
+    continue
+  }
+  set first [lindex $chain end]
+  set keep  [[$first findITerm X] getNet]
+  $clock_pin disconnect
+  foreach inst [lrange $chain 0 end-1] {
+    odb::dbInst_destroy $inst
+  }
+  foreach chain_net [lrange $nets 0 end-1] {
+    odb::dbNet_destroy $chain_net
+  }
+  $clock_pin connect $keep
+  incr collapsed [expr {[llength $chain] - 1}]
+}
+if {$collapsed > 0} {
+  lassign [trim_plan] trims worst_left
+}
+utl::info FLW 995 [format "%d slew buffers removed from chains ahead of late edge registers, %.3f ns left" \
+  $collapsed $worst_left]
+
 set candidates {}
 dict for {name errors} $::edge_errors {
   if {[lindex $errors 0] < 0.08} {
