@@ -866,14 +866,24 @@ routed top reads the extracted arrivals at the slow and the fast corner
 and judges every top edge register against the partitions' edge
 registers. Its clock steps, in order, are as follows.
 
+- An edge register that is more than 80 ps late at slow and hangs
+  behind a chain of two or more slew buffers, each driving only the
+  next, is joined to the first buffer of the chain, and the others are
+  removed.
 - Each of the last four clock buffers ahead of an edge register that is
   more than 80 ps late at slow tries the larger buffer masters.
 - The delay cell and the buffer ahead of the top's tree take the
   masters that leave the smallest worst offset.
 - Every edge register that is more than 80 ps early at either corner
-  gets the delay cell ahead of its clock pin that most lowers the larger
-  of its two errors, unless that takes the setup slack of the paths it
-  launches below the ECO's margin.
+  gets the delay cell, or the pair of cells in series, ahead of its
+  clock pin that most lowers the larger of its two errors, unless that
+  takes the setup slack of the paths it launches below the ECO's
+  margin. The pairs are ``sg13g2_buf_2`` twice, and
+  ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1`` with one of the
+  smaller cells, which fill the gap below ``sg13g2_dlygate4sd3_1``. A
+  pair is counted as the sum of its two cells' delays in the table
+  above, which read about 0.1 ns short at slow for one pair of
+  ``top-route-29``.
 - Every other top register that misses the setup margin at its data
   pin gets the smallest delay cell ahead of its clock pin that meets
   the margin, within the setup slack of its own launch paths and with

@@ -139,6 +139,9 @@ top-grt-6        ec09ec1  stopped (GRT)    +0.015    \-        \-         0     
 top-grt-7        2afc10b  global route     -0.32     \-        +0.04      0         \-     \-          ``vtx_top/grt_3``
 top-route-27     2afc10b  GDS (ECO)        +0.069    0         +0.020     0         0      272,690     ``vtx_top/grt_3``
 top-signoff-16   2afc10b  sign-off PASS    +0.069    0         +0.020     \-        0      272,690     ``vtx_top/grt_3``
+top-route-28     35561c3  GDS (ECO)        +0.069    0         +0.020     0         0      272,690     ``vtx_top/grt_3``
+top-route-29     d4a7cde  GDS (ECO)        +0.067    0         +0.019     0         0      272,369     ``vtx_top/grt_3``
+top-signoff-17   d4a7cde  sign-off PASS    +0.067    0         +0.019     \-        0      272,369     ``vtx_top/grt_3``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -251,5 +254,8 @@ build of ``part-route-26`` again from its synthesis and floorplan, each
 in a build folder of its own on seven threads (``vtx_top/grt_3``).
 ``top-route-27`` then went on in ``build/``, and ``top-signoff-16``
 judged it with ``--record`` against ``part-signoff-19``. Its hold is
-the fast corner's. The two project checks that it fails stand in
-``signoff/pending``.
+the fast corner's. ``top-route-28`` is a clean clone's rebuild of the
+same top, with equal final DEF, whose figures are therefore those of
+``top-route-27``. ``top-route-29`` ran the route stage again from the
+global route of ``top-route-27`` with the ECO of d4a7cde, and
+``top-signoff-17`` judged it with ``--record``.

@@ -171,10 +171,70 @@ stops:
 
 The boundary skew stands in ``signoff/pending``.
 
+ECO with paired trims
+---------------------
+
+Both figures of the ECO's own plan matched flat timing to a few ps:
+``u_merge.peak[292]`` read 0.460 ns early at slow before its trim, and
+0.168 ns after a ``sg13g2_dlygate4sd2_1``, against 0.171 ns in flat
+timing. The misses came from the trim menu, not from the reading.
+Commit d4a7cde gives the plan pairs of the smaller cells in series, and
+cuts a chain of slew buffers ahead of a late edge register to its first
+buffer. ``top-route-29`` ran the route stage again from the global
+route of ``top-route-27`` with that ECO, in 30 min 24 s:
+
+.. code-block:: text
+
+   [INFO FLW-0995] 2 slew buffers removed from chains ahead of late edge registers, 0.132 ns left
+   [INFO FLW-0977] sg13g2_buf_8 and sg13g2_buf_8 ahead of the top's tree, 145 edge registers to trim, 0.118 ns left
+   [INFO FLW-0991] worst edge register after the trims: u_merge.peak\[267\]$_DFF_P_ (-0.018 ns slow, -0.118 ns fast before any trim)
+   [INFO FLW-0973] 193 nets changed by the ECO
+   [INFO FLW-0971] after the ECO: setup 0.067 ns, hold 0.019 ns, 0 slew, 0 capacitance items
+
+Seventeen of the 145 trims are pairs. ``top-signoff-17`` judged it with
+``--record``: SIGNOFF PASS with 30 checks, setup +0.067 ns, hold
++0.089, +0.049 and +0.019 ns at slow, typical and fast, 213.69 mW and
+0.563% drop. Flat timing now passes at typical and fast, and misses at
+slow by 12 ps:
+
+.. code-block:: text
+
+   u_part2  to top        110 pairs  skew  -0.084 to   0.162 ns
+   worst 0.162 ns, u_part2/pk_peak[44]$_DFFE_PP_/CLK (3.639 ns) to u_merge.peak[204]$_DFF_P_/CLK (3.801 ns)
+   CHECK PASS flat_timing func typ_1p20V_25C: setup WNS 2.413 ns (not judged), hold WNS 0.049 ns, boundary skew -0.099 of 0.150 ns
+   CHECK PASS flat_timing func fast_1p32V_m40C: setup WNS 3.203 ns (not judged), hold WNS 0.019 ns, boundary skew -0.129 of 0.150 ns
+   CHECK FAIL flat_timing: 3 of 9 runs fail
+
+The plan gave ``u_merge.peak[204]`` a ``sg13g2_dlygate4sd2_1`` and a
+``sg13g2_buf_2`` for an offset of 0.371 ns at slow and expected
++0.064 ns after them; flat timing reads +0.162 ns, so the pair delays
+about 0.1 ns more at slow than the sum of the two single cells that
+the plan adds. The pair's own delay was not measured, and the plan's
+figures for pairs were not corrected, since no time was left for
+another route stage. The other checks of the project pass on this
+database as on ``top-route-27``.
+
+.. table:: Flat timing before and after the paired trims
+
+   ==============================  ================  ================
+   Figure                          top-route-27      top-route-29
+   ==============================  ================  ================
+   Worst edge offset, ECO's plan   0.216 ns          0.118 ns
+   Boundary skew, slow             -0.212 ns         +0.162 ns
+   Boundary skew, typ              -0.152 ns         -0.099 ns
+   Boundary skew, fast             -0.157 ns         -0.129 ns
+   Flat runs that pass             0 of 9            6 of 9
+   Setup at slow, sign-off         +0.069 ns         +0.067 ns
+   Hold at fast, sign-off          +0.020 ns         +0.019 ns
+   ==============================  ================  ================
+
 Repeat
 ------
 
 ``top-route-28`` rebuilt the top from synthesis in a clean clone of
 commit 35561c3, on seven threads, with the partition views of
-``part-route-26``. Its databases up to the tree have the same checksums
-as those of ``top-route-27`` (``4_1_cts`` a5c82b8252a0074f92bb).
+``part-route-26``. Every database from synthesis to the route stage and
+the final DEF and netlist are equal to those of ``top-route-27``
+(``6_final.def`` a85746fabd6063d5ea68a197b6353f17). ``top-route-29``
+shares those stages up to global route, and its route stage was not
+repeated.

@@ -19,14 +19,16 @@ from them. The partition repeated its release 1.2 layout
 (`part-route-26`) and gives SIGNOFF PASS with 30 checks
 (`part-signoff-19`). The top now places each FIFO entry in a tile of
 its own (commit 2afc10b), which took the clock trees out of the strip's
-horizontal tracks, and it routed with no violation (`top-route-27`,
-`runs/vtx_top/grt_3.rst`). Its sign-off run gives SIGNOFF PASS with
-30 checks (`top-signoff-16`). One of the project's own checks fails on
-it: flat timing finds a boundary skew of -0.212 ns at slow against
-0.150 ns. **Main is therefore not signed off.** The miss stands in
-`signoff/pending`. The views of both levels and the hand-off were made
-from this build (`make handoff`, MANIFEST PASS). The figures below are those of
-main's build at commit 2afc10b unless a row names another run.
+horizontal tracks, and it routes with no violation. Its ECO also trims
+the clock of early edge registers with pairs of cells (commit d4a7cde,
+`top-route-29`, `runs/vtx_top/grt_3.rst`), and its sign-off run gives
+SIGNOFF PASS with 30 checks (`top-signoff-17`). One of the project's
+own checks fails on it: flat timing finds a boundary skew of 0.162 ns
+at slow against 0.150 ns, and passes at typ and fast. **Main is
+therefore not signed off.** The miss stands in `signoff/pending`. The
+views of both levels and the hand-off were made from this build
+(`make handoff`, MANIFEST PASS). The figures below are those of main's
+build at commit d4a7cde unless a row names another run.
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
 off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
@@ -35,7 +37,7 @@ both levels (`part-release-5`, `top-release-5`), and every project
 check passes on the same databases. Releases 1.1 (commit c336287) and
 1.0 (commit f7c9a6b) are superseded.
 
-![Routed top level of main (top-route-27) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
+![Routed top level of main (top-route-29) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -58,12 +60,12 @@ specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-16` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-16` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 16 of 16 bench items, with the cases `tap_update` and `mbist_clear`, and 24 of 24 gate-level items | `top-signoff-16` | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-17` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-17` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 16 of 16 bench items, with the cases `tap_update` and `mbist_clear`, and 24 of 24 gate-level items | `top-signoff-17` | met |
 | `MBIST_STATUS` with `LANES` = 6 | 22 bits, fail bit 5p + m | 22 bits, fail bits of partitions 1 to 3 at 5p + m, bank 3 bits 0 | `make bench-lanes6` | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-16` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-16` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-17` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-17` | met |
 | Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `part-signoff-19` | met |
 | Partition setup, extracted, slow corner | at least 0 ns | +0.073 ns | `part-signoff-19` | met |
 | Partition hold, extracted, every corner | at least +0.020 ns | +0.207 ns (slow), +0.202 ns (typ), +0.090 ns (fast) | `part-signoff-19` | met |
@@ -72,28 +74,28 @@ specification (sections 1 and 7):
 | Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-19` | met |
 | Partition boundary registers, spread | 60 ps | 22 ps (slow), 17 ps (fast) | `part-route-25` views, whose layout `part-route-26` repeats | met |
 | Partition utilization, final | at most 70% | 66.8% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-signoff-16` | met |
-| Top detailed route and ECO | 0 violations | 0; the route stage took 53 min 17 s on seven threads, with the ECO trimming the clock of 176 registers and changing 219 nets | `top-route-27` | met |
-| Top setup, extracted, slow corner | at least 0 ns | +0.069 ns (the ECO read +0.187 ns before its trims) | `top-signoff-16` | met |
-| Top hold, extracted | at least 0 ns | +0.120 ns (slow), +0.072 ns (typ), +0.020 ns (fast) | `top-signoff-16` | met |
-| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.482 ns (`scan_en` to `scan_out[4]`), +11.927 ns to `u_part3/scan_en` | `top-signoff-16` | met |
-| Top recovery of `rst_n` | at least 0 ns | +3.409 ns | `top-signoff-16` | met |
-| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-16` | met |
-| Top clock slew at typ | at most 150 ps | 100.9 ps, no clock pin over | `top-signoff-16` | met |
-| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-16` | met |
-| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-16` | met |
-| Top static drop at the workload | 1.04% | 0.563%, with the partitions' 4 x 50.91 mW (213.74 mW in all) | `top-signoff-16` | met |
-| Top utilization, final | at most 70% | 62.2% | `make vtx_top-check-final` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-signoff-17` | met |
+| Top detailed route and ECO | 0 violations | 0; the route stage took 30 min 24 s on seven threads, with the ECO trimming the clock of 145 registers (17 with two cells) and changing 193 nets | `top-route-29` | met |
+| Top setup, extracted, slow corner | at least 0 ns | +0.067 ns (the ECO read +0.187 ns before its trims) | `top-signoff-17` | met |
+| Top hold, extracted | at least 0 ns | +0.089 ns (slow), +0.049 ns (typ), +0.019 ns (fast) | `top-signoff-17` | met |
+| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.481 ns (`scan_en` to `scan_out[4]`), +11.907 ns to `u_part3/scan_en` | `top-signoff-17` | met |
+| Top recovery of `rst_n` | at least 0 ns | +3.408 ns | `top-signoff-17` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-17` | met |
+| Top clock slew at typ | at most 150 ps | 103.7 ps, no clock pin over | `top-signoff-17` | met |
+| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-17` | met |
+| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-17` | met |
+| Top static drop at the workload | 1.04% | 0.563%, with the partitions' 4 x 50.91 mW (213.69 mW in all) | `top-signoff-17` | met |
+| Top utilization, final | at most 70% | 62.1% | `make vtx_top-check-final` | met |
 | Full scan | every flip-flop on a chain | every `clk` flip-flop; the TAP's 85 `tck` flip-flops are off the chains, so no scan pattern reaches them | synthesized netlist | not met |
 | Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,092 flops, 0.82% | `make vtx_top-check-final` | met |
 | Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,092 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 0 of 9 pass; setup and hold are met, but the boundary skew is -0.212 ns (slow), -0.152 ns (typ), -0.157 ns (fast) against 0.150 ns | `make check-power` | not met |
-| Top clock balance against the boundary registers | within 150 ps | 0.005 ns (slow), 0.078 ns (fast) | `make vtx_top-balance` | met |
-| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | within 0.005 ns at all three corners; 2.318 to 4.284 ns at slow | `make check-views` | met |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 6 of 9 pass; setup and hold are met, and the boundary skew is -0.099 ns (typ) and -0.129 ns (fast), but 0.162 ns at slow against 0.150 ns in all three modes | `make check-power` | not met |
+| Top clock balance against the boundary registers | within 150 ps | 0.021 ns (slow), 0.073 ns (fast) | `make vtx_top-balance` | met |
+| `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | within 0.005 ns at all three corners; 2.308 to 4.302 ns at slow | `make check-views` | met |
 | Static drop of both levels at 1.25 times the workload | 2% | 0.81% | `make check-power` | met |
-| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 35% of that (top), 43% (partition) | `make check-power` | met |
+| Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 36% of that (top), 43% (partition) | `make check-power` | met |
 | Clock trunks, rule and average current | double width and spacing | met on all 11 trunk nets | `make check-power` | met |
 | Antennas with a diode counted only once joined | ratio at most 220 of the kit's 200, as the sign-off's closing notes accept | none over 200 at either level | `make check-antenna` | met |
 | DRC markers of the top outside the kit SRAMs | none that the whole layout repeats | none | `make check-drc-places` | met |
@@ -102,7 +104,7 @@ specification (sections 1 and 7):
 | Spare coverage, farthest placed cell from a group | at most 150 um | 126.2 um (partition), 123.3 um (top) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
 | Spare dry run: metal-only patch judged by frozen (base layers), routing, DRC and antenna | all pass | all pass; Metal2, Metal3, Via1 and Via2 changed | `spare-dry-4` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
-| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,879; block 51,784, 68,947, 79,591 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-27` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
+| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,860; block 51,784, 68,947, 79,572 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-29` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
 
 ## Main against release 1.2
 
@@ -112,14 +114,15 @@ and routing changed, and with them every top figure below.
 
 | Figure | Limit | Release 1.2 | Main | Run (main) |
 |---|---|---|---|---|
-| Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.069 ns | `top-signoff-16` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.120, +0.072, +0.020 ns | `top-signoff-16` |
-| Top cell area and wire length | | 290,812 um2, 1.441 m | 272,690 um2, 1.267 m | `top-signoff-16` |
-| Top utilization, final | at most 70% | 66.3% | 62.2% | `make vtx_top-check-final` |
-| Top power and static drop | 1.04% | 212.38 mW, 0.559% | 213.74 mW, 0.563% | `top-signoff-16` |
-| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.133, -0.056, -0.096 ns | -0.212, -0.152, -0.157 ns | `make check-power` |
-| Clock balance, slow and fast | 150 ps | 0.082, 0.055 ns | 0.005, 0.078 ns | `make vtx_top-balance` |
-| ECO clock trims and changed nets | | 50, 85 | 176, 219 | `top-route-27` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.067 ns | `top-signoff-17` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.089, +0.049, +0.019 ns | `top-signoff-17` |
+| Top cell area and wire length | | 290,812 um2, 1.441 m | 272,369 um2, 1.266 m | `top-signoff-17` |
+| Top utilization, final | at most 70% | 66.3% | 62.1% | `make vtx_top-check-final` |
+| Top power and static drop | 1.04% | 212.38 mW, 0.559% | 213.69 mW, 0.563% | `top-signoff-17` |
+| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.133, -0.056, -0.096 ns | 0.162, -0.099, -0.129 ns | `make check-power` |
+| Clock balance, slow and fast | 150 ps | 0.082, 0.055 ns | 0.021, 0.073 ns | `make vtx_top-balance` |
+| `clk` in the top's views at slow, earliest and latest sink | | 1.614, 3.334 ns | 2.308, 4.302 ns | `make check-views` |
+| ECO clock trims and changed nets | | 50, 85 | 145 (17 of two cells), 193 | `top-route-29` |
 | Strict antenna check, items at the top | at most 220 of 200 | 10, at 200.92 | none | `make check-antenna` |
 
 ## Closed and open
@@ -132,9 +135,11 @@ Closed at this commit:
   (`runs/function/tap_mbist_mends.rst`);
 - the partition laid out again on main (`part-route-26`), SIGNOFF PASS
   with 30 checks (`part-signoff-19`), with the figures of release 1.2;
-- the top laid out again on main with the FIFO in tiles
-  (`top-route-27`), with no router violation, and SIGNOFF PASS with 30
-  checks (`top-signoff-16`); scan shift, MBIST and four-state reset on
+- the top laid out again on main with the FIFO in tiles and paired
+  trims in its ECO (`top-route-29`), with no router violation, and
+  SIGNOFF PASS with 30 checks (`top-signoff-17`); a clean rebuild of
+  the top before the paired trims (`top-route-28`) gave a final DEF
+  equal to that of its first build (`top-route-27`); scan shift, MBIST and four-state reset on
   its final netlists, drop, current density, trunks, antennas, DRC
   places, pins, clock balance, the views' clock figures and the final
   target checks pass on it, and `make handoff` wrote its views with a
@@ -170,13 +175,13 @@ Closed at this commit:
 
 Open:
 
-- flat timing of main's layout: the boundary skew is -0.212 ns at slow
-  (`u_spine.bc_data[33]` late against `u_part1`), -0.152 ns at typ and
-  -0.157 ns at fast (`u_merge.peak[292]` early against `u_part3`),
-  against 0.150 ns. The top's tree came 0.56 ns later and wider with
-  the tiles, and the ECO may not trim the merge's peak registers
-  without taking the compare below its setup margin
-  (`runs/vtx_top/grt_3.rst`);
+- flat timing of main's layout at slow: the boundary skew is 0.162 ns
+  (`u_merge.peak[204]` late against `u_part2`) against 0.150 ns in
+  all three modes. The ECO's plan expected +0.064 ns for that register
+  after its pair of trim cells, so a pair delays about 0.1 ns more at
+  slow than the sum of its cells that the plan uses, and the plan was
+  not corrected for it (`runs/vtx_top/grt_3.rst`). Before the paired
+  trims (`top-route-27`) the skew was -0.212, -0.152 and -0.157 ns;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
@@ -200,8 +205,8 @@ Noted and left as they are:
   release 1.1 database (`part-hold-dev-1` and `-2`), and it cannot
   repair the typical corner, which the flow does not load, only report
   it;
-- the top's smallest setup margin, +0.069 ns, is again on the merge's
-  compare (`u_merge.peak[99]` to `u_merge.stage_sum[16]`), and the
+- the top's smallest setup margin, +0.067 ns, is again on the merge's
+  compare (`u_merge.peak[99]` to `u_merge.stage_sum[19]`), and the
   ECO's edge trims took it from +0.187 ns, as the ECO read it;
 - the views' `clk` figures come from the sign-off runs' netlists and
   parasitics, while the views' arcs come from the flow's database. Make
