@@ -146,10 +146,10 @@ it, so the block's registers now sit at about 3.7 ns. The boundary
 pairs at slow then span 0.338 ns, more than the 0.300 ns that the
 0.150-ns bound allows on both sides, so no shift of the partitions'
 clock can meet it. The early capture registers are the merge's
-``u_merge.peak`` registers, which the ECO may not trim, since they
-launch the compare that holds the top's least setup margin. The late
-launch registers are spine registers that the ECO's buffer resizing
-could not bring forward. The view generator's guard takes an arrival
+``u_merge.peak`` registers, 0.46 ns early at slow in the ECO's reading,
+which the largest single trim cell below 0.85 ns left 0.17 ns early.
+The late launch register is a spine register behind three slew buffers,
+which the ECO's buffer resizing could not bring forward. The view generator's guard takes an arrival
 beyond half the period as a sign of an inverting tree, which a tree of
 this length breaks.
 
