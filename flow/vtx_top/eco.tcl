@@ -300,6 +300,7 @@ lassign $best delay_master root_master
 $delay_cell swapMaster [$db findMaster $delay_master]
 $root_cell swapMaster [$db findMaster $root_master]
 lassign [trim_plan] trims worst_left target_slow target_fast
+set ::planned_left $worst_left
 set recentred [expr {$delay_master ne $delay_start || $root_master ne $root_start || $resized > 0}]
 utl::info FLW 975 [format "clock trim target: %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
 utl::info FLW 977 [format "%s and %s ahead of the top's tree, %d edge registers to trim, %.3f ns left" \
@@ -395,3 +396,105 @@ if {[catch {eco_repair $block $setup_margin $trims $pins_before $masters} messag
 
 eco_timing "after the ECO" $::env(RESULTS_DIR)/5_2_route_eco
 report_checks -path_delay max -group_path_count 3 -format end
+
+# ---------------------------------------------------------------------
+# Trim check
+# ---------------------------------------------------------------------
+# A trim cell's delay depends on the wire that legalisation leaves it.
+# In top-route-29 the pair ahead of u_merge.peak[204] was placed 58 um
+# apart, and its sg13g2_dlygate4sd2_1 gave 0.407 ns against 0.292 ns in
+# the plan, so the register came 0.191 ns late at slow and failed the
+# flat check. Every top edge register that its trims left later than
+# the plan's worst offset loses the trim cell at its clock pin, where
+# that lowers its worst offset and its own paths keep their margins.
+proc trim_check {block} {
+  trim_plan
+  unset_timing_derate
+  set candidates {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    if {![dict exists $::edge_errors $name]} {
+      continue
+    }
+    lassign [dict get $::edge_errors $name] error_slow error_fast
+    set worst [expr {max(abs($error_slow), abs($error_fast))}]
+    if {max($error_slow, $error_fast) <= $::planned_left} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkeco_trim* [[$driver getInst] getName]]
+        || [llength [$clock_net getITerms]] != 2} {
+      continue
+    }
+    set trim [[$driver getInst] getName]
+    set delay_slow [expr {[get_property [get_pins $trim/X] arrival_max_rise] - [get_property [get_pins $trim/A] arrival_max_rise]}]
+    set delay_fast [expr {[get_property [get_pins $trim/X] arrival_min_rise] - [get_property [get_pins $trim/A] arrival_min_rise]}]
+    set left [expr {max(abs($error_slow - $delay_slow), abs($error_fast - $delay_fast))}]
+    if {$left <= $worst - 0.02} {
+      lappend candidates [list $cell $inst $driver $delay_slow $delay_fast \
+        [format "%+.3f ns slow, %+.3f ns fast, %.3f ns left" $error_slow $error_fast $left]]
+    }
+  }
+
+  # Margins of the register's own paths, with the derates back
+  set ::clock_tree_built 1
+  source [file join $::env(VTX_TOP_SDC_DIR) flow.sdc]
+  set_propagated_clock [all_clocks]
+  set removals {}
+  foreach candidate $candidates {
+    lassign $candidate cell inst driver delay_slow delay_fast note
+    set setup [get_property [get_pins $cell/D] slack_max]
+    set hold  [get_property [get_pins $cell/Q] slack_min]
+    if {$setup - 1.05 * $delay_slow < $::eco_setup_margin || $hold - 1.05 * $delay_fast < 0.03} {
+      continue
+    }
+    lappend removals [list $inst $driver]
+    utl::info FLW 996 "[$inst getName]: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) removed, $note"
+  }
+  if {[llength $removals] == 0} {
+    return 0
+  }
+
+  set pins_before [net_pins $block]
+  global_route -start_incremental
+  foreach removal $removals {
+    lassign $removal inst driver
+    set clock_pin [$inst findITerm CLK]
+    set trim_net  [$clock_pin getNet]
+    set feed      [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $trim_net
+    $clock_pin connect $feed
+  }
+  dict for {name pins} [net_pins $block] {
+    if {[dict get $pins_before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
+  global_connect
+  return [llength $removals]
+}
+
+if {[catch {trim_check $block} removed]} {
+  utl::warn FLW 997 "trim check stopped ($removed), so the database of the ECO goes on"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  exit 0
+}
+utl::info FLW 998 "$removed trim cells removed by the trim check"
+if {$removed > 0} {
+  eco_timing "after the trim check" $::env(RESULTS_DIR)/5_2_route_check
+  report_checks -path_delay max -group_path_count 3 -format end
+}
