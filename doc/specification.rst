@@ -82,11 +82,14 @@ therefore corrected to about 69,000 placed and 80,000 final cells, and
 the block holds 20 macros as planned.
 
 A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and is recorded with it. Two such changes
+finding or a failing test, and is recorded with it. Three such changes
 followed. The macro enables are held off in scan shift (design review,
 finding E7), and the decoder's state register keeps its binary code
 through synthesis, so that the RTL comparison of the top's sign-off
-finds every decoder register by name.
+finds every decoder register by name. Commit 1f54324 then mended the
+TAP's update edge, the MBIST start during a bank clear and the length
+of ``MBIST_STATUS`` with six lanes, against the Penkridge-VTX interface
+(sections 8.1 and 8.2), each with a bench case that fails without it.
 
 2. Units
 --------
@@ -882,15 +885,23 @@ registers. Its clock steps, in order, are as follows.
   ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1`` with one of the
   smaller cells, which fill the gap below ``sg13g2_dlygate4sd3_1``. A
   pair is counted as the sum of its two cells' delays in the table
-  above, which read about 0.1 ns short at slow for one pair of
-  ``top-route-29``.
+  above.
 - Every other top register that misses the setup margin at its data
   pin gets the smallest delay cell ahead of its clock pin that meets
   the margin, within the setup slack of its own launch paths and with
   30 ps of hold left at fast.
+- After the trims are routed and extracted, every edge register that
+  came later than the plan's worst offset at either corner loses the
+  trim cell at its clock pin, where that lowers its worst offset by at
+  least 20 ps, leaves the ECO's setup margin at its data pin and 30 ps
+  of hold on the paths it launches. The changed nets are routed again.
 
-A master swap keeps every net, so each trial is timed on the routed
-parasitics. The first two steps keep a change only where it lowers the worst
+A trim cell's delay depends on the wire that legalization leaves it,
+which the plan cannot see. Placed in ``top-route-29``, the pairs
+delayed from 0.06 ns less to 0.11 ns more at slow than the sum of
+their cells, and one pair whose cells stood 58 um apart left its
+register 0.19 ns late. A master swap keeps every net, so each trial is
+timed on the routed parasitics. The first two steps keep a change only where it lowers the worst
 offset by at least 5 ps.
 
 Without this balance every boundary bit would see about -1.3 ns of hold

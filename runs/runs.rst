@@ -142,6 +142,8 @@ top-signoff-16   2afc10b  sign-off PASS    +0.069    0         +0.020     \-    
 top-route-28     35561c3  GDS (ECO)        +0.069    0         +0.020     0         0      272,690     ``vtx_top/grt_3``
 top-route-29     d4a7cde  GDS (ECO)        +0.067    0         +0.019     0         0      272,369     ``vtx_top/grt_3``
 top-signoff-17   d4a7cde  sign-off PASS    +0.067    0         +0.019     \-        0      272,369     ``vtx_top/grt_3``
+top-route-30     22d2e0e  GDS (ECO)        +0.068    0         +0.019     0         0      272,341     ``vtx_top/grt_3``
+top-signoff-18   22d2e0e  sign-off PASS    +0.068    0         +0.019     \-        0      272,341     ``vtx_top/grt_3``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -258,4 +260,5 @@ the fast corner's. ``top-route-28`` is a clean clone's rebuild of the
 same top, with equal final DEF, whose figures are therefore those of
 ``top-route-27``. ``top-route-29`` ran the route stage again from the
 global route of ``top-route-27`` with the ECO of d4a7cde, and
-``top-signoff-17`` judged it with ``--record``.
+``top-signoff-17`` judged it with ``--record``. ``top-route-30`` did the
+same with the trim check of 22d2e0e, judged by ``top-signoff-18``.

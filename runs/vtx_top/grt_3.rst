@@ -238,3 +238,76 @@ the final DEF and netlist are equal to those of ``top-route-27``
 (``6_final.def`` a85746fabd6063d5ea68a197b6353f17). ``top-route-29``
 shares those stages up to global route, and its route stage was not
 repeated.
+
+Trim check
+----------
+
+The delays of the trim cells placed in ``top-route-29`` were read on
+its final database without derates, each as the arrival at its output
+less that at its input. The cell at a register's clock pin sees the
+same small load as in the plan, but the first cell of a pair drives the
+wire to the second, wherever legalization put it:
+
+.. table:: Trim cells of ``top-route-29`` at slow
+
+   =====================================================  =====  =========  ==============
+   Cells                                                  Count  Plan (ns)  Read (ns)
+   =====================================================  =====  =========  ==============
+   ``sg13g2_buf_2`` alone                                 100    0.143      0.103 to 0.188
+   ``sg13g2_dlygate4sd1_1`` alone                         28     0.215      0.218 to 0.241
+   ``sg13g2_buf_2`` twice                                 7      0.286      0.226 to 0.294
+   ``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_2``          6      0.435      0.436 to 0.548
+   ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd1_1``  4      0.507      0.516 to 0.540
+   =====================================================  =====  =========  ==============
+
+The pair ahead of ``u_merge.peak[204]`` stood 58 um apart, and its
+``sg13g2_dlygate4sd2_1`` drove 0.019 pF for 0.407 ns. A plan made
+before placement cannot see that wire, so commit 22d2e0e checks the
+result instead. After the ECO's route and extraction, each top edge
+register later than the plan's worst offset at either corner loses the
+trim cell at its clock pin, where that lowers its worst offset by at
+least 20 ps and keeps the ECO's setup margin at its data pin and 30 ps
+of hold on its launch paths. The changed nets are routed again and
+extracted once more.
+
+``top-route-30`` ran the route stage again from the global route of
+``top-route-27`` with that ECO, in 37 min 9 s on seven threads. Up to
+the check it repeated ``top-route-29`` line for line:
+
+.. code-block:: text
+
+   [INFO FLW-0971] after the ECO: setup 0.067 ns, hold 0.019 ns, 0 slew, 0 capacitance items
+   [INFO FLW-0996] u_merge.peak\[167\]$_DFF_P_: clkeco_trim9453 (sg13g2_buf_2) removed, +0.132 ns slow, -0.046 ns fast, 0.097 ns left
+   [INFO FLW-0996] u_merge.peak\[185\]$_DFF_P_: clkeco_trim9461 (sg13g2_buf_2) removed, +0.168 ns slow, -0.036 ns fast, 0.088 ns left
+   [INFO FLW-0996] u_merge.peak\[204\]$_DFF_P_: clkeco_trim9469 (sg13g2_buf_2) removed, +0.191 ns slow, -0.029 ns fast, 0.085 ns left
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0998] 3 trim cells removed by the trim check
+   [INFO FLW-0971] after the trim check: setup 0.068 ns, hold 0.019 ns, 0 slew, 0 capacitance items
+
+``top-signoff-18`` judged it with ``--record``: SIGNOFF PASS with 30
+checks. Flat timing passes in all nine runs, and every other check of
+the project passes on the same database (``make signoff-checks``):
+
+.. code-block:: text
+
+   top      to u_part0    150 pairs  skew  -0.011 to   0.106 ns
+   worst 0.106 ns, u_spine.bc_data[2]$_DFFE_PP_/CLK (3.541 ns) to u_part0/u_time_table/value[2]$_DFF_P_/CLK (3.647 ns)
+   CHECK PASS flat_timing: 0 of 9 runs fail
+
+.. table:: The trim check
+
+   ==============================  ================  ================
+   Figure                          top-route-29      top-route-30
+   ==============================  ================  ================
+   Boundary skew, slow             +0.162 ns         +0.106 ns
+   Boundary skew, typ              -0.099 ns         -0.099 ns
+   Boundary skew, fast             -0.129 ns         -0.129 ns
+   Flat runs that pass             6 of 9            9 of 9
+   Setup at slow, sign-off         +0.067 ns         +0.068 ns
+   Hold at slow, typ, fast         +0.089, +0.049,   +0.102, +0.075,
+                                   +0.019 ns         +0.019 ns
+   Cells, final                    13,860            13,857
+   ==============================  ================  ================
+
+The check removes cells only. A register that its trims left early
+beyond the plan would keep its offset, and none did here.

@@ -19,16 +19,17 @@ from them. The partition repeated its release 1.2 layout
 (`part-route-26`) and gives SIGNOFF PASS with 30 checks
 (`part-signoff-19`). The top now places each FIFO entry in a tile of
 its own (commit 2afc10b), which took the clock trees out of the strip's
-horizontal tracks, and it routes with no violation. Its ECO also trims
-the clock of early edge registers with pairs of cells (commit d4a7cde,
-`top-route-29`, `runs/vtx_top/grt_3.rst`), and its sign-off run gives
-SIGNOFF PASS with 30 checks (`top-signoff-17`). One of the project's
-own checks fails on it: flat timing finds a boundary skew of 0.162 ns
-at slow against 0.150 ns, and passes at typ and fast. **Main is
-therefore not signed off.** The miss stands in `signoff/pending`. The
-views of both levels and the hand-off were made from this build
-(`make handoff`, MANIFEST PASS). The figures below are those of main's
-build at commit d4a7cde unless a row names another run.
+horizontal tracks, and it routes with no violation. Its ECO trims the
+clock of early edge registers with single cells or pairs (commit
+d4a7cde), and then removes a trim cell where the placed trim overshot
+(commit 22d2e0e, `top-route-30`, `runs/vtx_top/grt_3.rst`). Its
+sign-off run gives SIGNOFF PASS with 30 checks (`top-signoff-18`), and
+every check of the project passes on the same databases, flat timing
+included (`make signoff-checks`). The views of both levels and the
+hand-off were made from this build (`make handoff`, MANIFEST PASS).
+`signoff/pending` is empty. Main is not yet signed off, because only a
+clean run of `make signoff` signs a build off. The figures below are
+those of main's build at commit 22d2e0e unless a row names another run.
 
 Release 1.2, commit ad79f53, is the last release, and it is **signed
 off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
@@ -37,7 +38,7 @@ both levels (`part-release-5`, `top-release-5`), and every project
 check passes on the same databases. Releases 1.1 (commit c336287) and
 1.0 (commit f7c9a6b) are superseded.
 
-![Routed top level of main (top-route-29) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
+![Routed top level of main (top-route-30) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -60,12 +61,12 @@ specification (sections 1 and 7):
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-17` bench `workload` | met |
-| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-17` bench `workload` | met |
-| Bench runs on the RTL and the final netlists | all pass | 16 of 16 bench items, with the cases `tap_update` and `mbist_clear`, and 24 of 24 gate-level items | `top-signoff-17` | met |
+| Throughput, mean hit interval in a window | at most 2.0 cycles | 1.818 cycles | `top-signoff-18` bench `workload` | met |
+| Latency margin against 2N + 280 | at least 0 cycles | 5 cycles (the specification's count gives at least 4) | `top-signoff-18` bench `workload` | met |
+| Bench runs on the RTL and the final netlists | all pass | 16 of 16 bench items, with the cases `tap_update` and `mbist_clear`, and 24 of 24 gate-level items | `top-signoff-18` | met |
 | `MBIST_STATUS` with `LANES` = 6 | 22 bits, fail bit 5p + m | 22 bits, fail bits of partitions 1 to 3 at 5p + m, bank 3 bits 0 | `make bench-lanes6` | met |
-| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-17` | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-17` | met |
+| Line and branch coverage | 90% each | 99.0% and 98.1% | `top-signoff-18` | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `top-signoff-18` | met |
 | Full sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `part-signoff-19` | met |
 | Partition setup, extracted, slow corner | at least 0 ns | +0.073 ns | `part-signoff-19` | met |
 | Partition hold, extracted, every corner | at least +0.020 ns | +0.207 ns (slow), +0.202 ns (typ), +0.090 ns (fast) | `part-signoff-19` | met |
@@ -74,25 +75,25 @@ specification (sections 1 and 7):
 | Partition static drop at the workload | 0.56% | 0.090% | `part-signoff-19` | met |
 | Partition boundary registers, spread | 60 ps | 22 ps (slow), 17 ps (fast) | `part-route-25` views, whose layout `part-route-26` repeats | met |
 | Partition utilization, final | at most 70% | 66.8% | `make vtx_part-check-final` | met |
-| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-signoff-17` | met |
-| Top detailed route and ECO | 0 violations | 0; the route stage took 30 min 24 s on seven threads, with the ECO trimming the clock of 145 registers (17 with two cells) and changing 193 nets | `top-route-29` | met |
-| Top setup, extracted, slow corner | at least 0 ns | +0.067 ns (the ECO read +0.187 ns before its trims) | `top-signoff-17` | met |
-| Top hold, extracted | at least 0 ns | +0.089 ns (slow), +0.049 ns (typ), +0.019 ns (fast) | `top-signoff-17` | met |
-| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.481 ns (`scan_en` to `scan_out[4]`), +11.907 ns to `u_part3/scan_en` | `top-signoff-17` | met |
-| Top recovery of `rst_n` | at least 0 ns | +3.408 ns | `top-signoff-17` | met |
-| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-17` | met |
-| Top clock slew at typ | at most 150 ps | 103.7 ps, no clock pin over | `top-signoff-17` | met |
-| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-17` | met |
-| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-17` | met |
-| Top static drop at the workload | 1.04% | 0.563%, with the partitions' 4 x 50.91 mW (213.69 mW in all) | `top-signoff-17` | met |
+| Full sign-off of the top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-signoff-18` | met |
+| Top detailed route and ECO | 0 violations | 0; the route stage took 37 min 9 s on seven threads, with the ECO trimming the clock of 145 registers (17 with two cells), changing 193 nets, and its trim check removing the second cell of three pairs | `top-route-30` | met |
+| Top setup, extracted, slow corner | at least 0 ns | +0.068 ns (the ECO read +0.187 ns before its trims) | `top-signoff-18` | met |
+| Top hold, extracted | at least 0 ns | +0.102 ns (slow), +0.075 ns (typ), +0.019 ns (fast) | `top-signoff-18` | met |
+| Top `shift` with `scan_en` free and budgeted at 40%, setup at slow | at least 0 ns | +2.481 ns (`scan_en` to `scan_out[4]`), +11.908 ns to `u_part3/scan_en` | `top-signoff-18` | met |
+| Top recovery of `rst_n` | at least 0 ns | +3.408 ns | `top-signoff-18` | met |
+| Top slew, capacitance, fanout | within the limits | none over | `top-signoff-18` | met |
+| Top clock slew at typ | at most 150 ps | 103.7 ps, no clock pin over | `top-signoff-18` | met |
+| Top DRC and LVS | none | none (the partitions as signed-off blocks) | `top-signoff-18` | met |
+| Top structure, equivalence, RTL comparison | pass | pass | `top-signoff-18` | met |
+| Top static drop at the workload | 1.04% | 0.563%, with the partitions' 4 x 50.91 mW (213.69 mW in all) | `top-signoff-18` | met |
 | Top utilization, final | at most 70% | 62.1% | `make vtx_top-check-final` | met |
 | Full scan | every flip-flop on a chain | every `clk` flip-flop; the TAP's 85 `tck` flip-flops are off the chains, so no scan pattern reaches them | synthesized netlist | not met |
 | Scan chains at the top, final database | 8, equal within 2% | 1,083 to 1,092 flops, 0.82% | `make vtx_top-check-final` | met |
 | Scan shift through every chain, final netlists | pass, no SRAM enable in shift | pass: 8 chains of 1,083 to 1,092 flops, 108 SRAM enables held low | `make check-sim` | met |
 | MBIST of all 20 macros through the TAP, final netlists | pass | pass: 20 fail bits clear after 6,084 cycles | `make check-sim` | met |
 | Four-state reset, control outputs known | pass | pass on the RTL and the final netlists | `make check-sim` | met |
-| Flat timing of both levels, 3 modes x 3 corners | all pass | 6 of 9 pass; setup and hold are met, and the boundary skew is -0.099 ns (typ) and -0.129 ns (fast), but 0.162 ns at slow against 0.150 ns in all three modes | `make check-power` | not met |
-| Top clock balance against the boundary registers | within 150 ps | 0.021 ns (slow), 0.073 ns (fast) | `make vtx_top-balance` | met |
+| Flat timing of both levels, 3 modes x 3 corners | all pass | 9 of 9 pass; boundary skew 0.106 ns (slow), -0.099 ns (typ), -0.129 ns (fast) against 0.150 ns | `make check-power` | met |
+| Top clock balance against the boundary registers | within 150 ps | 0.020 ns (slow), 0.073 ns (fast) | `make vtx_top-balance` | met |
 | `clk` insertion delay of the top's timing views against flat timing | within 0.005 ns | within 0.005 ns at all three corners; 2.308 to 4.302 ns at slow | `make check-views` | met |
 | Static drop of both levels at 1.25 times the workload | 2% | 0.81% | `make check-power` | met |
 | Current density, every supply wire and via, at 1.25 times | 60% of the LEF limit | 36% of that (top), 43% (partition) | `make check-power` | met |
@@ -104,7 +105,7 @@ specification (sections 1 and 7):
 | Spare coverage, farthest placed cell from a group | at most 150 um | 126.2 um (partition), 123.3 um (top) | `make vtx_part-check-final`, `make vtx_top-check-final` | met |
 | Spare dry run: metal-only patch judged by frozen (base layers), routing, DRC and antenna | all pass | all pass; Metal2, Metal3, Via1 and Via2 changed | `spare-dry-4` | met |
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
-| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,860; block 51,784, 68,947, 79,572 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-29` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
+| Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,857; block 51,784, 68,947, 79,569 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-30` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
 
 ## Main against release 1.2
 
@@ -114,15 +115,15 @@ and routing changed, and with them every top figure below.
 
 | Figure | Limit | Release 1.2 | Main | Run (main) |
 |---|---|---|---|---|
-| Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.067 ns | `top-signoff-17` |
-| Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.089, +0.049, +0.019 ns | `top-signoff-17` |
-| Top cell area and wire length | | 290,812 um2, 1.441 m | 272,369 um2, 1.266 m | `top-signoff-17` |
+| Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.068 ns | `top-signoff-18` |
+| Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.102, +0.075, +0.019 ns | `top-signoff-18` |
+| Top cell area and wire length | | 290,812 um2, 1.441 m | 272,341 um2, 1.266 m | `top-signoff-18` |
 | Top utilization, final | at most 70% | 66.3% | 62.1% | `make vtx_top-check-final` |
-| Top power and static drop | 1.04% | 212.38 mW, 0.559% | 213.69 mW, 0.563% | `top-signoff-17` |
-| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.133, -0.056, -0.096 ns | 0.162, -0.099, -0.129 ns | `make check-power` |
-| Clock balance, slow and fast | 150 ps | 0.082, 0.055 ns | 0.021, 0.073 ns | `make vtx_top-balance` |
+| Top power and static drop | 1.04% | 212.38 mW, 0.559% | 213.69 mW, 0.563% | `top-signoff-18` |
+| Flat timing, boundary skew at slow, typ, fast | 150 ps | 0.133, -0.056, -0.096 ns | 0.106, -0.099, -0.129 ns | `make check-power` |
+| Clock balance, slow and fast | 150 ps | 0.082, 0.055 ns | 0.020, 0.073 ns | `make vtx_top-balance` |
 | `clk` in the top's views at slow, earliest and latest sink | | 1.614, 3.334 ns | 2.308, 4.302 ns | `make check-views` |
-| ECO clock trims and changed nets | | 50, 85 | 145 (17 of two cells), 193 | `top-route-29` |
+| ECO clock trims and changed nets | | 50, 85 | 145 (17 of two cells, three of them cut to one by the trim check), 193 | `top-route-30` |
 | Strict antenna check, items at the top | at most 220 of 200 | 10, at 200.92 | none | `make check-antenna` |
 
 ## Closed and open
@@ -135,12 +136,13 @@ Closed at this commit:
   (`runs/function/tap_mbist_mends.rst`);
 - the partition laid out again on main (`part-route-26`), SIGNOFF PASS
   with 30 checks (`part-signoff-19`), with the figures of release 1.2;
-- the top laid out again on main with the FIFO in tiles and paired
-  trims in its ECO (`top-route-29`), with no router violation, and
-  SIGNOFF PASS with 30 checks (`top-signoff-17`); a clean rebuild of
-  the top before the paired trims (`top-route-28`) gave a final DEF
-  equal to that of its first build (`top-route-27`); scan shift, MBIST and four-state reset on
-  its final netlists, drop, current density, trunks, antennas, DRC
+- the top laid out again on main with the FIFO in tiles, paired trims
+  and the trim check in its ECO (`top-route-30`), with no router
+  violation, and SIGNOFF PASS with 30 checks (`top-signoff-18`); a
+  clean rebuild of the top before the paired trims (`top-route-28`)
+  gave a final DEF equal to that of its first build (`top-route-27`);
+  scan shift, MBIST and four-state reset on its final netlists, flat
+  timing in all nine runs, drop, current density, trunks, antennas, DRC
   places, pins, clock balance, the views' clock figures and the final
   target checks pass on it, and `make handoff` wrote its views with a
   passing manifest of 43 files (`runs/vtx_top/grt_3.rst`);
@@ -175,19 +177,14 @@ Closed at this commit:
 
 Open:
 
-- flat timing of main's layout at slow: the boundary skew is 0.162 ns
-  (`u_merge.peak[204]` late against `u_part2`) against 0.150 ns in
-  all three modes. The ECO's plan expected +0.064 ns for that register
-  after its pair of trim cells, so a pair delays about 0.1 ns more at
-  slow than the sum of its cells that the plan uses, and the plan was
-  not corrected for it (`runs/vtx_top/grt_3.rst`). Before the paired
-  trims (`top-route-27`) the skew was -0.212, -0.152 and -0.157 ns;
+- a clean run of `make signoff` on main, which signs a build off; main's
+  figures above come from its working build;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
   them are not fault-graded (specification, section 6).
 
-`signoff/pending` holds the row `flat_timing`.
+`signoff/pending` is empty.
 
 Noted and left as they are:
 
@@ -205,9 +202,14 @@ Noted and left as they are:
   release 1.1 database (`part-hold-dev-1` and `-2`), and it cannot
   repair the typical corner, which the flow does not load, only report
   it;
-- the top's smallest setup margin, +0.067 ns, is again on the merge's
+- the top's smallest setup margin, +0.068 ns, is again on the merge's
   compare (`u_merge.peak[99]` to `u_merge.stage_sum[19]`), and the
   ECO's edge trims took it from +0.187 ns, as the ECO read it;
+- the ECO's plan counts a pair of trim cells as the sum of the two
+  cells' delays in place, and placed pairs of `top-route-29` delayed
+  from 0.06 ns less to 0.11 ns more at slow; the trim check removes
+  cells where a trim overshot, but nothing adds a cell where one fell
+  short;
 - the views' `clk` figures come from the sign-off runs' netlists and
   parasitics, while the views' arcs come from the flow's database. Make
   rebuilds the views when either changes, but no check holds them to
