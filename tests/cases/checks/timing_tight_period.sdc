@@ -4,5 +4,6 @@
 
 set clk_period 5.0
 set test_value 0
+set scan_value 0
 
 source [file join [file dirname [info script]] ../../../constraints/vtx_top/common.sdc]
