@@ -12,43 +12,52 @@ interface, and its floorplan, supply and timing budgets in the
 Penkridge-VTX specification. The partition ``vtx_part`` and the top are
 each signed off by the sign-off command. The block as a whole is signed
 off only if the project's own checks of the same build pass as well,
-flat timing of the two levels included. In release 1.2 both levels give
-SIGNOFF PASS (``part-signoff-17``, ``top-signoff-15``), also under the
-release bars (``part-release-5``, ``top-release-5``), and the project's
-own checks pass on the same databases. Runs are named as in the
-Penkridge-VTX runs.
+flat timing of the two levels included. Release 1.3 is judged by the
+full sign-off runs ``part-signoff-21`` and ``top-signoff-20`` and by
+the release bars ``part-release-6`` and ``top-release-6``. Both levels
+give SIGNOFF PASS in the full runs and under the release bars, and the
+project's own checks pass on the same databases. Runs are named as in the Penkridge-VTX runs.
 
 Every figure names the run that made it. The databases are those of
-release 1.2, ``part-route-25`` and ``top-route-23``, judged by
-``part-signoff-17`` and ``top-signoff-15``. A make target in the run
+release 1.3, ``part-route-28`` and ``top-route-32``, judged by
+``part-signoff-21`` and ``top-signoff-20``. A make target in the run
 column ran on those databases or on those runs' outputs. Figures marked
 as estimates are derived from measured ones by the stated rule and were
 not measured themselves.
 
-Release 1.2 replaces release 1.1 as a whole. Both levels now hold spare
-cells for metal-only ECOs (section 10), which changed the placement and
-routing of both, so a chip that used release 1.1 must take every view
-and hand-off file of section 2.1 again. The top's timing views of
-release 1.1 state ``clk`` clock tree paths that end at the partitions'
-``clk`` pins, and must not be used. The pins, the outline, the modes
-and the scan chains are unchanged. The figures that changed are listed
-below.
+Release 1.3 replaces release 1.2. Three changes of the RTL bring the
+TAP and the MBIST start to the rules of the Penkridge-VTX interface,
+sections 8.1 and 8.2. The instruction and the MBIST request are loaded
+on the falling edge of ``tck``, and a request seen during a bank clear
+keeps ``in_ready`` low into the run, with running read as 1 from the
+moment the core sees the request. ``MBIST_STATUS`` is 22 bits long for
+either value of ``LANES``.
+
+The top was laid out again, with the FIFO entries placed in tiles and a
+changed ECO, so a chip that used release 1.2 must take every file of
+the top in section 2.1 again, the timing views, GDS, netlist, SPEF and
+SDC included. The partition's layout is that of release 1.2, and its
+figures are unchanged. The pins, the outline, the modes and the spare
+groups are unchanged. The scan chains keep their ports and partition
+segments, but four top segments differ by two flops (section 7.2). The
+figures of the two releases are compared below.
 
 =================================================  ======================  ======================
-Figure                                             Release 1.1             Release 1.2
+Figure                                             Release 1.2             Release 1.3
 =================================================  ======================  ======================
-``clk`` insertion delay in the views, slow         0.636 to 0.661 ns       1.614 to 3.334 ns
-``clk`` insertion delay in the views, typical      0.407 to 0.428 ns       1.046 to 2.082 ns
-``clk`` insertion delay in the views, fast         0.281 to 0.299 ns       0.731 to 1.455 ns
-``tck`` insertion delay, slow                      0.432 to 0.508 ns       0.418 to 0.493 ns
-``tck`` insertion delay, typical                   0.275 to 0.325 ns       0.265 to 0.317 ns
-``tck`` insertion delay, fast                      0.187 to 0.218 ns       0.179 to 0.215 ns
-Partition view, boundary insertion, slow and fast  2.098 and 0.912 ns      2.085 and 0.908 ns
-Top registers at a partition, mean, slow and fast  3.068 and 1.243 ns      3.014 and 1.216 ns
-Partition boundary registers, slow                 3.026 to 3.050 ns       2.932 to 2.952 ns
-Partition boundary registers, fast                 1.295 to 1.313 ns       1.259 to 1.271 ns
-Spare groups, partition and top                    none                    17 and 19
-Power at the workload                              212.68 mW               212.38 mW
+``clk`` insertion delay in the views, slow         1.614 to 3.334 ns       2.308 to 4.302 ns
+``clk`` insertion delay in the views, typical      1.046 to 2.082 ns       1.485 to 2.716 ns
+``clk`` insertion delay in the views, fast         0.731 to 1.455 ns       1.023 to 1.809 ns
+``tck`` insertion delay, slow                      0.418 to 0.493 ns       0.474 to 0.537 ns
+``tck`` insertion delay, typical                   0.265 to 0.317 ns       0.298 to 0.338 ns
+``tck`` insertion delay, fast                      0.179 to 0.215 ns       0.198 to 0.226 ns
+Partition view, boundary insertion, slow and fast  2.085 and 0.908 ns      2.085 and 0.908 ns
+Top registers at a partition, mean, slow and fast  3.014 and 1.216 ns      3.623 and 1.474 ns
+Partition boundary registers, slow                 2.932 to 2.952 ns       3.604 to 3.615 ns
+Partition boundary registers, fast                 1.259 to 1.271 ns       1.541 to 1.547 ns
+Scan chain lengths                                 1,083 to 1,091 flops    1,083 to 1,092 flops
+Spare groups, partition and top                    17 and 19               17 and 19
+Power at the workload                              212.38 mW               213.69 mW
 =================================================  ======================  ======================
 
 1. Outline and layers
@@ -63,10 +72,10 @@ outline is given below (Penkridge-VTX specification, section 7.2).
 ==========  ==============================================  ===============
 Item        Value                                           Run
 ==========  ==============================================  ===============
-Die         3,750.24 x 1,262.52 um                          ``top-route-23``
+Die         3,750.24 x 1,262.52 um                          ``top-route-32``
 Origin      (0, 0), the south-west corner of the die
-Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-23``
-Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-23``
+Core        (3.84, 0) to (3,746.40, 1,258.74)               ``top-route-32``
+Partitions  R0, south edges at 41.58 um, west edges at      ``top-route-32``
             23.52, 957.60, 1,891.68 and 2,825.76 um
 ==========  ==============================================  ===============
 
@@ -159,13 +168,13 @@ not depend on them.
 =======================================  ==========================================  =================
 Figure                                   Through                                     Run
 =======================================  ==========================================  =================
-Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-17``
-Partition and top Liberty views          The partition's arcs, which include the     ``part-route-25``,
-                                         macros'                                     ``top-route-23``
+Partition setup and hold                 Macro clock-to-output, setup and hold       ``part-signoff-21``
+Partition and top Liberty views          The partition's arcs, which include the     ``part-route-28``,
+                                         macros'                                     ``top-route-32``
 Flat timing of both levels               As the partition                            ``make check-power``
-Partition power (29.74 of 50.91 mW in    Macro internal power tables at the typical  ``part-signoff-17``
+Partition power (29.74 of 50.91 mW in    Macro internal power tables at the typical  ``part-signoff-21``
 the macros)                              corner
-Top power, static drop, current density  The partitions' power                       ``top-signoff-15``
+Top power, static drop, current density  The partitions' power                       ``top-signoff-20``
 =======================================  ==========================================  =================
 
 3. Pins
@@ -176,7 +185,7 @@ are at the centre of the north edge in the event builder's order, the
 test pins on the west edge at the north end, beside the TAP, and the
 supply taps on the south edge on TopMetal2, five per rail. ``make
 check-pins`` compares the final database with that order and these
-edge rules, and passes on the database of ``top-route-23``.
+edge rules, and passes on the database of ``top-route-32``.
 
 The tables below are written by ``make doc-pins``, which runs the same
 check and reads every port shape from the final database.
@@ -203,11 +212,11 @@ test (10,859 to 53,413 ns).
 ==============================================  ==========  =====================
 Item                                            Value       Run or rule
 ==============================================  ==========  =====================
-Power at the workload, whole block              212.38 mW   ``top-signoff-15``
-Of which in the four partitions                 203.65 mW   ``top-signoff-15``
-Power at 1.25 times                             265.48 mW   ``top-signoff-15``
-Current per rail at 1.25 times                  221 mA      ``top-signoff-15``
-Current per tap at 1.25 times, estimate         44 mA       A fifth of the rail
+Power at the workload, whole block              213.69 mW   ``top-signoff-20``
+Of which in the four partitions                 203.65 mW   ``top-signoff-20``
+Power at 1.25 times                             267.12 mW   ``top-signoff-20``
+Current per rail at 1.25 times                  223 mA      ``top-signoff-20``
+Current per tap at 1.25 times, estimate         45 mA       A fifth of the rail
 Tap capacity at 60% of the TopMetal2 DC limit   288 mA      30 um x 9.6 mA/um
 ==============================================  ==========  =====================
 
@@ -225,13 +234,13 @@ scaled by 1.25, since static drop is proportional to current.
 ==========================================  ====================  ==========  ================================
 Check                                       Result                Limit       Run
 ==========================================  ====================  ==========  ================================
-Static drop, ``VDD``, partition and top     0.112% + 0.639%       2% in all   ``make check-ir``
-                                            = 0.751%
-Static drop, ``VSS``, partition and top     0.104% + 0.698%       2% in all   ``make check-ir``
-                                            = 0.802%
-Current density, top, worst wire or via     39% (Metal1 cell      60% of the  ``make check-em``
+Static drop, ``VDD``, partition and top     0.112% + 0.640%       2% in all   ``make check-ir``
+                                            = 0.752%
+Static drop, ``VSS``, partition and top     0.104% + 0.703%       2% in all   ``make check-ir``
+                                            = 0.807%
+Current density, top, worst wire or via     36% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
-Current density, top, TopMetal2             14.7%                 60% of the  ``make check-em``
+Current density, top, TopMetal2             14.9%                 60% of the  ``make check-em``
                                                                   LEF limit
 Current density, partition, worst           43% (Metal1 cell      60% of the  ``make check-em``
                                             pin)                  LEF limit
@@ -239,7 +248,7 @@ Clock trunks, largest average current       13% of the limit      60% of the  ``
                                                                   LEF limit
 ==========================================  ====================  ==========  ================================
 
-The drop rows read ``top-signoff-15`` and ``part-signoff-17``, and the
+The drop rows read ``top-signoff-20`` and ``part-signoff-21``, and the
 current density rows their solvers' currents. The percentages of
 current density are shares of the derated limit. Every trunk net
 carries the double-width, double-spacing rule to the partition pin.
@@ -247,11 +256,11 @@ Each report names its run, workload window and power, and lists the
 worst 20 wires and vias.
 
 The drop map of the top at the workload is shown below, from the
-voltages of ``top-signoff-15`` (``make drop-map``). ``VDD`` is above
-``VSS``, and the colour runs from 4.29 mV (blue) to 6.71 mV (red). The
+voltages of ``top-signoff-20`` (``make drop-map``). ``VDD`` is above
+``VSS``, and the colour runs from 4.35 mV (blue) to 6.75 mV (red). The
 top's analysis sees each partition as one node, drawn as a square at
 its centre, and the partition's own drop of 0.090% (``VDD``,
-``part-signoff-17``) comes on top of it.
+``part-signoff-21``) comes on top of it.
 
 .. image:: ../runs/pictures/vtx_top_drop.png
    :alt: Static drop of the top's VDD and VSS at the workload
@@ -295,26 +304,24 @@ fails if a view's figure is more than 0.005 ns from the flat latency.
 The SRAM clock pins are included, because the macros launch and capture
 data at them as registers do, and the partition's own views count them
 in the same way. They are the earliest sinks at every corner. Without
-them the slow ``min_clock_tree_path`` would be 2.189 ns, a partition
-register, instead of 1.614 ns. The latest sink is a register of the
-merge at slow and typical and a lane register of a partition at fast.
+them the slow ``min_clock_tree_path`` would be 2.883 ns, a partition
+register, instead of 2.308 ns. The latest sink is a register of the
+top's spine at every corner.
 
 The figures of the views are given below. They were measured on the
-release 1.2 databases (``part-route-25`` and ``top-route-23``, through
-the netlists and parasitics of ``part-signoff-17`` and
-``top-signoff-15``) and hold for that build alone. The views handed
-off with release 1.1 state 0.636 to 0.661 ns for ``clk`` at slow, the
-arrival at the partitions' ``clk`` pins, and must not be used.
+release 1.3 databases (``part-route-28`` and ``top-route-32``, through
+the netlists and parasitics of ``part-signoff-21`` and
+``top-signoff-20``) and hold for that build alone.
 
 =====  ===========  ============  ============  ============  ======================
 Clock  Figure       Slow (ns)     Typical (ns)  Fast (ns)     Run
 =====  ===========  ============  ============  ============  ======================
-clk    Min, rise    1.614         1.046         0.731         ``make check-views``
-clk    Min, fall    1.640         1.078         0.750         ``make check-views``
-clk    Max, rise    3.334         2.074         1.442         ``make check-views``
-clk    Max, fall    3.330         2.082         1.455         ``make check-views``
-tck    Min to max   0.418 to      0.265 to      0.179 to      ``top-route-23``
-                    0.493         0.317         0.215
+clk    Min, rise    2.308         1.485         1.023         ``make check-views``
+clk    Min, fall    2.354         1.522         1.046         ``make check-views``
+clk    Max, rise    4.114         2.568         1.734         ``make check-views``
+clk    Max, fall    4.302         2.716         1.809         ``make check-views``
+tck    Min to max   0.474 to      0.298 to      0.198 to      ``top-route-32``
+                    0.537         0.338         0.226
 =====  ===========  ============  ============  ============  ======================
 
 The sinks that set the ``clk`` figures are listed below by kind, as
@@ -323,36 +330,36 @@ the rising edge's earliest to latest arrival.
 ========================  =====  ==============  ==============  ==============
 Sinks                     Count  Slow (ns)       Typical (ns)    Fast (ns)
 ========================  =====  ==============  ==============  ==============
-Top registers             2,328  2.326 to 3.334  1.439 to 2.074  0.942 to 1.371
-Partition registers       6,368  2.189 to 3.091  1.399 to 2.045  0.977 to 1.442
-SRAM clock pins           36     1.614 to 1.931  1.046 to 1.269  0.731 to 0.897
+Top registers             2,328  3.094 to 4.114  1.932 to 2.568  1.311 to 1.734
+Partition registers       6,368  2.883 to 3.775  1.837 to 2.474  1.270 to 1.727
+SRAM clock pins           36     2.308 to 2.615  1.485 to 1.699  1.023 to 1.182
 ========================  =====  ==============  ==============  ==============
 
 The earliest sink is ``B_CLK`` of the SRAM in bank 1 of ``u_part3``
-(``u_part3/g_bank[1].u_bank/u_sram/u_macro``). The latest is the merge
-register ``u_merge.stage_bin[11]`` at slow and typical and the lane
-register ``u_part1/g_lane[4].u_lane/bin[2]`` at fast. Each partition
+(``u_part3/g_bank[1].u_bank/u_sram/u_macro``). The latest is the spine
+register ``u_spine.stage_data[12]`` at slow and typical and
+``u_spine.stage_data[8]`` at fast. Each partition
 contains one single-port and four two-port macros, and a two-port macro
 has two clock pins, so the 20 macros give 36 clock pins.
 
 The registers that time the ports, and their balance across the
 partition edge, are given below, measured from the ``clk`` pin with
-extracted parasitics. The top's registers are the 481 that meet a
+extracted parasitics. The top's registers are the 482 that meet a
 partition. The partitions' registers are counted at their clock pin's
 arrival plus the boundary insertion delay of the partition's view,
 which is 2.085 ns at slow, 1.320 ns at typical and 0.908 ns at fast
-(``part-route-25``).
+(``part-route-28``).
 
 =======================  ====================  ====================  =======================
 Registers                Slow (ns)             Fast (ns)             Run
 =======================  ====================  ====================  =======================
-Top, mean                3.014                 1.216                 ``make vtx_top-balance``
-Top, earliest to latest  2.931 to 3.092        1.181 to 1.256        ``make vtx_top-balance``
-Partitions               2.932 to 2.952        1.259 to 1.271        ``make vtx_top-balance``
+Top, mean                3.623                 1.474                 ``make vtx_top-balance``
+Top, earliest to latest  3.535 to 3.723        1.426 to 1.551        ``make vtx_top-balance``
+Partitions               3.604 to 3.615        1.541 to 1.547        ``make vtx_top-balance``
 =======================  ====================  ====================  =======================
 
-The top's registers take the clock at most 0.082 ns after the
-partitions' boundary registers at the slow corner and 0.055 ns before
+The top's registers take the clock at most 0.020 ns after the
+partitions' boundary registers at the slow corner and 0.073 ns before
 them at the fast corner, within the limit of 150 ps.
 
 5.2 Resets
@@ -375,8 +382,9 @@ release, both synchronizers release two ``clk`` edges after ``rst_n``
 rises, the partitions then clear their histogram banks, and ``in_ready``
 rises at most 300 cycles after ``rst_n`` (Penkridge-VTX interface,
 section 7.1). The time tables keep their contents through ``rst_n``.
-``trst_n`` puts the TAP in Test-Logic-Reset, clears the MBIST request
-and status, and leaves traffic alone. With ``test_mode`` high, the
+``trst_n`` puts the TAP in Test-Logic-Reset and clears the MBIST request
+and status. It aborts a waiting or running MBIST and otherwise leaves
+traffic alone. With ``test_mode`` high, the
 ``rst_n`` pin drives every reset directly.
 
 6. Constraints
@@ -467,11 +475,11 @@ Pin            State in shift
 ``scan_out``   Sampled 16 ns before the next ``clk`` edge
 =============  ======================================================
 
-In ``top-signoff-15`` the tightest ``scan_en`` path of ``shift`` at the
-slow corner is the one through chain 7's output gate to ``scan_out[7]``,
-with 2.303 ns of slack against the 16-ns budgets of both pins, and the
+In ``top-signoff-20`` the tightest ``scan_en`` path of ``shift`` at the
+slow corner is the one through chain 4's output gate to ``scan_out[4]``,
+with 2.481 ns of slack against the 16-ns budgets of both pins, and the
 tightest to a partition's ``scan_en`` pin is the one to ``u_part3``,
-with 10.138 ns. In the partition (``part-signoff-17``) the worst is the
+with 11.908 ns. In the partition (``part-signoff-21``) the worst is the
 test input of bank 1's clock gate, with 13.787 ns. The tester must
 therefore hold ``scan_en`` still until the ``clk`` edge has reached the
 block and have it settled within 16 ns after it, as for ``scan_in``.
@@ -488,7 +496,7 @@ partition ``u_part`` k/2 (rounded down), and from that partition's
 ``scan_out`` through top segment k to ``scan_out[k]``.
 The lengths are given below, counted by shifting a walking one through
 each chain of the final netlists (``make check-sim`` on the netlists of
-``top-signoff-15`` and ``part-signoff-17``), which also checked that
+``top-signoff-20`` and ``part-signoff-21``), which also checked that
 every pattern bit came out unchanged.
 
 =====  =====  ===========  =========================  =========
@@ -497,16 +505,16 @@ Chain  Flops  Top segment  Partition chain            Its flops
 0      1,084  290          ``u_part0`` chain 0        794
 1      1,090  292          ``u_part0`` chain 1        798
 2      1,083  289          ``u_part1`` chain 0        794
-3      1,090  292          ``u_part1`` chain 1        798
+3      1,092  294          ``u_part1`` chain 1        798
 4      1,084  290          ``u_part2`` chain 0        794
-5      1,091  293          ``u_part2`` chain 1        798
-6      1,084  290          ``u_part3`` chain 0        794
-7      1,090  292          ``u_part3`` chain 1        798
+5      1,089  291          ``u_part2`` chain 1        798
+6      1,086  292          ``u_part3`` chain 0        794
+7      1,088  290          ``u_part3`` chain 1        798
 =====  =====  ===========  =========================  =========
 
-The chains hold 8,696 flops in all, and the longest is 0.74% longer
+The chains hold 8,696 flops in all, and the longest is 0.83% longer
 than the shortest, against the specification's 2%. A full load takes
-1,091 shifts, 43.6 us at 25 MHz.
+1,092 shifts, 43.7 us at 25 MHz.
 
 7.3 Hazard to the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,10 +535,14 @@ reloaded after any scan test, as after MBIST.
 
 MBIST tests all 20 macros with March C- and is run entirely from the
 TAP with ``clk`` running at 8.333 ns. The TAP follows IEEE 1149.1 with a
-four-bit instruction register, which captures 0101 and holds ``IDCODE``
-after Test-Logic-Reset. ``tms`` and ``tdi`` are sampled on the rising
-edge of ``tck``, ``tdo`` changes on the falling edge, and every register
-shifts least significant bit first. The instructions are listed below.
+four-bit instruction register, which captures 0101. ``tms`` and ``tdi``
+are sampled on the rising edge of ``tck``, ``tdo`` changes on the
+falling edge, and every register shifts least significant bit first.
+The instruction is loaded on the falling edge of ``tck`` in Update-IR,
+and the MBIST request on the falling edge in Update-DR. Both are reset
+on the falling edge in Test-Logic-Reset, the instruction to ``IDCODE``
+and the request to 0, so each holds with ``tck`` stopped low after that
+edge. The instructions are listed below.
 
 =====  ================  ====  ============================================
 Code   Instruction       Bits  Data register
@@ -580,20 +592,22 @@ Step  TAP action                                                       Effect
 ====  ===============================================================  ============================================
 
 MBIST starts at a window boundary, so ``in_ready`` stays low from the
-end of the open window until the run and its bank clear have ended. The
-time tables hold zeros after a run, and the registers keep their
-values. With eight lanes the reload is 4 x 8 x 512 = 16,384 table words,
-and at one word every two cycles it takes at least 32,768 cycles
-(273 us).
+end of the open window until the run and its bank clear have ended. A
+request seen during a bank clear keeps ``in_ready`` low from that clear
+into the run. Running reads 1 from the moment the core sees the request
+until the run and its bank clear have ended. The time tables hold zeros
+after a complete run, and the registers keep their values. With eight
+lanes the reload is 4 x 8 x 512 = 16,384 table words, and at one word
+every two cycles it takes at least 32,768 cycles (273 us).
 
 8.4 Results
 ~~~~~~~~~~~
 
 The results of the procedure on the final netlists are given below
-(``make check-sim`` on the netlists of ``top-signoff-15`` and
-``part-signoff-17``, and ``make check-mbist-faults`` for the failing case).
-Polls were 47 ``tck`` cycles apart, so a run ends up to 564 ``clk``
-cycles before the poll that shows done.
+(``make check-sim`` on the netlists of ``top-signoff-20`` and
+``part-signoff-21``, and ``make check-mbist-faults`` for the failing
+case). Polls were 47 ``tck`` cycles apart, so a run ends
+up to 564 ``clk`` cycles before the poll that shows done.
 
 ========================================  =============================  =============================
 Case                                      Status word                    ``clk`` cycles from Update-DR
@@ -604,9 +618,8 @@ port A (``make check-mbist-faults``)
 ========================================  =============================  =============================
 
 A failing macro sets only its own fail bit, and done still rises, so
-the status word tells which macro failed. The Penkridge-VTX interface
-(section 8.2) bounds a complete run at 10,600 ``clk`` cycles from
-entry (88.3 us, or 884 ``tck`` cycles).
+the status word tells which macro failed. The Penkridge-VTX interface (section 8.2) bounds a complete run at
+10,600 ``clk`` cycles from entry (88.3 us, or 884 ``tck`` cycles).
 
 9. Ties
 -------

@@ -54,8 +54,8 @@ vtx_part    900.00 x 1,096.20       898.08 x 1,088.64       (0.96, 3.78), (899.0
 vtx_top     3,750.24 x 1,262.52     3,742.56 x 1,258.74     (3.84, 0), (3,746.40, 1,258.74)
 ==========  ======================  ======================  ==================================
 
-The cell counts of release 1.2 (``make cell-count``, runs
-``part-route-25`` and ``top-route-23``) are given below against the
+The cell counts of release 1.3 (``make cell-count``, runs
+``part-route-28`` and ``top-route-32``) are given below against the
 estimate. Synthesis counts the netlist without the buffers of logic
 mapping, placement counts the placed database before the clock tree,
 and the final count adds the tree, the hold and repair buffers and the
@@ -66,12 +66,12 @@ section 7.5 (306 in each partition and 342 at the top) are.
 Level       Estimate  Synthesized  Placed  Final    Final over estimate
 ==========  ========  ===========  ======  =======  =====================
 vtx_part    13,000    10,856       14,302  16,428   +26%
-vtx_top     12,000    8,295        11,505  14,609   +22%
-Block       64,000    51,719       68,713  80,321   +26%
+vtx_top     12,000    8,360        11,739  13,857   +15%
+Block       64,000    51,784       68,947  79,569   +24%
 ==========  ========  ===========  ======  =======  =====================
 
 With ``LANES`` at 8 the logic itself came in below the estimate, and
-placement brought the block to 68,713 cells, 7% over it, of which
+placement brought the block to 68,947 cells, 8% over it, of which
 1,566 are spares. The partition's
 logic grew from synthesis to placement by tie cells alone (29 after
 synthesis, 2,313 placed), most of them holding the reset pins of scan

@@ -144,6 +144,16 @@ top-route-29     d4a7cde  GDS (ECO)        +0.067    0         +0.019     0     
 top-signoff-17   d4a7cde  sign-off PASS    +0.067    0         +0.019     \-        0      272,369     ``vtx_top/grt_3``
 top-route-30     22d2e0e  GDS (ECO)        +0.068    0         +0.019     0         0      272,341     ``vtx_top/grt_3``
 top-signoff-18   22d2e0e  sign-off PASS    +0.068    0         +0.019     \-        0      272,341     ``vtx_top/grt_3``
+part-route-27    22d2e0e  GDS, views       +0.073    0         +0.090     0         0      255,364     ``release_1_3``
+part-signoff-20  22d2e0e  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``release_1_3``
+top-route-31     22d2e0e  GDS (ECO)        +0.068    0         +0.019     0         0      272,341     ``release_1_3``
+top-signoff-19   22d2e0e  sign-off PASS    +0.068    0         +0.019     \-        0      272,341     ``release_1_3``
+part-route-28    c1f9625  GDS, views       +0.073    0         +0.090     0         0      255,364     ``release_1_3``
+part-signoff-21  c1f9625  sign-off PASS    +0.073    0         +0.090     \-        0      255,364     ``release_1_3``
+part-release-6   c1f9625  release PASS     +0.073    0         +0.090     \-        0      255,364     ``release_1_3``
+top-route-32     c1f9625  GDS (ECO)        +0.068    0         +0.019     0         0      272,341     ``release_1_3``
+top-signoff-20   c1f9625  sign-off PASS    +0.068    0         +0.019     \-        0      272,341     ``release_1_3``
+top-release-6    c1f9625  release PASS     +0.068    0         +0.019     \-        0      272,341     ``release_1_3``
 ===============  =======  ===============  ========  ========  =========  ========  =====  ==========  ========================
 
 The runs ``part-route-19``, ``part-route-20``, ``top-route-17`` and
@@ -262,3 +272,10 @@ same top, with equal final DEF, whose figures are therefore those of
 global route of ``top-route-27`` with the ECO of d4a7cde, and
 ``top-signoff-17`` judged it with ``--record``. ``top-route-30`` did the
 same with the trim check of 22d2e0e, judged by ``top-signoff-18``.
+
+The release runs of release 1.3 are described in ``release_1_3``. A
+first build at 22d2e0e (``part-route-27`` to ``top-signoff-19``) was
+lost with its machine before its release bars gave a verdict. The
+release build ran again in a clean clone of c1f9625 (``part-route-28``
+to ``top-release-6``). The final DEFs of both builds equal those of
+``part-route-26`` and ``top-route-30``.

@@ -10,7 +10,8 @@ broadcast spine, the merge and a test access port. Four hardened
 partitions `vtx_part` each serve eight vertices with one 512x64 time table
 and four 256x32 two-port histogram banks, 20 SRAM macros in all.
 
-Main carries three mends of the RTL of release 1.2: the TAP loads its
+Release 1.3 is commit c1f9625, and it is **signed off**. It carries
+three mends of the RTL of release 1.2: the TAP loads its
 instruction and the MBIST request on the falling edge of `tck`, an
 MBIST request seen during a bank clear keeps `in_ready` low into the
 run, and `MBIST_STATUS` keeps 22 bits with six lanes
@@ -27,18 +28,17 @@ sign-off run gives SIGNOFF PASS with 30 checks (`top-signoff-18`), and
 every check of the project passes on the same databases, flat timing
 included (`make signoff-checks`). The views of both levels and the
 hand-off were made from this build (`make handoff`, MANIFEST PASS).
-`signoff/pending` is empty. Main is not yet signed off, because only a
-clean run of `make signoff` signs a build off. The figures below are
-those of main's build at commit 22d2e0e unless a row names another run.
+`signoff/pending` is empty. A clean run of `make signoff` at commit
+c1f9625 then built both levels again with equal final databases, gave
+SIGNOFF PASS at both levels, and passed every check of the project, and
+the release bars (`signoff run --release`) pass at both levels
+(`runs/release_1_3.rst`). The figures below are those of the working
+build at commit 22d2e0e, which the release build repeats, unless a row
+names another run.
+Releases 1.2 (commit ad79f53), 1.1 (commit c336287) and 1.0 (commit
+f7c9a6b) are superseded.
 
-Release 1.2, commit ad79f53, is the last release, and it is **signed
-off**, but it lacks those mends. Its clean build (`runs/release_1_2.rst`)
-gives SIGNOFF PASS at both levels, `signoff run --release` passes at
-both levels (`part-release-5`, `top-release-5`), and every project
-check passes on the same databases. Releases 1.1 (commit c336287) and
-1.0 (commit f7c9a6b) are superseded.
-
-![Routed top level of main (top-route-30) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
+![Routed top level of release 1.3 (top-route-30) from its merged GDS: the top's logic strip (teal) along the north edge above the four partitions (blue outlines), each with its five SRAMs (orange) on the west side between bands of logic (green) and filler cells (grey); the supply straps are not drawn](runs/pictures/vtx_top_routed.png)
 
 ## RTL freeze and outlines
 
@@ -107,13 +107,13 @@ specification (sections 1 and 7):
 | Channels between partitions | at most 35 um | 34.08 um | `top-place-ci` | met |
 | Size: cells synthesized, placed, final (without fill), and macros | 13,000 a partition, 12,000 at the top, 64,000 placed in all (estimate); 20 macros | partition 10,856, 14,302, 16,428; top 8,360, 11,739, 13,857; block 51,784, 68,947, 79,569 with 1,566 spare cells; 20 macros | `make cell-count` on `part-route-26`, `top-route-30` | 8% over the estimate placed and 24% final; the specification's size section gives the corrected size |
 
-## Main against release 1.2
+## Release 1.3 against release 1.2
 
-The partition of main repeats the layout of release 1.2. The top of
-main has the RTL mends and the FIFO in tiles, so its placement, tree
-and routing changed, and with them every top figure below.
+The partition of release 1.3 repeats the layout of release 1.2. The top
+has the RTL mends and the FIFO in tiles, so its placement, tree and
+routing changed, and with them every top figure below.
 
-| Figure | Limit | Release 1.2 | Main | Run (main) |
+| Figure | Limit | Release 1.2 | Release 1.3 | Run (1.3) |
 |---|---|---|---|---|
 | Top setup at slow, after the ECO | at least 0 ns | +0.091 ns | +0.068 ns | `top-signoff-18` |
 | Top hold, slow, typ, fast | at least 0 ns | +0.086, +0.055, +0.033 ns | +0.102, +0.075, +0.019 ns | `top-signoff-18` |
@@ -130,6 +130,11 @@ and routing changed, and with them every top figure below.
 
 Closed at this commit:
 
+- release 1.3, built by a clean run of `make signoff` with SIGNOFF PASS
+  at both levels, every project check passing, the release bars
+  passing at both levels (`part-release-6`, `top-release-6`) and
+  `make handoff` writing a passing manifest (`runs/release_1_3.rst`);
+  the integration notes describe it;
 - the three RTL mends of the TAP and the MBIST start, with the bench
   cases `tap_update` and `mbist_clear` and the six-lane run
   `make bench-lanes6`, each seen to fail on the RTL of release 1.2
@@ -163,7 +168,7 @@ Closed at this commit:
 - release 1.2, built from a clean checkout with `make signoff` and
   `make handoff`: SIGNOFF PASS at both levels, in the full runs and
   under the release bars, and every project check passing
-  (`runs/release_1_2.rst`);
+  (`runs/release_1_2.rst`), now superseded;
 - the spare dry run on the routed partition, a metal-only patch judged
   by its own sign-off configuration and discarded
   (`runs/vtx_part/spare_dry_run.rst`); the partition of main repeats
@@ -177,8 +182,6 @@ Closed at this commit:
 
 Open:
 
-- a clean run of `make signoff` on main, which signs a build off; main's
-  figures above come from its working build;
 - full scan: the TAP's 85 flip-flops run on `tck` and are off the
   chains, so no scan pattern reaches the TAP's controller, instruction
   decode, MBIST registers or `tdo`, and the TAP sequences that exercise
@@ -237,6 +240,33 @@ Noted and left as they are:
 The peak-scan logic of the partition stays in the east channel, since
 the bands cannot hold it and its outputs would lengthen more than its
 inputs shorten (`runs/vtx_part/peak_scan.rst`).
+
+## Release 1.3
+
+Release 1.3 is commit c1f9625, built by the release run of
+`runs/release_1_3.rst`: `make signoff` in a clean checkout of commit
+c1f9625 with an empty build folder, then the release bars and `make
+handoff` on the same databases. `make signoff` ended with status 0
+after 74 minutes, the release bars give SIGNOFF PASS at both levels
+(`part-release-6`, `top-release-6`), and `make handoff` wrote the views
+of both levels, the spare lists and a passing manifest of 43 files. The
+final databases of both levels equal those of the working build. The
+failing cases of the netlist simulations, the views check, the DRC
+marker check and the power checks were then seen to fail on their bad
+inputs on the same build, the power checks' after their 5-ns case was
+mended at commit 9645e1d, which changes no design file. The block is
+signed off.
+
+A chip integrator who used release 1.2 must take every hand-off file of
+the top again: GDS, LEF, Liberty, netlist, parasitics and SDC, and the
+pin table and supply reports, because the top was laid out again. The
+top's `clk` insertion delay in its views rose from 1.614 to 3.334 ns to
+2.308 to 4.302 ns at slow. The partition's files are those of release
+1.2. The pins, the outline, the modes and the spare groups are
+unchanged, and four top scan segments differ by two flops
+(`doc/integration.rst`, sections 5.1 and 7.2). The TAP and the MBIST
+start follow the mended rules of the Penkridge-VTX interface, sections
+8.1 and 8.2.
 
 ## Release 1.2
 
@@ -314,10 +344,11 @@ at the flow scripts.
 | `make early` | Early sign-off of both levels on their placed databases |
 | `make vtx_part-final`, `make vtx_part-views` | The partition routed to GDS, and its abstract and timing views |
 | `make vtx_top-final`, `make vtx_top-handoff-views` | The top routed to GDS with the partitions merged, and its abstract and timing views, whose `clk` clock tree paths come from flat timing of both sign-off runs |
-| `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (in the release 1.2 build, 39 min to both GDS, 7 and 12 min for the two sign-off runs and 17 min for the checks) |
+| `make signoff` | Both levels from the checkout to GDS, the full `signoff run` of each (the partition's beside the top's build), then the project's own checks (in the release 1.3 build, 41 min to both GDS, 6 and 13 min for the two sign-off runs and 20 min for the checks) |
 | `make signoff-checks` | The project's own checks alone, on the results that are there |
 | `make check-sim`, `make check-power`, `make check-antenna`, `make check-drc-places` | Netlist simulations; flat timing, drop, current density and clock trunks; the stricter antenna check; the places of the top's DRC markers |
 | `make check-drc-places-faults` | The DRC marker check failing on a marker in the strip, on a partition marker that the kit's DRC repeats on the window it looks at again, and on a second look that cannot run, and passing on one that the window does not repeat (needs the final DEFs of both levels) |
+| `make check-sim-faults`, `make check-power-faults` | The netlist simulations failing on a cut partition chain with a macro enable held high, an inverted top segment, a failing macro and `in_ready` without its reset; flat timing, total drop, current density and the trunk check failing on a 5-ns period, a top report 1.7% down on `VDD`, ten times the partition's currents and a 50-pF clock net (need both sign-off runs, so not in `make test`) |
 | `make check-views` | The `clk` clock tree paths of the top's timing views against flat latency of both levels, within 0.005 ns |
 | `make check-views-faults` | The views check failing on a slow view with the release 1.1 figures, on one without its `max_clock_tree_path` and on a missing view (needs the top's views and both sign-off runs, so not in `make test`) |
 | `make check-pins`, `make doc-pins` | The top's pin order, pin edges and supply taps on its final database; the same, writing the pin table of the integration notes |
